@@ -187,7 +187,8 @@ Port TLPs out (south, per port)
 A flit is transferred at a rising edge where ``valid`` and ``ready`` are both
 high. The unit holds ``valid`` and the flit stable until transfer, with one
 exception: a freeze or a core reset may take ``valid`` low in the middle of a
-TLP.
+TLP. Idle cycles may occur between the flits of a TLP. A flit presented before
+the first edge of a core reset may be transferred on that edge.
 
 The egress port keeps these rules:
 
@@ -202,7 +203,8 @@ The egress port keeps these rules:
 * The port holds ``egr{p}_ready`` low while its link is down, or accepts and
   discards flits as it chooses. Either way, nothing depends on it.
 
-The unit sends a TLP only when its cost fits the port's credits. With ``limit``
+The unit sends a TLP only when its cost fits the port's credits, counting
+the TLPs it has started that are not yet wholly accepted as consumed. With ``limit``
 and ``consumed`` as below, a TLP costing ``h`` header and ``d`` data credits of
 its class starts only if ``(limit_h - consumed_h - h) mod 256 < 128`` and
 ``(limit_d - consumed_d - d) mod 4096 < 2048``. Its credits are consumed, and
@@ -475,6 +477,10 @@ a NONSEQ or SEQ with ``ahb_hsel`` high, taken when ``ahb_hready`` is high.
   4, or an address that is not in the map gets the two-cycle ERROR response.
   Writes to read-only registers are ignored with OKAY.
 * ``ahb_hrdata`` is 0 except during the last cycle of a read's data phase.
+  Like ``ahb_hreadyout``, it is gated by ``hrst_n``.
+* ``ahb_hready`` is the bus's ready. The interconnect drives it high while no
+  data phase is in progress, including during ``hrst_n``, unless a data phase
+  of this slave is pending.
 * While ``hrst_n`` is low, ``ahb_hreadyout`` is low. A flag that ``hrst_n``
   does not clear records, at every edge where ``ahb_hready`` is high, whether a
   transfer was addressed to the slave. If a data phase is pending when
@@ -602,7 +608,9 @@ ignored. Port ``p``'s block starts at ``0x100 + 0x80 * p``.
 
 Every other offset is unmapped. Unused bits read 0. The snapshot registers show
 the values copied at the last freeze. They are cleared by a core reset and keep
-their values otherwise.
+their values otherwise. The snapshot-valid bit of ``PORT_STATUS`` is set by the
+load at the freeze edge and cleared on entry to FROZEN and to REPLAY, so it is 0
+between the freeze vector edge and the load, and after a resume.
 
 .. list-table::
    :header-rows: 1
@@ -676,6 +684,9 @@ Where requests meet
      - The old or the new value, never a mix of the two (the order is free).
    * - Counter clear and an event on the same ``core_clk`` edge
      - The counter reads 1 afterwards.
+   * - Writes of 1 to the same ``COUNTER_CLEAR`` bit in consecutive ``hclk``
+       cycles
+     - They act as one clear, taken after the first write.
    * - Two or more ports with a UR completion pending
      - Round robin, starting after the port last granted.
    * - ``xbar_cpl_ready`` low

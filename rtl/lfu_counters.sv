@@ -1,0 +1,43 @@
+// Event counters of one port
+module lfu_counters (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [5:0]       count_event,
+  input  logic [5:0]       counter_clear,
+  output logic [5:0][31:0] count
+);
+
+  // The clear register is on hclk and stays high for four core cycles, so only
+  // its rising edge clears.
+  logic [5:0] clear_sample;
+  logic [5:0] clear_previous;
+  logic [5:0] clear;
+
+  assign clear = clear_sample & ~clear_previous;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_sample   <= '0;
+      clear_previous <= '0;
+    end else begin
+      clear_sample   <= counter_clear;
+      clear_previous <= clear_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        if (clear[i]) begin
+          count[i] <= {31'd0, count_event[i]};
+        end else if (count_event[i]) begin
+          count[i] <= count[i] + 32'd1;
+        end
+      end
+    end
+  end
+
+endmodule

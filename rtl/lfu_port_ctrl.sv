@@ -1,0 +1,202 @@
+// Port controller
+//
+// The port is in one of five states. A registered link drop in RUN or REPLAY
+// moves it to FROZEN and sets the freeze bit for one cycle, which stops egress
+// and loads the snapshot on the next edge. A registered link-up resumes a
+// frozen port into REPLAY once that snapshot is valid, and the timeout sends it
+// to ABORT instead, where we walk the queue from the head, drop posted TLPs and
+// completions and answer each non-posted TLP with one UR completion.
+module lfu_port_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // link and configuration
+  input  logic        link_up_sync,
+  input  logic        cfg_freeze_enable,
+  input  logic [15:0] cfg_timeout,
+  input  logic        synced,
+
+  // queue and pipeline status
+  input  logic        queue_empty,
+  input  logic        open_tlp,
+  input  logic        ingress_pending,
+  input  logic        reader_idle,
+
+  // head TLP seen by the abort walk
+  input  logic        cursor_valid,
+  input  logic        cursor_open,
+  input  logic [1:0]  cursor_class,
+  input  logic        read_issued,
+  input  logic        read_data_valid,
+  input  logic        cpl_valid,
+  input  logic        cpl_done,
+
+  // state
+  output logic [2:0]  state,
+  output logic        run_mode,
+  output logic        replay_mode,
+  output logic        abort_mode,
+  output logic        freeze,
+  output logic        resume,
+  output logic        cursor_restart,
+  output logic        snapshot_valid,
+  output logic        hold_arrivals,
+
+  // abort walk
+  output logic        walk_read,
+  output logic        walk_ur_load,
+  output logic        walk_release,
+  output logic        walk_drop,
+
+  // events
+  output logic        freeze_event,
+  output logic        timeout_event
+);
+
+  localparam logic [2:0] STATE_RUN    = 3'd0;
+  localparam logic [2:0] STATE_FROZEN = 3'd1;
+  localparam logic [2:0] STATE_REPLAY = 3'd2;
+  localparam logic [2:0] STATE_ABORT  = 3'd3;
+  localparam logic [2:0] STATE_DOWN   = 3'd4;
+
+  logic        frozen_mode;
+  logic        down_mode;
+  logic        freeze_start;
+  logic        replay_done;
+  logic        abort_done;
+  logic        down_to_run;
+  logic        down_to_abort;
+  logic        timeout_expired;
+  logic        walk_busy;
+  logic        walk_ready;
+  logic [5:0]  prescale;
+  logic [15:0] ticks;
+  logic [2:0]  state_next;
+
+  assign run_mode    = (state == STATE_RUN);
+  assign frozen_mode = (state == STATE_FROZEN);
+  assign replay_mode = (state == STATE_REPLAY);
+  assign abort_mode  = (state == STATE_ABORT);
+  assign down_mode   = (state == STATE_DOWN);
+
+  // transitions
+  assign freeze_start  = (run_mode | replay_mode) & !link_up_sync & cfg_freeze_enable;
+  assign resume        = frozen_mode & link_up_sync & snapshot_valid;
+  assign timeout_event = frozen_mode & !resume & timeout_expired;
+  assign replay_done   = replay_mode & reader_idle & !open_tlp & !ingress_pending;
+  assign abort_done    = abort_mode & queue_empty & !ingress_pending & !walk_busy & !cpl_valid;
+  assign down_to_run   = down_mode & link_up_sync & synced & queue_empty;
+  assign down_to_abort = down_mode & !down_to_run & (!queue_empty | ingress_pending);
+
+  // A DOWN port with its link up goes to RUN on the next edge, so a flit taken
+  // on this edge would be queued without being bypassed or walked.
+  assign hold_arrivals = down_mode & link_up_sync;
+
+  assign cursor_restart = resume | timeout_event | down_to_abort;
+  assign freeze_event   = freeze_start;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_RUN: begin
+        if (freeze_start) begin
+          state_next = STATE_FROZEN;
+        end
+      end
+      STATE_REPLAY: begin
+        if (freeze_start) begin
+          state_next = STATE_FROZEN;
+        end else if (replay_done) begin
+          state_next = STATE_RUN;
+        end
+      end
+      STATE_FROZEN: begin
+        if (resume) begin
+          state_next = STATE_REPLAY;
+        end else if (timeout_expired) begin
+          state_next = STATE_ABORT;
+        end
+      end
+      STATE_ABORT: begin
+        if (abort_done) begin
+          state_next = link_up_sync ? STATE_RUN : STATE_DOWN;
+        end
+      end
+      STATE_DOWN: begin
+        if (down_to_run) begin
+          state_next = STATE_RUN;
+        end else if (down_to_abort) begin
+          state_next = STATE_ABORT;
+        end
+      end
+      default: begin
+        state_next = STATE_DOWN;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_DOWN;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // freeze bit and snapshot valid
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freeze         <= 1'b0;
+      snapshot_valid <= 1'b0;
+    end else begin
+      freeze <= freeze_start;
+      // A port that timed out never resumed, so its old snapshot is still
+      // marked valid and must not meet a link-up before the new load.
+      if (freeze_start) begin
+        snapshot_valid <= 1'b0;
+      end else if (freeze) begin
+        snapshot_valid <= 1'b1;
+      end else if (resume) begin
+        snapshot_valid <= 1'b0;
+      end
+    end
+  end
+
+  // timeout in units of 64 cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescale        <= '0;
+      ticks           <= '0;
+      timeout_expired <= 1'b0;
+    end else begin
+      if (freeze_start) begin
+        prescale <= '0;
+        ticks    <= '0;
+      end else if (frozen_mode) begin
+        prescale <= prescale + 6'd1;
+        if (prescale == 6'd63 && ticks != 16'hFFFF) begin
+          ticks <= ticks + 16'd1;
+        end
+      end
+      timeout_expired <= frozen_mode & (cfg_timeout != 16'd0) & (ticks >= cfg_timeout);
+    end
+  end
+
+  // abort walk
+  assign walk_ready   = abort_mode & cursor_valid & !cursor_open;
+  assign walk_drop    = walk_ready & (cursor_class != 2'd1);
+  assign walk_read    = walk_ready & (cursor_class == 2'd1) & !walk_busy;
+  assign walk_ur_load = abort_mode & walk_busy & read_data_valid & !cpl_valid;
+  assign walk_release = walk_drop | cpl_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_busy <= 1'b0;
+    end else if (cpl_done) begin
+      walk_busy <= 1'b0;
+    end else if (read_issued) begin
+      walk_busy <= 1'b1;
+    end
+  end
+
+endmodule
