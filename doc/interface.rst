@@ -318,8 +318,14 @@ timeline above gives 4, and a pin change inside the first stage's setup window
 adds one. *Resume cycles* count the rising edges from the registered link-up
 (edge 2 above) to the edge after which the first replayed flit is on
 ``egr{p}_valid``. The limit is 7; the timeline gives 5, or 6 when the first read
-waits for the read slot. A link-up before the snapshot of the same outage has
-been loaded (a pulse of one or two cycles) is acted on only on a later edge.
+waits for the read slot. The limit of 7 applies when the snapshot of the outage
+was loaded before the registered link-up and the head TLP's start flit had been
+written to the macros, which is the case unless something else is using the
+port's resources. Two cases fall outside it and take up to 9 cycles: a link-up
+registered before the snapshot load (a pulse of one or two cycles), which is
+acted on only on the edge after the load, and a start flit that arrived in the
+last cycles before the link-up and still waits in write staging, which must be
+written before it can be read.
 
 When ``FREEZE_ENABLE[p]`` is 0, a link drop does not freeze the port and
 traffic keeps passing.
@@ -673,7 +679,15 @@ Where requests meet
      - FROZEN, new snapshot, new timeout. The unfinished replayed TLP is
        replayed whole later.
    * - Link-up during ABORT
-     - The walk continues to an empty queue, then RUN.
+     - The walk continues to an empty queue, then RUN. Posted TLPs that arrive
+       after the link-up are still dropped until the queue is empty at a TLP
+       boundary.
+   * - Timeout expiry and registered link-up with a valid snapshot on the same
+       edge
+     - REPLAY.
+   * - A start flit accepted on the edge where DOWN, ABORT or REPLAY hands over
+       to RUN
+     - The TLP reaches the port in crossbar order, after every queued TLP.
    * - Link pulse of one or two cycles
      - A full freeze: egress stops, the snapshot is loaded, and REPLAY starts
        on a later edge than the load.

@@ -192,6 +192,28 @@ flit is in the egress register at the fifth. If the first edge falls on a write
 cycle, the read waits for the next read cycle, which gives six. The limit is
 seven.
 
+Protocol model
+--------------
+
+The freeze, replay and abort rules were model-checked in Murphi before the port
+controller was written, at the smallest sizes where requests collide (see
+*Protocol models of the port controller*). Four of the model's counterexamples
+changed the design: the snapshot-valid flag is cleared on the freeze vector
+edge, so a port that timed out earlier cannot restore its old snapshot on a
+link pulse; DOWN goes to RUN only after the sync update; the credit check
+counts a TLP whose end flit is taken on the same edge; and a start flit is
+never queued on the edge where the port hands over to RUN, where it would sit
+behind a bypass that never sends it. ABORT and REPLAY hand over only in a cycle
+where the ingress has no flit to pass on, and DOWN makes the ingress hold its
+flit for that one cycle. The fifth showed that the resume limit of seven cycles needs the snapshot
+loaded before the registered link-up and the head TLP's start flit in the
+macros, and the interface states both figures.
+
+The abort walk drops or answers a TLP only once its end flit is in the queue.
+An end flit at an even address is written alone on the next write cycle rather
+than waiting for its partner, so a replay of that TLP never waits for the next
+arrival. A replay read covers only flits already written to the macros.
+
 Credits and sequence numbers
 ----------------------------
 
