@@ -366,9 +366,9 @@ Each port is in one of five states, readable in ``PORT_STATUS``.
        half-arrived, the port goes to RUN if its link is up, else DOWN.
    * - DOWN
      - 4
-     - The link is down and the queue is empty. A TLP that arrives moves the
-       port to ABORT. A registered link-up moves it to RUN. This is the state
-       after a core reset.
+     - The link is down or the port is unsynced, and the queue is empty. A TLP
+       that arrives moves the port to ABORT. A registered link-up while synced
+       moves it to RUN. This is the state after a core reset.
 
 A link drop during REPLAY returns the port to FROZEN with a new snapshot and a
 new timeout, and the TLP that was being replayed is replayed whole later. A
@@ -609,7 +609,8 @@ ignored. Port ``p``'s block starts at ``0x100 + 0x80 * p``.
      - RO
      - core
      - 0
-     - ``[8:0]`` head flit pointer, ``[24:16]`` tail flit pointer,
+     - ``[8:0]`` head flit pointer (start flit of the oldest held TLP),
+       ``[24:16]`` tail flit pointer (where the next flit will be written),
        ``[31:26]`` TLPs held
 
 Every other offset is unmapped. Unused bits read 0. The snapshot registers show
