@@ -32,11 +32,16 @@
   ],
   "bench": {
     "top": "coniston_lfu_tb",
-    "files": ["model/lfu_ref_model.sv", "tb/coniston_lfu_tb.sv"],
+    "files": ["tb/lfu_tb_pkg.sv", "model/lfu_ref_model.sv", "tb/lfu_xbar_driver.sv",
+              "tb/lfu_egress_port.sv", "tb/lfu_ahb_master.sv", "tb/coniston_lfu_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=freeze_long", "+test=freeze_edge", "+test=link_phase",
+                 "+test=link_pulse", "+test=abort", "+test=credits", "+test=resets",
+                 "+test=reset_min +seed=1", "+test=ahb", "+test=random +seed=1",
+                 "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lfu_ref_model.sv",

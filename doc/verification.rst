@@ -1,0 +1,202 @@
+Coniston-LFU verification
+=========================
+
+The top-level testbench ``coniston_lfu_tb`` drives every port of
+``coniston_lfu`` and checks what comes out against a reference model written
+from *Coniston-LFU interface*. The model sees only the pins, so it checks the
+block as the switch sees it and never looks inside. It is built with Verilator
+(``--binary --timing``) and run by sign-off, once for each entry of
+``bench.plusargs`` in ``design.json``. A run ends with ``BENCH PASS``, or
+stops at its first error with ``BENCH FAIL`` and ``$error``.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/lfu_tb_pkg.sv``
+     - TLP type and flit contents, the knobs of the drivers, one random stream
+       per driver so that a seed gives the same run in any build
+   * - ``tb/lfu_xbar_driver.sv``
+     - Crossbar model of one port: TLPs of 1 to 258 flits with consistent
+       Fmt, Type and Length, idle cycles inside TLPs, ``valid`` held until
+       taken, the non-posted reservation rule (or a broken rule on request)
+   * - ``tb/lfu_egress_port.sv``
+     - Egress port model: ready patterns, keeps wholly accepted TLPs,
+       discards a TLP cut by a freeze or reset, returns credits and
+       acknowledges after a delay, reloads and syncs after every core reset
+   * - ``tb/lfu_ahb_master.sv``
+     - AHB-Lite master with pipelined transfers that follows the bus ready
+   * - ``model/lfu_ref_model.sv``
+     - Reference model and checker of every port, the completion stream, the
+       registers and the pass-through bus
+   * - ``tb/coniston_lfu_tb.sv``
+     - Clocks, resets, link pins, completion sink, pass-through source and the
+       runs
+
+The clocks follow the interface: ``core_clk`` at ``+period_ns``, ``hclk`` at a
+quarter of it with rising edges aligned, and ``ft_clk`` at the core period with
+its edges 0.3 of a period later. Link pins move at a chosen fraction of the
+period after a ``core_clk`` edge. Everything else the bench drives changes just
+after an edge, since a non-blocking assignment made from an ``initial`` process
+at the edge can reach the design's flops in that same edge under Verilator.
+
+What the model checks
+---------------------
+
+Each TLP that the unit accepts from the crossbar must end exactly once, in
+crossbar order: wholly accepted by the egress port, dropped by an abort
+(posted and completions), answered by one UR completion (non-posted), or lost
+to a core reset. Each egress flit is compared with the flit the crossbar sent,
+with ``class`` and ``poison`` on every flit and ``last_dw`` on the end flit.
+A UR completion is compared field by field with the table of the interface,
+including the port's ``COMPLETER_ID``.
+
+Every cycle the model also checks:
+
+* the credit rule at each start flit, and consumed counts and the next transmit
+  sequence number advanced at each whole acceptance;
+* ``xbar{p}_nph_avail`` and ``xbar{p}_npd_avail`` exactly, from the limit,
+  consumed count and held cost after the previous edge;
+* ``xbar{p}_ready`` low during a core reset and while unsynced, and not low
+  for 40 cycles while the queue has room and the head TLP has credits;
+* ``egr{p}_valid`` held with a stable flit until taken, low after a reset edge,
+  while unsynced, and from the sixth edge of a freeze until the resume, and
+  never idle for 40 cycles while a TLP is ready with credits;
+* freeze cycles at most 5 on every freeze, and resume cycles at most 7, or 9
+  after a one- or two-cycle pulse or a start flit taken in the 8 cycles before
+  the registered link-up;
+* the timeout window: no UR before ``64 * TIMEOUT`` cycles, and the state out
+  of FROZEN by ``64 * TIMEOUT + 70``;
+* ``xbar_cpl_*`` held until taken, and no UR without an aborted non-posted
+  TLP waiting;
+* every AHB transfer: response, wait states (none on writes, at least one on
+  reads), the two-cycle ERROR, ``ahb_hrdata`` at 0 outside a read's last cycle,
+  ``ahb_hreadyout`` low during ``hrst_n``, and the value of every register read;
+* ``fte_ctrl`` two edges behind ``ftw_ctrl``, ``fte_data`` on valid beats and
+  held otherwise.
+
+Register reads that cross into ``core_clk`` are checked against the values the
+model held in the cycles around the transfer. Counters are kept as a range,
+because the interface leaves some events free (a COUNTER_CLEAR landing, a
+replay boundary, a drop that only a later TLP shows).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``workload``
+     - All four ports in bypass at full rate (2000-cycle window), then all four
+       frozen for 700 cycles with arrivals continuing and a replay window of
+       1000 cycles while every port holds a backlog, then outages of every kind
+       with the port stalling 15% of the time. Gives the figures.
+   * - ``freeze_long``
+     - Review R1: a freeze cuts a 258-flit posted write after 100 flits while the
+       port holds ready low, non-posted TLPs queue behind it and the timeout
+       aborts them. A second drop in the middle of a replayed TLP with arrivals
+       continuing, and the same with the port stalling.
+   * - ``freeze_edge``
+     - S1 and S2: the end flit of a TLP taken on edge 3, 4 and 5 of a freeze at
+       three pin phases; snapshot read back. TLPs taken after the pin falls and
+       before the stop belong to the port.
+   * - ``link_phase``
+     - R2: the pin falls and rises at five phases of the clock on every port,
+       with traffic.
+   * - ``link_pulse``
+     - R3: one- and two-cycle pulses right after reset, at five phases, right
+       after a resume and inside a replay; a pulse after a freeze that ended in
+       ABORT. Tight credits, so a stale snapshot would overrun or stall.
+   * - ``abort``
+     - Six non-posted TLPs aborted on every port at once behind a slow crossbar,
+       with the completion grants checked for round robin; S4: a 4 KB write
+       cut and aborted twice, then posted traffic; TIMEOUT of 0, and TIMEOUT
+       written during an outage; arrivals in DOWN; link-up during ABORT; a
+       non-posted TLP cut in the middle; the timeout window read while it runs.
+   * - ``credits``
+     - S3: non-posted credits exhausted while posted TLPs and completions flow,
+       then a crossbar that breaks the reservation rule; the last posted header
+       credit with back-to-back TLPs; S4: a limit granted after the freeze edge
+       survives the resume; reload kinds and reserved kind sent while synced.
+   * - ``resets``
+     - R4, S5, S6: each reset alone in the middle of traffic with every interface
+       busy and an access in the first cycle after; core reset with the link up
+       and the sync held back across a link drop; ``hrst_n`` in a write data
+       phase, in a read wait state and with an address phase taken during it;
+       all three resets together.
+   * - ``reset_min``
+     - From a random state (seeded), each reset alone and all together at the
+       minimum length, then ``core_rst_n`` asserted in each of 12 cycles after
+       a COUNTER_CLEAR or TIMEOUT address phase.
+   * - ``ahb``
+     - Reset value of every register, RW patterns, RO and WO behaviour, every
+       ERROR case (size, alignment, unmapped), upper address bits, back-to-back
+       and SEQ transfers, counter clear, core-side accesses during a core reset,
+       pass-through resets.
+   * - ``random``
+     - Seeds 1 and 2: random classes, lengths, gaps, ready patterns, finite or
+       infinite credits, reserved and ignored update kinds, pulses and outages
+       clear of the timeout window, register reads and counter clears.
+
+``+max_errors=N`` lets a run go on past its first error, and ``+watchdog=N``
+sets its limit in cycles (200,000 by default).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Result on the current RTL
+   * - ``bypass_gbps``
+     - Flits taken by all four ports in 2000 cycles of bypass, times 128 bits
+     - 512
+   * - ``replay_gbps``
+     - The same over 1000 cycles of replay with every port holding at least 64
+       flits
+     - 512
+   * - ``freeze_cycles``
+     - Worst freeze in the run, counted as the interface defines it
+     - 4
+   * - ``resume_cycles``
+     - Worst resume under the 7-cycle limit's conditions
+     - 6
+
+All twelve runs take about 2.2 s together.
+
+Where the bench reads the specification
+---------------------------------------
+
+* Egress may be idle inside a TLP, as the crossbar stream may. A TLP counts as
+  unfinished only when a freeze or a core reset cut it, and the port sees that
+  when the next flit is a start flit.
+* A port leaves DOWN for RUN only once it is synced, as the plan and the
+  protocol model state.
+* The SNAP_QUEUE tail pointer may name the last flit written or the next free
+  one.
+* A posted TLP that sits complete at the head of a port in ABORT with its link
+  up, credits available and egress idle for 64 cycles is taken as dropped.
+
+What is not checked
+-------------------
+
+* The scan chains and ``scan_out``, which a script of their own covers.
+* That ``xbar{p}_ready`` falls exactly two cycles before the queue is full,
+  since it may also fall at any time.
+* The cycle at which ABORT starts inside its 70-cycle window, other than
+  through the state read back.
+* The held counts of PORT_STATUS and SNAP_QUEUE when TLPs arrive or leave near
+  the read or the freeze, and ``ahb_hrdata`` in the last cycle of an ERROR.
+* Counter wrap at 2^32.
+* Round robin of completions outside the directed case where every port holds
+  several non-posted TLPs behind a slow crossbar.

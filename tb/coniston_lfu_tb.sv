@@ -1,0 +1,1720 @@
+// Coniston-LFU top-level testbench
+`timescale 1ns/1ps
+module coniston_lfu_tb;
+  import lfu_tb_pkg::*;
+
+  // clocks, resets and test pins
+  real         period;
+  logic        core_clk;
+  logic        hclk;
+  logic        ft_clk;
+  logic        core_rst_n;
+  logic        hrst_n;
+  logic        ft_rst_n;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // per port
+  logic         xbar_valid     [PORTS];
+  logic [127:0] xbar_data      [PORTS];
+  logic         xbar_sop       [PORTS];
+  logic         xbar_eop       [PORTS];
+  logic [1:0]   xbar_class     [PORTS];
+  logic [1:0]   xbar_last_dw   [PORTS];
+  logic         xbar_poison    [PORTS];
+  logic         xbar_ready     [PORTS];
+  logic [7:0]   xbar_nph_avail [PORTS];
+  logic [11:0]  xbar_npd_avail [PORTS];
+  logic         egr_valid      [PORTS];
+  logic [127:0] egr_data       [PORTS];
+  logic         egr_sop        [PORTS];
+  logic         egr_eop        [PORTS];
+  logic [1:0]   egr_class      [PORTS];
+  logic [1:0]   egr_last_dw    [PORTS];
+  logic         egr_poison     [PORTS];
+  logic         egr_ready      [PORTS];
+  logic         upd_valid      [PORTS];
+  logic [3:0]   upd_kind       [PORTS];
+  logic [11:0]  upd_value      [PORTS];
+  logic         link_up        [PORTS];
+
+  // completions
+  logic         xbar_cpl_valid;
+  logic [127:0] xbar_cpl_data;
+  logic [1:0]   xbar_cpl_port;
+  logic         xbar_cpl_ready;
+
+  // AHB-Lite
+  logic         ahb_hsel;
+  logic [31:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  // pass-through
+  logic [511:0] ftw_data;
+  logic [7:0]   ftw_ctrl;
+  logic [511:0] fte_data;
+  logic [7:0]   fte_ctrl;
+
+  string test;
+  int    seed;
+
+  coniston_lfu dut (
+    .core_clk        (core_clk),
+    .hclk            (hclk),
+    .ft_clk          (ft_clk),
+    .core_rst_n      (core_rst_n),
+    .hrst_n          (hrst_n),
+    .ft_rst_n        (ft_rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    // port 0
+    .xbar0_valid     (xbar_valid[0]),
+    .xbar0_data      (xbar_data[0]),
+    .xbar0_sop       (xbar_sop[0]),
+    .xbar0_eop       (xbar_eop[0]),
+    .xbar0_class     (xbar_class[0]),
+    .xbar0_last_dw   (xbar_last_dw[0]),
+    .xbar0_poison    (xbar_poison[0]),
+    .xbar0_ready     (xbar_ready[0]),
+    .xbar0_nph_avail (xbar_nph_avail[0]),
+    .xbar0_npd_avail (xbar_npd_avail[0]),
+    .egr0_valid      (egr_valid[0]),
+    .egr0_data       (egr_data[0]),
+    .egr0_sop        (egr_sop[0]),
+    .egr0_eop        (egr_eop[0]),
+    .egr0_class      (egr_class[0]),
+    .egr0_last_dw    (egr_last_dw[0]),
+    .egr0_poison     (egr_poison[0]),
+    .egr0_ready      (egr_ready[0]),
+    .upd0_valid      (upd_valid[0]),
+    .upd0_kind       (upd_kind[0]),
+    .upd0_value      (upd_value[0]),
+    .link0_up        (link_up[0]),
+    // port 1
+    .xbar1_valid     (xbar_valid[1]),
+    .xbar1_data      (xbar_data[1]),
+    .xbar1_sop       (xbar_sop[1]),
+    .xbar1_eop       (xbar_eop[1]),
+    .xbar1_class     (xbar_class[1]),
+    .xbar1_last_dw   (xbar_last_dw[1]),
+    .xbar1_poison    (xbar_poison[1]),
+    .xbar1_ready     (xbar_ready[1]),
+    .xbar1_nph_avail (xbar_nph_avail[1]),
+    .xbar1_npd_avail (xbar_npd_avail[1]),
+    .egr1_valid      (egr_valid[1]),
+    .egr1_data       (egr_data[1]),
+    .egr1_sop        (egr_sop[1]),
+    .egr1_eop        (egr_eop[1]),
+    .egr1_class      (egr_class[1]),
+    .egr1_last_dw    (egr_last_dw[1]),
+    .egr1_poison     (egr_poison[1]),
+    .egr1_ready      (egr_ready[1]),
+    .upd1_valid      (upd_valid[1]),
+    .upd1_kind       (upd_kind[1]),
+    .upd1_value      (upd_value[1]),
+    .link1_up        (link_up[1]),
+    // port 2
+    .xbar2_valid     (xbar_valid[2]),
+    .xbar2_data      (xbar_data[2]),
+    .xbar2_sop       (xbar_sop[2]),
+    .xbar2_eop       (xbar_eop[2]),
+    .xbar2_class     (xbar_class[2]),
+    .xbar2_last_dw   (xbar_last_dw[2]),
+    .xbar2_poison    (xbar_poison[2]),
+    .xbar2_ready     (xbar_ready[2]),
+    .xbar2_nph_avail (xbar_nph_avail[2]),
+    .xbar2_npd_avail (xbar_npd_avail[2]),
+    .egr2_valid      (egr_valid[2]),
+    .egr2_data       (egr_data[2]),
+    .egr2_sop        (egr_sop[2]),
+    .egr2_eop        (egr_eop[2]),
+    .egr2_class      (egr_class[2]),
+    .egr2_last_dw    (egr_last_dw[2]),
+    .egr2_poison     (egr_poison[2]),
+    .egr2_ready      (egr_ready[2]),
+    .upd2_valid      (upd_valid[2]),
+    .upd2_kind       (upd_kind[2]),
+    .upd2_value      (upd_value[2]),
+    .link2_up        (link_up[2]),
+    // port 3
+    .xbar3_valid     (xbar_valid[3]),
+    .xbar3_data      (xbar_data[3]),
+    .xbar3_sop       (xbar_sop[3]),
+    .xbar3_eop       (xbar_eop[3]),
+    .xbar3_class     (xbar_class[3]),
+    .xbar3_last_dw   (xbar_last_dw[3]),
+    .xbar3_poison    (xbar_poison[3]),
+    .xbar3_ready     (xbar_ready[3]),
+    .xbar3_nph_avail (xbar_nph_avail[3]),
+    .xbar3_npd_avail (xbar_npd_avail[3]),
+    .egr3_valid      (egr_valid[3]),
+    .egr3_data       (egr_data[3]),
+    .egr3_sop        (egr_sop[3]),
+    .egr3_eop        (egr_eop[3]),
+    .egr3_class      (egr_class[3]),
+    .egr3_last_dw    (egr_last_dw[3]),
+    .egr3_poison     (egr_poison[3]),
+    .egr3_ready      (egr_ready[3]),
+    .upd3_valid      (upd_valid[3]),
+    .upd3_kind       (upd_kind[3]),
+    .upd3_value      (upd_value[3]),
+    .link3_up        (link_up[3]),
+    .xbar_cpl_valid  (xbar_cpl_valid),
+    .xbar_cpl_data   (xbar_cpl_data),
+    .xbar_cpl_port   (xbar_cpl_port),
+    .xbar_cpl_ready  (xbar_cpl_ready),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .ftw_data        (ftw_data),
+    .ftw_ctrl        (ftw_ctrl),
+    .fte_data        (fte_data),
+    .fte_ctrl        (fte_ctrl)
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    lfu_xbar_driver #(.PORT(p)) u_xbar (
+      .clk       (core_clk),
+      .valid     (xbar_valid[p]),
+      .data      (xbar_data[p]),
+      .sop       (xbar_sop[p]),
+      .eop       (xbar_eop[p]),
+      .tlp_class (xbar_class[p]),
+      .last_dw   (xbar_last_dw[p]),
+      .poison    (xbar_poison[p]),
+      .ready     (xbar_ready[p]),
+      .nph_avail (xbar_nph_avail[p]),
+      .npd_avail (xbar_npd_avail[p])
+    );
+
+    lfu_egress_port #(.PORT(p)) u_port (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .link      (link_up[p]),
+      .valid     (egr_valid[p]),
+      .data      (egr_data[p]),
+      .sop       (egr_sop[p]),
+      .eop       (egr_eop[p]),
+      .tlp_class (egr_class[p]),
+      .ready     (egr_ready[p]),
+      .upd_valid (upd_valid[p]),
+      .upd_kind  (upd_kind[p]),
+      .upd_value (upd_value[p])
+    );
+  end
+
+  lfu_ahb_master u_ahb (
+    .hclk   (hclk),
+    .hsel   (ahb_hsel),
+    .haddr  (ahb_haddr),
+    .htrans (ahb_htrans),
+    .hwrite (ahb_hwrite),
+    .hsize  (ahb_hsize),
+    .hburst (ahb_hburst),
+    .hprot  (ahb_hprot),
+    .hwdata (ahb_hwdata),
+    .hready (ahb_hready),
+    .hresp  (ahb_hresp),
+    .hrdata (ahb_hrdata)
+  );
+
+  // a single slave on the bus, except where a test plays another slave's ready
+  assign ahb_hready = ahb_force_hready ? 1'b1 : ahb_hreadyout;
+
+  lfu_ref_model u_model (
+    .core_clk       (core_clk),
+    .hclk           (hclk),
+    .ft_clk         (ft_clk),
+    .core_rst_n     (core_rst_n),
+    .hrst_n         (hrst_n),
+    .ft_rst_n       (ft_rst_n),
+    .link_pin       (link_up),
+    .xbar_valid     (xbar_valid),
+    .xbar_data      (xbar_data),
+    .xbar_sop       (xbar_sop),
+    .xbar_eop       (xbar_eop),
+    .xbar_class     (xbar_class),
+    .xbar_last_dw   (xbar_last_dw),
+    .xbar_poison    (xbar_poison),
+    .xbar_ready     (xbar_ready),
+    .xbar_nph_avail (xbar_nph_avail),
+    .xbar_npd_avail (xbar_npd_avail),
+    .egr_valid      (egr_valid),
+    .egr_data       (egr_data),
+    .egr_sop        (egr_sop),
+    .egr_eop        (egr_eop),
+    .egr_class      (egr_class),
+    .egr_last_dw    (egr_last_dw),
+    .egr_poison     (egr_poison),
+    .egr_ready      (egr_ready),
+    .upd_valid      (upd_valid),
+    .upd_kind       (upd_kind),
+    .upd_value      (upd_value),
+    .cpl_valid      (xbar_cpl_valid),
+    .cpl_data       (xbar_cpl_data),
+    .cpl_port       (xbar_cpl_port),
+    .cpl_ready      (xbar_cpl_ready),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .ftw_data       (ftw_data),
+    .ftw_ctrl       (ftw_ctrl),
+    .fte_data       (fte_data),
+    .fte_ctrl       (fte_ctrl)
+  );
+
+  // ------------------------------------------------------------------
+  // Clocks: hclk rises with every fourth core_clk edge, ft_clk is offset
+  // ------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.0;
+    core_clk = 0;
+    hclk     = 0;
+    forever begin
+      for (int phase = 0; phase < 4; phase++) begin
+        #(period / 2.0);
+        core_clk = 1;
+        if (phase == 0)
+          hclk = 1;
+        else if (phase == 2)
+          hclk = 0;
+        #(period / 2.0);
+        core_clk = 0;
+      end
+    end
+  end
+
+  initial begin
+    ft_clk = 0;
+    #(period * 0.8);
+    forever begin
+      ft_clk = 1;
+      #(period / 2.0);
+      ft_clk = 0;
+      #(period / 2.0);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Completion sink, pass-through source, scan inputs
+  // ------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    if (xbar_cpl_valid && xbar_cpl_ready && core_rst_n)
+      cpl_grant_port.push_back(int'(xbar_cpl_port));
+    xbar_cpl_ready <= random_range(STREAM_SINK, 0, 99) < cpl_ready_pct;
+    scan_in <= 16'(random_word(STREAM_SINK));
+  end
+
+  always @(posedge ft_clk) begin
+    logic [511:0] beat;
+    for (int i = 0; i < 16; i++)
+      beat[32 * i +: 32] = random_word(STREAM_FT);
+    ftw_data <= beat;
+    ftw_ctrl <= {7'(random_word(STREAM_FT)), 1'(random_range(STREAM_FT, 0, 99) < ft_valid_pct)};
+  end
+
+  // ------------------------------------------------------------------
+  // Helpers
+  // ------------------------------------------------------------------
+
+  localparam logic [31:0] ADDR_ID            = 32'h000;
+  localparam logic [31:0] ADDR_FREEZE_ENABLE = 32'h004;
+  localparam logic [31:0] ADDR_LINK_STATUS   = 32'h008;
+
+  function automatic logic [31:0] port_addr(int p, int offset);
+    return 32'h100 + 32'h80 * p + offset;
+  endfunction
+
+  localparam int TIMEOUT_REG  = 'h00;
+  localparam int COMPLETER    = 'h04;
+  localparam int PORT_STATUS  = 'h08;
+  localparam int COUNTER_CLR  = 'h0C;
+  localparam int COUNTER_BASE = 'h10;
+  localparam int SNAP_BASE    = 'h40;
+
+  // Signals driven from this process change just after the edge, because a
+  // non-blocking assignment made at the edge itself can reach the design's
+  // flops in the same edge under Verilator's scheduling.
+  task automatic set_core_reset(bit value);
+    #(0.05 * period);
+    core_rst_n = value;
+  endtask
+
+  task automatic set_h_reset(bit value);
+    #(0.05 * period);
+    hrst_n = value;
+  endtask
+
+  task automatic set_ft_reset(bit value);
+    #(0.05 * period);
+    ft_rst_n = value;
+  endtask
+
+  // returns on the hclk edge that takes an address phase
+  task automatic wait_address_phase();
+    do
+      @(posedge hclk);
+    while (!(ahb_hsel && ahb_htrans[1] && ahb_hready));
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic hcycles(int n);
+    repeat (n) @(posedge hclk);
+  endtask
+
+  // the pin moves at a fraction of the period after a core_clk edge
+  task automatic set_link(int p, bit value, real phase);
+    @(posedge core_clk);
+    #(phase * period);
+    link_up[p] = value;
+  endtask
+
+  task automatic pulse_link(int p, int width, real phase);
+    @(posedge core_clk);
+    #(phase * period);
+    link_up[p] = 0;
+    #(width * period);
+    link_up[p] = 1;
+  endtask
+
+  task automatic ahb_issue(bit write, logic [31:0] addr, logic [31:0] data,
+                           logic [2:0] size = 3'b010, logic [1:0] trans = 2'b10);
+    ahb_request_t request;
+    request.write = write;
+    request.addr  = addr;
+    request.data  = data;
+    request.size  = size;
+    request.trans = trans;
+    ahb_requests.push_back(request);
+  endtask
+
+  task automatic ahb_wait(output ahb_result_t result);
+    int guard;
+    guard = 0;
+    while (ahb_results.size() == 0) begin
+      @(posedge hclk);
+      guard++;
+      if (guard > 64) begin
+        fail("AHB transfer never completed");
+        result.data = 0;
+        result.error = 1;
+        return;
+      end
+    end
+    result = ahb_results.pop_front();
+  endtask
+
+  task automatic reg_write(logic [31:0] addr, logic [31:0] data, bit want_error = 0);
+    ahb_result_t result;
+    ahb_issue(1, addr, data);
+    ahb_wait(result);
+    if (result.error != want_error)
+      fail($sformatf("write to 0x%03h ended with error %0d", addr, result.error));
+  endtask
+
+  task automatic reg_read(logic [31:0] addr, output logic [31:0] data, input bit want_error = 0);
+    ahb_result_t result;
+    ahb_issue(0, addr, 0);
+    ahb_wait(result);
+    if (result.error != want_error)
+      fail($sformatf("read of 0x%03h ended with error %0d", addr, result.error));
+    data = result.data;
+  endtask
+
+  task automatic reg_touch(logic [31:0] addr);
+    logic [31:0] value;
+    reg_read(addr, value);
+  endtask
+
+  task automatic expect_state(int p, int want);
+    logic [31:0] value;
+    reg_read(port_addr(p, PORT_STATUS), value);
+    if (int'(value[2:0]) != want)
+      fail($sformatf("port %0d is in state %0d, expected %0d", p, value[2:0], want));
+  endtask
+
+  task automatic expect_not_state(int p, int unwanted);
+    logic [31:0] value;
+    reg_read(port_addr(p, PORT_STATUS), value);
+    if (int'(value[2:0]) == unwanted)
+      fail($sformatf("port %0d is still in state %0d", p, unwanted));
+  endtask
+
+  task automatic read_counters(int p);
+    for (int i = 0; i < 6; i++)
+      reg_touch(port_addr(p, COUNTER_BASE + 4 * i));
+  endtask
+
+  task automatic read_snapshot(int p);
+    for (int i = 0; i < 8; i++)
+      reg_touch(port_addr(p, SNAP_BASE + 4 * i));
+  endtask
+
+  task automatic read_port(int p);
+    reg_touch(port_addr(p, PORT_STATUS));
+    read_counters(p);
+    read_snapshot(p);
+  endtask
+
+  task automatic send(int p, tlp_t tlp);
+    xbar_todo[p].push_back(tlp);
+  endtask
+
+  function automatic tlp_t posted(int p, int length_dw);
+    return make_tlp(STREAM_TEST, p, 2'd0, 0, length_dw, length_dw > 64, 0, 0);
+  endfunction
+
+  function automatic tlp_t max_write(int p);
+    return make_tlp(STREAM_TEST, p, 2'd0, 0, 1024, 1, 1, 0);
+  endfunction
+
+  function automatic tlp_t read_request(int p, int length_dw);
+    return make_tlp(STREAM_TEST, p, 2'd1, 2, length_dw, random_range(STREAM_TEST, 0, 1), 0, 0);
+  endfunction
+
+  function automatic tlp_t completion(int p, int length_dw);
+    return make_tlp(STREAM_TEST, p, 2'd2, 6, length_dw, 0, 0, 0);
+  endfunction
+
+  task automatic wait_flits(int p, int count, int limit = 5000);
+    int unsigned target;
+    target = port_flits[p] + count;
+    for (int i = 0; i < limit && port_flits[p] < target; i++)
+      @(posedge core_clk);
+    if (port_flits[p] < target)
+      fail($sformatf("port %0d took %0d of %0d flits", p, count - (target - port_flits[p]), count));
+  endtask
+
+  task automatic wait_sent(int p, int limit = 20000);
+    for (int i = 0; i < limit && (xbar_todo[p].size() > 0 || xbar_busy[p]); i++)
+      @(posedge core_clk);
+    if (xbar_todo[p].size() > 0 || xbar_busy[p])
+      fail($sformatf("crossbar of port %0d could not send its TLPs", p));
+  endtask
+
+  task automatic wait_resolved(int p, int limit = 20000);
+    wait_sent(p, limit);
+    for (int i = 0; i < limit && model_unresolved[p] > 0; i++)
+      @(posedge core_clk);
+    if (model_unresolved[p] > 0)
+      fail($sformatf("port %0d still holds %0d TLPs", p, model_unresolved[p]));
+  endtask
+
+  task automatic wait_state(int p, int want, int limit = 2000);
+    for (int i = 0; i < limit && model_state[p] != want; i++)
+      @(posedge core_clk);
+    if (model_state[p] != want)
+      fail($sformatf("port %0d did not reach state %0d", p, want));
+  endtask
+
+  task automatic wait_urs(int p, int unsigned target, int limit = 5000);
+    for (int i = 0; i < limit && model_urs[p] < target; i++)
+      @(posedge core_clk);
+    if (model_urs[p] < target)
+      fail($sformatf("port %0d answered %0d of %0d non-posted TLPs", p, model_urs[p], target));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reset and start-up
+  // ------------------------------------------------------------------
+
+  task automatic defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      xbar_auto[p]      = 0;
+      xbar_gap_pct[p]   = 0;
+      xbar_np_pct[p]    = 15;
+      xbar_cpl_pct[p]   = 15;
+      xbar_length[p]    = 1;
+      xbar_break_np[p]  = 0;
+      port_ready_pct[p]       = 100;
+      port_ready_down_low[p]  = 0;
+      port_ready_force_low[p] = 0;
+      port_infinite[p]        = 1;
+      port_return_np[p]       = 1;
+      port_return_delay[p]    = 8;
+      port_sync_delay[p]      = random_range(STREAM_TEST, 0, 20);
+      port_upd_in_reset[p]    = 0;
+      port_noise_pct[p]       = 0;
+      port_initial[p]         = '{64, 1024, 32, 256, 64, 1024};
+      link_up[p]              = 0;
+    end
+    cpl_ready_pct    = 100;
+    ft_valid_pct     = 50;
+    ahb_force_hready = 0;
+    ahb_idle_select  = 1;
+  endtask
+
+  // All three resets together, then released on their own clocks
+  task automatic power_on();
+    core_rst_n = 0;
+    hrst_n     = 0;
+    ft_rst_n   = 0;
+    scan_en    = 0;
+    cycles(12);
+    fork
+      begin @(posedge core_clk); set_core_reset(1); end
+      begin @(posedge hclk); set_h_reset(1); end
+      begin @(posedge ft_clk); set_ft_reset(1); end
+    join
+  endtask
+
+  task automatic links_up();
+    fork
+      set_link(0, 1, 0.15);
+      set_link(1, 1, 0.40);
+      set_link(2, 1, 0.65);
+      set_link(3, 1, 0.90);
+    join
+    for (int p = 0; p < PORTS; p++)
+      wait_state(p, 0, 400);
+  endtask
+
+  task automatic bring_up();
+    power_on();
+    links_up();
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge core_clk);
+    set_core_reset(0);
+    repeat (length) @(posedge core_clk);
+    set_core_reset(1);
+  endtask
+
+  task automatic h_reset(int length);
+    @(posedge hclk);
+    set_h_reset(0);
+    repeat (length) @(posedge hclk);
+    set_h_reset(1);
+  endtask
+
+  task automatic ft_reset(int length);
+    @(posedge ft_clk);
+    set_ft_reset(0);
+    repeat (length) @(posedge ft_clk);
+    set_ft_reset(1);
+  endtask
+
+  task automatic traffic(bit on);
+    for (int p = 0; p < PORTS; p++)
+      xbar_auto[p] = on;
+  endtask
+
+  // After a core reset: ports synced and running again
+  task automatic recover();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!link_up[p])
+        set_link(p, 1, 0.3);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_state(p, 0, 600);
+  endtask
+
+  // Stop traffic, let everything resolve and read every counter exactly
+  task automatic finish_run();
+    traffic(0);
+    cpl_ready_pct = 100;
+    for (int p = 0; p < PORTS; p++) begin
+      port_ready_force_low[p] = 0;
+      port_ready_script[p].delete();
+      xbar_break_np[p] = 0;
+      if (!link_up[p])
+        set_link(p, 1, 0.5);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_sent(p);
+    // A posted TLP that reaches the port settles any drop the model has not
+    // yet seen. One that arrives while an abort walk still runs is dropped as
+    // well, so the next one is sent after it.
+    for (int p = 0; p < PORTS; p++) begin
+      int unsigned delivered;
+      for (int round = 0; round < 4; round++) begin
+        delivered = model_delivered[p];
+        send(p, posted(p, 4));
+        wait_sent(p);
+        for (int i = 0; i < 3000 && model_delivered[p] == delivered; i++)
+          @(posedge core_clk);
+        if (model_delivered[p] != delivered)
+          break;
+      end
+      wait_resolved(p);
+    end
+    cycles(40);
+    reg_touch(ADDR_LINK_STATUS);
+    for (int p = 0; p < PORTS; p++)
+      read_port(p);
+    if (freezes_seen > 0)
+      $display("FIGURE freeze_cycles %0d", worst_freeze);
+    if (resumes_seen > 0)
+      $display("FIGURE resume_cycles %0d", worst_resume);
+    if (worst_late_resume > 0)
+      $display("resume after a link pulse or a late start flit: worst %0d cycles",
+               worst_late_resume);
+    $display("run %s: %0d freezes, %0d resumes, %0d core cycles", test, freezes_seen,
+             resumes_seen, core_cycle);
+    for (int p = 0; p < PORTS; p++)
+      $display("port %0d: %0d TLPs taken, %0d discarded, %0d URs, %0d drops", p,
+               port_taken[p], port_discarded[p], model_urs[p], model_drops[p]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+
+  real bypass_gbps;
+  real replay_gbps;
+
+  // processes of a run that are still going
+  int  running;
+
+  // egress flits of all ports over a window, in Gb/s
+  task automatic measure(int window, output real gbps);
+    int unsigned start [PORTS];
+    int unsigned total;
+    for (int p = 0; p < PORTS; p++)
+      start[p] = port_flits[p];
+    cycles(window);
+    total = 0;
+    for (int p = 0; p < PORTS; p++)
+      total += port_flits[p] - start[p];
+    gbps = real'(total) * 128.0 / (real'(window) * period);
+  endtask
+
+  task automatic check_backlog(int flits, string where);
+    for (int p = 0; p < PORTS; p++)
+      if (model_queued[p] < flits)
+        fail($sformatf("port %0d has only %0d flits queued %s", p, model_queued[p], where));
+  endtask
+
+  // Full-rate bypass, then a freeze of every port and a replay with arrivals
+  // continuing, then a mix of outages for the power activity.
+  task automatic test_workload();
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      xbar_np_pct[p]  = 10;
+      xbar_cpl_pct[p] = 20;
+      xbar_length[p]  = 1;
+    end
+    traffic(1);
+    cycles(300);
+    measure(2000, bypass_gbps);
+
+    fork
+      set_link(0, 0, 0.20);
+      set_link(1, 0, 0.45);
+      set_link(2, 0, 0.70);
+      set_link(3, 0, 0.95);
+    join
+    cycles(700);
+    fork
+      set_link(0, 1, 0.30);
+      set_link(1, 1, 0.55);
+      set_link(2, 1, 0.80);
+      set_link(3, 1, 0.05);
+    join
+    cycles(20);
+    check_backlog(128, "at the start of the replay window");
+    measure(1000, replay_gbps);
+    check_backlog(64, "at the end of the replay window");
+    $display("FIGURE bypass_gbps %0.1f", bypass_gbps);
+    $display("FIGURE replay_gbps %0.1f", replay_gbps);
+
+    // outages of every kind at a representative rate
+    for (int p = 0; p < PORTS; p++)
+      port_ready_pct[p] = 85;
+    reg_write(port_addr(2, TIMEOUT_REG), 2);
+    reg_write(port_addr(2, COMPLETER), 32'h0000_1A2B);
+    fork
+      begin
+        set_link(2, 0, 0.35);
+        cycles(400);
+        set_link(2, 1, 0.35);
+      end
+      begin
+        cycles(100);
+        set_link(0, 0, 0.6);
+        cycles(150);
+        set_link(0, 1, 0.1);
+      end
+      begin
+        cycles(50);
+        pulse_link(3, 1, 0.5);
+        cycles(200);
+        pulse_link(3, 2, 0.2);
+      end
+      begin
+        cycles(250);
+        set_link(1, 0, 0.8);
+        cycles(60);
+        set_link(1, 1, 0.8);
+      end
+    join
+    cycles(500);
+  endtask
+
+  // R1: a freeze cuts a maximum TLP while the port holds ready low, the
+  // timeout aborts it with non-posted TLPs behind; then a second drop in the
+  // middle of a replayed TLP.
+  task automatic test_freeze_long();
+    bring_up();
+    reg_write(port_addr(0, TIMEOUT_REG), 2);
+    reg_write(port_addr(0, COMPLETER), 32'h0000_BEEF);
+    port_ready_down_low[0] = 1;
+    send(0, max_write(0));
+    send(0, read_request(0, 16));
+    send(0, completion(0, 8));
+    send(0, make_tlp(STREAM_TEST, 0, 2'd1, 2, 1024, 1, 0, 0));
+    send(0, make_tlp(STREAM_TEST, 0, 2'd1, 3, 1, 0, 0, 0));
+    send(0, make_tlp(STREAM_TEST, 0, 2'd3, 0, 2, 0, 0, 1));
+    wait_flits(0, 100);
+    set_link(0, 0, 0.4);
+    wait_urs(0, 2, 2000);
+    wait_sent(0);
+    cycles(60);
+    expect_state(0, 4);
+    read_port(0);
+    set_link(0, 1, 0.7);
+    cycles(20);
+    send(0, max_write(0));
+    send(0, read_request(0, 4));
+    wait_resolved(0);
+
+    // second drop in the middle of a replayed TLP, arrivals continuing
+    xbar_auto[1]    = 1;
+    xbar_length[1]  = 2;
+    xbar_gap_pct[1] = 30;
+    xbar_np_pct[1]  = 10;
+    cycles(300);
+    set_link(1, 0, 0.3);
+    cycles(300);
+    set_link(1, 1, 0.6);
+    wait_flits(1, 40);
+    set_link(1, 0, 0.1);
+    cycles(200);
+    expect_state(1, 1);
+    read_snapshot(1);
+    set_link(1, 1, 0.9);
+    cycles(200);
+
+    // the same with the port stalling mid-replay
+    xbar_auto[2]      = 1;
+    xbar_length[2]    = 2;
+    port_ready_pct[2] = 40;
+    cycles(200);
+    set_link(2, 0, 0.5);
+    cycles(250);
+    set_link(2, 1, 0.5);
+    wait_flits(2, 20);
+    pulse_link(2, 2, 0.7);
+    wait_flits(2, 30);
+    set_link(2, 0, 0.3);
+    cycles(100);
+    set_link(2, 1, 0.3);
+    cycles(400);
+  endtask
+
+  // S1 and S2: end flits taken on the edges around the snapshot load, and
+  // TLPs taken between the pin's fall and the egress stop.
+  task automatic test_freeze_edge();
+    real phases [3] = '{0.1, 0.5, 0.9};
+    bring_up();
+    for (int edge_number = 3; edge_number <= 5; edge_number++) begin
+      foreach (phases[k]) begin
+        port_ready_force_low[2] = 1;
+        cycles(4);
+        send(2, posted(2, 12));
+        send(2, read_request(2, 1));
+        send(2, posted(2, 6));
+        while (!(egr_valid[2] && egr_sop[2]))
+          @(posedge core_clk);
+        #(0.1 * period);
+        for (int i = 0; i < 3; i++)
+          port_ready_script[2].push_back(1);
+        wait_flits(2, 3, 50);
+        cycles(2);
+
+        // edge X is now; the pin falls within the next cycle, so edge 1 is X + 1
+        @(posedge core_clk);
+        #(0.05 * period);
+        for (int i = 0; i < edge_number - 2; i++)
+          port_ready_script[2].push_back(0);
+        port_ready_script[2].push_back(1);
+        for (int i = 0; i < 4; i++)
+          port_ready_script[2].push_back(0);
+        #((phases[k] - 0.05) * period);
+        link_up[2] = 0;
+        cycles(30);
+        expect_state(2, 1);
+        read_snapshot(2);
+        port_ready_force_low[2] = 0;
+        set_link(2, 1, phases[k]);
+        wait_resolved(2);
+        cycles(10);
+      end
+    end
+    read_counters(2);
+
+    // TLPs the port takes after the pin falls are its own
+    xbar_auto[3]   = 1;
+    xbar_length[3] = 0;
+    xbar_np_pct[3] = 20;
+    foreach (phases[k]) begin
+      cycles(100);
+      set_link(3, 0, phases[k]);
+      cycles(40);
+      read_snapshot(3);
+      set_link(3, 1, phases[k]);
+      cycles(60);
+    end
+    xbar_auto[3] = 0;
+    read_counters(3);
+  endtask
+
+  // R2: the pin changes at several phases of the clock, on every port
+  task automatic test_link_phase();
+    real phases [5] = '{0.02, 0.25, 0.5, 0.75, 0.98};
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      xbar_gap_pct[p]   = 10;
+      port_ready_pct[p] = 90;
+    end
+    traffic(1);
+    cycles(200);
+    for (int round = 0; round < 5; round++) begin
+      running = PORTS;
+      for (int p = 0; p < PORTS; p++)
+        fork
+          automatic int q = p;
+          begin
+            cycles(q * 3 + round);
+            set_link(q, 0, phases[(round + q) % 5]);
+            cycles(60 + 17 * q);
+            set_link(q, 1, phases[(round + 2 * q) % 5]);
+            running--;
+          end
+        join_none
+      while (running > 0)
+        cycles(1);
+      cycles(150);
+    end
+    for (int p = 0; p < PORTS; p++)
+      read_port(p);
+  endtask
+
+  // R3: one- and two-cycle pulses, first after reset, then after earlier
+  // freezes, with tight credits so that a stale snapshot shows.
+  task automatic test_link_pulse();
+    for (int p = 0; p < PORTS; p++) begin
+      port_infinite[p]     = 0;
+      port_initial[p]      = '{16, 300, 8, 64, 16, 300};
+      port_return_delay[p] = 30;
+      xbar_length[p]       = p == 0 ? 0 : 1;
+      xbar_gap_pct[p]      = 20;
+    end
+    bring_up();
+    traffic(1);
+    cycles(50);
+    fork
+      pulse_link(0, 1, 0.1);
+      pulse_link(1, 2, 0.3);
+      pulse_link(2, 1, 0.6);
+      pulse_link(3, 2, 0.9);
+    join
+    cycles(100);
+    for (int p = 0; p < PORTS; p++)
+      read_snapshot(p);
+    for (int width = 1; width <= 2; width++)
+      for (int k = 0; k < 5; k++) begin
+        pulse_link((width + k) % 4, width, 0.1 + 0.2 * k);
+        cycles(60 + 7 * k);
+      end
+
+    // a freeze that ends in ABORT must not leave its snapshot for a later pulse
+    xbar_auto[0] = 0;
+    wait_resolved(0);
+    reg_write(port_addr(0, TIMEOUT_REG), 1);
+    set_link(0, 0, 0.4);
+    cycles(64 + 70 + 40);
+    set_link(0, 1, 0.4);
+    wait_state(0, 0, 400);
+    send(0, posted(0, 4));
+    wait_resolved(0);
+    pulse_link(0, 1, 0.6);
+    cycles(40);
+    read_snapshot(0);
+    send(0, posted(0, 8));
+    wait_resolved(0);
+    pulse_link(0, 2, 0.3);
+    cycles(40);
+    read_snapshot(0);
+    reg_write(port_addr(0, TIMEOUT_REG), 32'h400);
+    xbar_auto[0] = 1;
+
+    // a pulse right after a resume, and one in the middle of a replay
+    for (int p = 0; p < PORTS; p++) begin
+      set_link(p, 0, 0.5);
+      cycles(150);
+      set_link(p, 1, 0.5);
+      cycles(2 + p);
+      pulse_link(p, 1 + p % 2, 0.25 * p);
+      cycles(30);
+      pulse_link(p, 2 - p % 2, 0.7);
+      cycles(100);
+      read_snapshot(p);
+    end
+    cycles(200);
+  endtask
+
+  // Timeouts and aborts: UR fields, round robin, the 4 KB write cut twice,
+  // TIMEOUT written during an outage, arrivals in DOWN, link-up in ABORT.
+  task automatic test_abort();
+    int unsigned urs_before [PORTS];
+    int          grants_before;
+    port_infinite[1]     = 0;
+    port_initial[1]      = '{8, 300, 32, 512, 32, 512};
+    port_return_delay[1] = 20;
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(port_addr(p, COMPLETER), 32'(random_word(STREAM_TEST)));
+      reg_write(port_addr(p, TIMEOUT_REG), 1);
+    end
+
+    // every port aborts six non-posted TLPs at once behind a slow crossbar
+    cpl_ready_pct = 8;
+    fork
+      set_link(0, 0, 0.1);
+      set_link(1, 0, 0.3);
+      set_link(2, 0, 0.5);
+      set_link(3, 0, 0.7);
+    join
+    grants_before = cpl_grant_port.size();
+    for (int p = 0; p < PORTS; p++) begin
+      urs_before[p] = model_urs[p];
+      for (int i = 0; i < 6; i++) begin
+        send(p, read_request(p, random_range(STREAM_TEST, 1, 1024)));
+        if (i % 2 == 0)
+          send(p, posted(p, random_range(STREAM_TEST, 1, 256)));
+        if (i % 3 == 0)
+          send(p, completion(p, random_range(STREAM_TEST, 1, 64)));
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_urs(p, urs_before[p] + 6, 8000);
+    for (int i = grants_before + 4; i + 3 < grants_before + 20; i++) begin
+      bit [3:0] seen;
+      seen = 0;
+      for (int k = 0; k < 4; k++)
+        seen[cpl_grant_port[i + k]] = 1;
+      if (seen != 4'hF)
+        fail($sformatf("completion grants %0d to %0d are not round robin", i, i + 3));
+    end
+    cpl_ready_pct = 100;
+    for (int p = 0; p < PORTS; p++)
+      read_port(p);
+    links_up();
+
+    // S4: a 4 KB posted write cut by a freeze and aborted, twice
+    for (int round = 0; round < 2; round++) begin
+      send(1, max_write(1));
+      wait_flits(1, 60);
+      set_link(1, 0, 0.5);
+      cycles(64 + 70 + 60);
+      expect_not_state(1, 1);
+      set_link(1, 1, 0.5);
+      cycles(30);
+    end
+    for (int i = 0; i < 3; i++)
+      send(1, max_write(1));
+    wait_resolved(1, 3000);
+    read_counters(1);
+
+    // TIMEOUT of 0 never aborts; a write during the outage takes effect
+    reg_write(port_addr(3, TIMEOUT_REG), 0);
+    set_link(3, 0, 0.2);
+    send(3, read_request(3, 8));
+    send(3, posted(3, 8));
+    cycles(1000);
+    expect_state(3, 1);
+    urs_before[3] = model_urs[3];
+    reg_write(port_addr(3, TIMEOUT_REG), 1);
+    cycles(90);
+    expect_not_state(3, 1);
+    wait_urs(3, urs_before[3] + 1);
+    set_link(3, 1, 0.2);
+
+    // arrivals in DOWN, then a link-up while the walk waits for the crossbar
+    set_link(2, 0, 0.6);
+    cycles(250);
+    expect_state(2, 4);
+    send(2, read_request(2, 2));
+    send(2, posted(2, 2));
+    wait_urs(2, model_urs[2] + 1);
+    cycles(30);
+    expect_state(2, 4);
+    cpl_ready_pct = 0;
+    for (int i = 0; i < 4; i++)
+      send(2, read_request(2, 4));
+    wait_sent(2);
+    set_link(2, 1, 0.6);
+    cycles(40);
+    expect_state(2, 3);
+    cpl_ready_pct = 100;
+    wait_resolved(2);
+    send(2, posted(2, 32));
+    wait_resolved(2);
+
+    // a non-posted TLP cut in the middle by the freeze, then aborted
+    wait_resolved(0);
+    port_ready_force_low[0] = 1;
+    send(0, make_tlp(STREAM_TEST, 0, 2'd1, 5, 2, 1, 0, 0));
+    while (!(egr_valid[0] && egr_sop[0]))
+      @(posedge core_clk);
+    #(0.1 * period);
+    port_ready_script[0].push_back(1);
+    wait_flits(0, 1, 50);
+    reg_write(port_addr(0, TIMEOUT_REG), 1);
+    urs_before[0] = model_urs[0];
+    set_link(0, 0, 0.5);
+    wait_urs(0, urs_before[0] + 1, 1000);
+    port_ready_force_low[0] = 0;
+    set_link(0, 1, 0.5);
+    wait_state(0, 0, 400);
+    read_port(0);
+
+    // the timeout window, read while it runs
+    reg_write(port_addr(0, TIMEOUT_REG), 3);
+    set_link(0, 0, 0.5);
+    send(0, read_request(0, 1));
+    cycles(150);
+    expect_state(0, 1);
+    cycles(192 + 70 - 150 + 20);
+    expect_not_state(0, 1);
+    set_link(0, 1, 0.5);
+    wait_resolved(0);
+  endtask
+
+  // S3 and S4: non-posted credits exhausted, rule broken, a limit granted
+  // during a freeze, reload kinds ignored while synced.
+  task automatic test_credits();
+    int unsigned delivered_start;
+    port_infinite[0]  = 0;
+    port_initial[0]   = '{64, 1024, 4, 8, 64, 1024};
+    port_return_np[0] = 0;
+    for (int p = 1; p < PORTS; p++) begin
+      port_infinite[p]     = 0;
+      port_initial[p]      = '{24, 400, 12, 64, 24, 400};
+      port_return_delay[p] = 40;
+      port_ready_pct[p]    = 70;
+    end
+    port_initial[2] = '{24, 64, 12, 64, 24, 400};
+    port_noise_pct[3] = 10;
+    port_initial[1][0]   = 1;
+    port_return_delay[1] = 60;
+    port_ready_pct[1]    = 100;
+    bring_up();
+
+    // one posted header credit and two 1-flit posted TLPs back to back
+    send(1, posted(1, 1));
+    send(1, posted(1, 1));
+    send(1, posted(1, 1));
+    wait_resolved(1, 1000);
+
+    // posted and completions keep flowing with no non-posted credit left
+    xbar_np_pct[0]  = 40;
+    xbar_cpl_pct[0] = 30;
+    xbar_length[0]  = 0;
+    for (int p = 0; p < PORTS; p++)
+      xbar_auto[p] = p != 2;
+    cycles(1000);
+    delivered_start = model_delivered[0];
+    cycles(1000);
+    if (model_delivered[0] - delivered_start < 100)
+      fail($sformatf("port 0 passed only %0d TLPs with non-posted credits exhausted",
+                     model_delivered[0] - delivered_start));
+    port_return_np[0] = 1;
+    port_grant[0][2] = 16;
+    port_grant[0][3] = 64;
+    cycles(500);
+
+    // a crossbar that breaks the reservation rule: the TLP waits at the head
+    port_return_np[0] = 0;
+    cycles(600);
+    xbar_break_np[0] = 1;
+    cycles(300);
+    port_grant[0][2] = 8;
+    port_grant[0][3] = 32;
+    xbar_break_np[0] = 0;
+    port_return_np[0] = 1;
+    cycles(400);
+
+    // S4: a limit granted after the freeze edge survives the resume
+    wait_resolved(2);
+    set_link(2, 0, 0.4);
+    cycles(20);
+    send(2, max_write(2));
+    send(2, posted(2, 200));
+    cycles(40);
+    port_grant[2][1] = 600;
+    cycles(40);
+    read_snapshot(2);
+    set_link(2, 1, 0.4);
+    wait_resolved(2, 2000);
+
+    // snapshot read back in the middle of traffic
+    set_link(1, 0, 0.8);
+    cycles(30);
+    read_snapshot(1);
+    reg_touch(port_addr(1, PORT_STATUS));
+    set_link(1, 1, 0.8);
+    cycles(300);
+    for (int p = 0; p < PORTS; p++)
+      read_port(p);
+  endtask
+
+  // R4, S5 and S6: each reset alone in the middle of traffic, with every
+  // interface busy, and an access in the first cycle after it ends.
+  task automatic test_resets();
+    ahb_result_t result;
+    logic [31:0] value;
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      port_ready_pct[p]    = 80;
+      port_upd_in_reset[p] = 1;
+      port_sync_delay[p]   = p < 2 ? 0 : 5 * p;
+      xbar_gap_pct[p]      = 5;
+    end
+    reg_write(port_addr(3, TIMEOUT_REG), 1);
+    traffic(1);
+    cycles(300);
+
+    // core reset alone, links up, an abort running on port 3
+    set_link(3, 0, 0.5);
+    cycles(150);
+    for (int round = 0; round < 3; round++) begin
+      // line the release up with an hclk edge so the next read is in the first cycle
+      @(posedge hclk);
+      set_core_reset(0);
+      ahb_issue(0, port_addr(round, COUNTER_BASE + 20), 0);
+      cycles(8 + 4 * round);
+      #(0.1 * period);
+      ahb_issue(0, port_addr(round, PORT_STATUS), 0);
+      @(posedge hclk);
+      set_core_reset(1);
+      ahb_wait(result);
+      if (!result.error)
+        fail("core-side read during a core reset ended with OKAY");
+      ahb_wait(result);
+      if (result.error)
+        fail("core-side read in the first cycle after a core reset ended with ERROR");
+      if (round == 0)
+        set_link(3, 1, 0.5);
+      recover();
+      cycles(300);
+    end
+
+    // sync held back while the link drops and comes back: the port stays in DOWN
+    port_upd_in_reset[1] = 0;
+    port_sync_delay[1]   = 300;
+    core_reset(8);
+    cycles(40);
+    expect_state(1, 4);
+    set_link(1, 0, 0.3);
+    cycles(30);
+    set_link(1, 1, 0.7);
+    cycles(30);
+    expect_state(1, 4);
+    wait_state(1, 0, 600);
+    recover();
+    port_sync_delay[1] = 0;
+    cycles(300);
+
+    // a freeze after the reload shows the credits and sequence numbers carried on
+    fork
+      pulse_link(0, 1, 0.2);
+      pulse_link(1, 2, 0.4);
+      pulse_link(2, 1, 0.6);
+      pulse_link(3, 2, 0.8);
+    join
+    cycles(60);
+    for (int p = 0; p < PORTS; p++)
+      read_port(p);
+
+    // hrst_n in a write data phase: ERROR afterwards, not performed
+    ahb_issue(1, port_addr(0, TIMEOUT_REG), 32'h1234);
+    wait_address_phase();
+    set_h_reset(0);
+    hcycles(3);
+    set_h_reset(1);
+    ahb_wait(result);
+    if (!result.error)
+      fail("a write that met hrst_n ended with OKAY");
+    reg_read(port_addr(0, TIMEOUT_REG), value);
+
+    // hrst_n in a read wait state, with the next transfer waiting through the reset
+    ahb_issue(0, port_addr(1, COUNTER_BASE), 0);
+    wait_address_phase();
+    set_h_reset(0);
+    hcycles(2);
+    ahb_issue(1, ADDR_FREEZE_ENABLE, 32'h5);
+    set_h_reset(1);
+    ahb_wait(result);
+    if (!result.error)
+      fail("a read that met hrst_n ended with OKAY");
+    ahb_wait(result);
+    if (result.error)
+      fail("the write after a pending ERROR ended with ERROR");
+    reg_write(ADDR_FREEZE_ENABLE, 32'hF);
+
+    // no transfer pending: an address phase in the first cycle after hrst_n is performed
+    @(posedge hclk);
+    set_h_reset(0);
+    ahb_issue(1, port_addr(2, COMPLETER), 32'h77);
+    hcycles(2);
+    set_h_reset(1);
+    ahb_wait(result);
+    if (result.error)
+      fail("a write in the first cycle after hrst_n ended with ERROR");
+    reg_read(port_addr(2, COMPLETER), value);
+
+    // an address phase taken during hrst_n while another slave drives ahb_hready
+    @(posedge hclk);
+    set_h_reset(0);
+    ahb_issue(1, port_addr(1, COMPLETER), 32'h5555);
+    @(posedge hclk);
+    #(0.05 * period);
+    ahb_force_hready = 1;
+    @(posedge hclk);
+    #(0.05 * period);
+    ahb_force_hready = 0;
+    hcycles(2);
+    set_h_reset(1);
+    ahb_wait(result);
+    if (!result.error)
+      fail("a transfer taken during hrst_n ended with OKAY");
+    reg_read(port_addr(1, COMPLETER), value);
+
+    // ft_rst_n alone, with a valid beat in the first cycle after it
+    ft_valid_pct = 100;
+    ft_reset(3);
+    repeat (4) @(posedge ft_clk);
+    ft_valid_pct = 50;
+
+    // all three together in the middle of traffic
+    fork
+      core_reset(10);
+      h_reset(3);
+      ft_reset(4);
+    join
+    recover();
+    cycles(300);
+    for (int p = 0; p < PORTS; p++)
+      read_port(p);
+  endtask
+
+  // Random start state, then the resets at their minimum lengths, alone and
+  // together, and core_rst_n in each cycle of an hclk to core_clk transfer.
+  task automatic random_state(int length);
+    for (int p = 0; p < PORTS; p++) begin
+      xbar_auto[p]      = 1;
+      xbar_length[p]    = random_range(STREAM_TEST, 0, 2);
+      xbar_gap_pct[p]   = random_range(STREAM_TEST, 0, 50);
+      port_ready_pct[p] = random_range(STREAM_TEST, 40, 100);
+    end
+    cpl_ready_pct = random_range(STREAM_TEST, 30, 100);
+    for (int i = 0; i < length; i += 50) begin
+      int p;
+      p = random_range(STREAM_TEST, 0, 3);
+      if (random_range(STREAM_TEST, 0, 3) == 0)
+        link_up[p] = !link_up[p];
+      cycles(50);
+    end
+  endtask
+
+  task automatic transfer_reset(int p, int offset, bit clear);
+    ahb_result_t result;
+    if (clear)
+      ahb_issue(1, port_addr(p, COUNTER_CLR), 32'h3F);
+    else
+      ahb_issue(1, port_addr(p, TIMEOUT_REG), 1);
+    wait_address_phase();
+    cycles(offset);
+    set_core_reset(0);
+    cycles(8);
+    set_core_reset(1);
+    ahb_wait(result);
+    recover();
+    cycles(40);
+    if (clear) begin
+      pulse_link(p, 2, 0.5);
+      cycles(100);
+      read_counters(p);
+      reg_write(port_addr(p, COUNTER_CLR), 32'h3F);
+      cycles(4);
+      read_counters(p);
+    end else begin
+      set_link(p, 0, 0.5);
+      send(p, read_request(p, 4));
+      cycles(64 + 70 + 20);
+      expect_not_state(p, 1);
+      set_link(p, 1, 0.5);
+      wait_resolved(p);
+    end
+  endtask
+
+  task automatic test_reset_min();
+    bring_up();
+    random_state(random_range(STREAM_TEST, 300, 1500));
+    core_reset(8);
+    recover();
+    cycles(100);
+    read_port(random_range(STREAM_TEST, 0, 3));
+
+    random_state(random_range(STREAM_TEST, 200, 600));
+    h_reset(2);
+    for (int i = 0; i < 4; i++)
+      reg_touch(port_addr(i, TIMEOUT_REG));
+    ft_reset(2);
+
+    random_state(random_range(STREAM_TEST, 200, 600));
+    @(posedge hclk);
+    fork
+      core_reset(8);
+      h_reset(2);
+      ft_reset(2);
+    join
+    recover();
+    cycles(100);
+    traffic(0);
+    for (int p = 0; p < PORTS; p++)
+      wait_resolved(p);
+
+    cpl_ready_pct = 100;
+    for (int p = 0; p < PORTS; p++)
+      port_ready_pct[p] = 100;
+    for (int offset = 0; offset < 12; offset++)
+      transfer_reset(offset % 4, offset, 1);
+    for (int offset = 0; offset < 12; offset++)
+      transfer_reset((offset + 1) % 4, offset, 0);
+  endtask
+
+  // Register map, reset values, ERROR responses, RO and WO behaviour
+  task automatic test_ahb();
+    logic [31:0] value;
+    ahb_result_t result;
+    logic [31:0] unmapped [10] = '{32'h00C, 32'h010, 32'h0FC, 32'h128, 32'h13C, 32'h160,
+                                   32'h17C, 32'h2E0, 32'h300, 32'hFFC};
+    power_on();
+
+    // reset values, before any port is up
+    cycles(8);
+    reg_touch(ADDR_ID);
+    reg_touch(ADDR_FREEZE_ENABLE);
+    reg_touch(ADDR_LINK_STATUS);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_touch(port_addr(p, TIMEOUT_REG));
+      reg_touch(port_addr(p, COMPLETER));
+      reg_touch(port_addr(p, COUNTER_CLR));
+      read_port(p);
+    end
+    links_up();
+
+    // read-write registers
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF, 1);
+      reg_read(unmapped[i], value, 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0000};
+      foreach (patterns[k]) begin
+        reg_write(port_addr(p, TIMEOUT_REG), patterns[k] ^ p);
+        reg_write(port_addr(p, COMPLETER), ~patterns[k] ^ p);
+        reg_touch(port_addr(p, TIMEOUT_REG));
+        reg_touch(port_addr(p, COMPLETER));
+      end
+      reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
+    end
+    reg_write(ADDR_FREEZE_ENABLE, 32'hFFFF_FFF0);
+    reg_touch(ADDR_FREEZE_ENABLE);
+    reg_write(ADDR_FREEZE_ENABLE, 32'h5);
+    reg_touch(ADDR_FREEZE_ENABLE);
+    reg_write(ADDR_FREEZE_ENABLE, 32'hF);
+
+    // read-only registers ignore writes
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_LINK_STATUS, 32'h0);
+    reg_touch(ADDR_ID);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(port_addr(p, PORT_STATUS), 32'hFFFF_FFFF);
+      for (int i = 0; i < 6; i++)
+        reg_write(port_addr(p, COUNTER_BASE + 4 * i), 32'hFFFF_FFFF);
+      for (int i = 0; i < 8; i++)
+        reg_write(port_addr(p, SNAP_BASE + 4 * i), 32'hFFFF_FFFF);
+      read_port(p);
+    end
+
+    // sizes other than a word, and unaligned addresses
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_issue(0, port_addr(size % 4, COMPLETER), 0, 3'(size));
+      ahb_wait(result);
+      if (!result.error)
+        fail($sformatf("read of size %0d ended with OKAY", size));
+      ahb_issue(1, port_addr(size % 4, COMPLETER), 32'h7777, 3'(size));
+      ahb_wait(result);
+      if (!result.error)
+        fail($sformatf("write of size %0d ended with OKAY", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      reg_write(ADDR_FREEZE_ENABLE + offset, 32'h0, 1);
+      reg_read(port_addr(offset, TIMEOUT_REG) + offset, value, 1);
+    end
+    reg_touch(ADDR_FREEZE_ENABLE);
+
+    // upper address bits are ignored
+    reg_read(32'hABCD_E000, value);
+    if (value != 32'h4C46_5501)
+      fail("ID not found with the upper address bits set");
+    reg_write(32'h1234_5104, 32'h0000_0F0F);
+    reg_touch(port_addr(0, COMPLETER));
+
+    // back-to-back transfers, SEQ included, with no idle cycle between them
+    for (int i = 0; i < 12; i++) begin
+      int p;
+      p = i % 4;
+      case (i % 3)
+        0: ahb_issue(1, port_addr(p, COMPLETER), 32'(random_word(STREAM_TEST)), 3'b010, 2'b10);
+        1: ahb_issue(0, port_addr(p, COUNTER_BASE + 20), 0, 3'b010, 2'b11);
+        default: ahb_issue(0, port_addr(p, COMPLETER), 0, 3'b010, 2'b11);
+      endcase
+    end
+    ahb_issue(0, 32'h060, 0);
+    ahb_issue(1, ADDR_ID, 0);
+    ahb_issue(0, ADDR_ID, 0);
+    for (int i = 0; i < 15; i++)
+      ahb_wait(result);
+
+    // counter clear, and counters that count
+    traffic(1);
+    cycles(200);
+    pulse_link(1, 1, 0.5);
+    cycles(100);
+    read_counters(1);
+    reg_write(port_addr(1, COUNTER_CLR), 32'h21);
+    cycles(20);
+    read_counters(1);
+    reg_write(port_addr(1, COUNTER_CLR), 32'h3F);
+    read_counters(1);
+
+    // core-side accesses while core_rst_n is low at the address or the wait state
+    for (int delay = 0; delay < 6; delay++) begin
+      ahb_issue(0, port_addr(delay % 4, COUNTER_BASE + 20), 0);
+      wait_address_phase();
+      cycles(delay);
+      set_core_reset(0);
+      cycles(8);
+      set_core_reset(1);
+      ahb_wait(result);
+      recover();
+    end
+    @(posedge core_clk);
+    set_core_reset(0);
+    cycles(2);
+    ahb_issue(1, port_addr(2, COUNTER_CLR), 32'h3F);
+    ahb_wait(result);
+    if (!result.error)
+      fail("COUNTER_CLEAR during a core reset ended with OKAY");
+    cycles(8);
+    set_core_reset(1);
+    recover();
+
+    // pass-through with resets of its own
+    for (int i = 0; i < 4; i++) begin
+      ft_valid_pct = 25 * i + 10;
+      repeat (20) @(posedge ft_clk);
+      ft_reset(2 + i);
+    end
+    ft_valid_pct = 50;
+    cycles(200);
+  endtask
+
+  int timeouts [PORTS];
+
+  // Wait for a port to be back in RUN. An abort walk with the link up goes on
+  // while arrivals keep the queue busy, so the port's crossbar pauses for it.
+  task automatic settle_port(int p);
+    bit paused;
+    paused = 0;
+    for (int i = 0; i < 3000 && model_state[p] != 0; i++) begin
+      if (i == 200 && xbar_auto[p]) begin
+        xbar_auto[p] = 0;
+        paused = 1;
+      end
+      cycles(1);
+    end
+    if (paused)
+      xbar_auto[p] = 1;
+  endtask
+
+  task automatic random_link_events();
+    running = PORTS;
+    for (int p = 0; p < PORTS; p++)
+      fork
+        automatic int q = p;
+        begin
+          int outage;
+          settle_port(q);
+          cycles(random_range(STREAM_TEST, 20, 300));
+          case (random_range(STREAM_TEST, 0, 3))
+            0: pulse_link(q, random_range(STREAM_TEST, 1, 3), real'(random_range(STREAM_TEST, 1, 99)) / 100.0);
+            1: begin
+              // keep clear of the timeout window, where either outcome is allowed
+              outage = random_range(STREAM_TEST, 10, 500);
+              if (outage > 64 * timeouts[q] - 30 && outage < 64 * timeouts[q] + 110)
+                outage = 64 * timeouts[q] + 110;
+              set_link(q, 0, real'(random_range(STREAM_TEST, 1, 99)) / 100.0);
+              cycles(outage);
+              set_link(q, 1, real'(random_range(STREAM_TEST, 1, 99)) / 100.0);
+            end
+            default: ;
+          endcase
+          running--;
+        end
+      join_none
+    while (running > 0)
+      cycles(1);
+  endtask
+
+  // Random traffic, credits, ready patterns, outages and register reads
+  task automatic test_random();
+    for (int p = 0; p < PORTS; p++) begin
+      port_infinite[p]     = random_range(STREAM_TEST, 0, 1);
+      for (int i = 0; i < 6; i++)
+        port_initial[p][i] = i % 2 == 0 ? random_range(STREAM_TEST, 4, 64)
+                                        : random_range(STREAM_TEST, 260, 1500);
+      port_initial[p][3] = random_range(STREAM_TEST, 8, 500);
+      port_return_delay[p] = random_range(STREAM_TEST, 2, 60);
+      port_noise_pct[p]    = random_range(STREAM_TEST, 0, 5);
+    end
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      timeouts[p] = random_range(STREAM_TEST, 1, 5);
+      reg_write(port_addr(p, TIMEOUT_REG), timeouts[p]);
+      reg_write(port_addr(p, COMPLETER), random_word(STREAM_TEST));
+    end
+    for (int phase = 0; phase < 12; phase++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        xbar_auto[p]      = random_range(STREAM_TEST, 0, 5) != 0;
+        xbar_length[p]    = random_range(STREAM_TEST, 0, 3);
+        xbar_gap_pct[p]   = random_range(STREAM_TEST, 0, 60);
+        xbar_np_pct[p]    = random_range(STREAM_TEST, 0, 40);
+        xbar_cpl_pct[p]   = random_range(STREAM_TEST, 0, 40);
+        port_ready_pct[p] = random_range(STREAM_TEST, 30, 100);
+        port_ready_down_low[p] = random_range(STREAM_TEST, 0, 1);
+      end
+      cpl_ready_pct = random_range(STREAM_TEST, 20, 100);
+      fork
+        random_link_events();
+        begin
+          for (int i = 0; i < 6; i++) begin
+            int p;
+            p = random_range(STREAM_TEST, 0, 3);
+            case (random_range(STREAM_TEST, 0, 3))
+              0: reg_touch(port_addr(p, PORT_STATUS));
+              1: reg_touch(port_addr(p, COUNTER_BASE + 4 * random_range(STREAM_TEST, 0, 5)));
+              2: reg_touch(port_addr(p, SNAP_BASE + 4 * random_range(STREAM_TEST, 0, 7)));
+              default: if (random_range(STREAM_TEST, 0, 3) == 0)
+                reg_write(port_addr(p, COUNTER_CLR), 32'(random_range(STREAM_TEST, 1, 63)));
+              else
+                reg_touch(ADDR_LINK_STATUS);
+            endcase
+            cycles(random_range(STREAM_TEST, 10, 80));
+          end
+        end
+      join
+      cycles(200);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run selection and watchdog
+  // ------------------------------------------------------------------
+
+  initial begin
+    longint watchdog;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("max_errors=%d", error_limit))
+      error_limit = 1;
+    seed_streams(seed);
+    if (!$value$plusargs("watchdog=%d", watchdog))
+      watchdog = 200000;
+    fork
+      begin
+        #(watchdog * period);
+        fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog));
+        $finish;
+      end
+    join_none
+
+    defaults();
+    case (test)
+      "workload":    test_workload();
+      "freeze_long": test_freeze_long();
+      "freeze_edge": test_freeze_edge();
+      "link_phase":  test_link_phase();
+      "link_pulse":  test_link_pulse();
+      "abort":       test_abort();
+      "credits":     test_credits();
+      "resets":      test_resets();
+      "reset_min":   test_reset_min();
+      "ahb":         test_ahb();
+      "random":      test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
