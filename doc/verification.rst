@@ -200,3 +200,23 @@ What is not checked
 * Counter wrap at 2^32.
 * Round robin of completions outside the directed case where every port holds
   several non-posted TLPs behind a slow crossbar.
+
+Mutants that survive
+--------------------
+
+The mutant check passes its bars (28 of 30 over all modules, 14 of 20 needed
+in control logic, 18 caught) on the draw of the first landing, but these
+survivors have no test that catches them yet:
+
+* The counter-clear pulse held for four ``core_clk`` cycles instead of one.
+  The interface does not fix the cycle on which a clear lands, so nothing at
+  the ports tells them apart.
+* The synchroniser's first stage without reset. This only moves the first
+  registered link-up after a core reset by one edge.
+* The index writing a TLP's cost on flits other than the start flit, and an
+  extra write to the even macro. Longer non-posted TLPs under tight credits
+  were added to expose them, and they still survive.
+
+While the bench was written, the only RTL bodies read were those of the three
+wrappers (``lfu_sync``, ``lfu_clock_gate`` and ``lfu_sram_256x128``). No check
+depends on what they showed.
