@@ -172,11 +172,15 @@ snapshot clock-gate enables and the port controller, a few tens of loads rather
 than the 240 snapshot flops.
 
 At the freeze edge the snapshot banks load the *next-state* values of the live
-registers. An end flit that the port takes on that same edge therefore counts
-as wholly accepted: its credits are in the consumed counts, its sequence number
-is used, and its slot is released. Loading the current values instead would
+limits and queue pointers. An end flit that the port takes on that same edge
+therefore counts as wholly accepted: its slot is released, and its credits and
+sequence number are in the snapshot. Loading the current values instead would
 show that TLP as unfinished, so it would be replayed, and the port would
-receive it twice.
+receive it twice. The consumed counts and the next transmit sequence number are
+updated from a registered copy of the acceptance, so that ``egr{p}_ready``
+drives only multiplexer selects (see Budgets), and their bank loads one edge
+after the freeze edge, when that acceptance has reached them. During that one
+cycle, resume and read-back take the live values.
 
 A snapshot-valid flop is set by the load, and REPLAY may start only on an edge
 after it is set. With a link pulse of one cycle, the registered link-up can come
@@ -420,6 +424,13 @@ Budgets
    * - Freeze
      - Four edges from the pin, five when the change falls in the first
        stage's setup window, against a limit of five.
+   * - Ready inputs
+     - ``egr{p}_ready`` and ``xbar_cpl_ready`` arrive 500 ps into the cycle.
+       They reach only the output registers' selects and registered copies of
+       the acceptance; the credit, index and counter arithmetic works from
+       those copies and from values formed for both outcomes. The first
+       placement, with the acceptance inside the counter and credit adders,
+       missed by 269 ps on these inputs alone.
    * - Longest wires
      - The bypass from the north band to the south band (about 110 um), the
        pass-through from stage to stage (about 260 um), and the AHB

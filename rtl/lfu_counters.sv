@@ -8,21 +8,33 @@ module lfu_counters (
   output logic [5:0][31:0] count
 );
 
-  // The clear register is on hclk and stays high for four core cycles, so only
-  // its rising edge clears.
+  // Some events come from the egress and completion ready pins, so every event
+  // is registered before the increment, and the clear is delayed to match.
+  // A clear and an event on one edge still count to 1.
+  logic [5:0] event_seen;
   logic [5:0] clear_sample;
   logic [5:0] clear_previous;
   logic [5:0] clear;
 
-  assign clear = clear_sample & ~clear_previous;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_seen <= '0;
+    end else begin
+      event_seen <= count_event;
+    end
+  end
 
+  // The clear register is on hclk and stays high for four core cycles, so only
+  // its rising edge clears.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_sample   <= '0;
       clear_previous <= '0;
+      clear          <= '0;
     end else begin
       clear_sample   <= counter_clear;
       clear_previous <= clear_sample;
+      clear          <= clear_sample & ~clear_previous;
     end
   end
 
@@ -32,8 +44,8 @@ module lfu_counters (
     end else begin
       for (int i = 0; i < 6; i++) begin
         if (clear[i]) begin
-          count[i] <= {31'd0, count_event[i]};
-        end else if (count_event[i]) begin
+          count[i] <= {31'd0, event_seen[i]};
+        end else if (event_seen[i]) begin
           count[i] <= count[i] + 32'd1;
         end
       end

@@ -46,6 +46,7 @@ module lfu_egress (
   output logic [8:0]   check_cost,
   output logic         issue_valid,
   output logic [8:0]   issue_cost,
+  output logic         accept_armed,
   output logic         accept_valid,
   output logic         accept_replayed,
   output logic [1:0]   accept_class,
@@ -276,8 +277,9 @@ module lfu_egress (
 
   assign egr_valid = out_valid;
 
-  // wholly accepted TLPs
-  assign accept_valid    = out_valid & egr_ready & egr_eop;
+  // wholly accepted TLPs, the ready pin last
+  assign accept_armed    = out_valid & egr_eop;
+  assign accept_valid    = accept_armed & egr_ready;
   assign accept_replayed = out_replayed;
   assign accept_class    = egr_class;
   assign accept_cost     = out_cost;

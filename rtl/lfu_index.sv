@@ -4,8 +4,9 @@
 // the port wholly accepts it or the abort walk drops or answers it. Slots are
 // kept in arrival order and flits are packed, so a slot holds the end flit
 // address and the start of the oldest TLP is the queue's head pointer. The
-// cursor walks the slots ahead of the head in REPLAY and sits on the head in
-// ABORT; while its TLP is still arriving it follows each written flit.
+// cursor walks the slots ahead of the head in REPLAY. In ABORT it sits on the
+// head and moves on once the head is dropped or its completion is loaded.
+// While its TLP is still arriving it follows each written flit.
 module lfu_index #(
   parameter int INDEX_SLOTS = 24
 ) (
@@ -95,22 +96,29 @@ module lfu_index #(
     end
   end
 
-  // pointers
+  // Pointers after the edge, with and without a head release. The release
+  // comes from the egress and completion ready pins, so it only selects. The
+  // two flit counts are formed from different operands, because synthesis
+  // would otherwise move the select in front of one shared subtractor.
   logic [8:0] release_length;
-  logic [9:0] head_ptr_after;
+  logic [9:0] head_ptr_released;
   logic [9:0] tail_ptr_after;
-  logic [5:0] used_after;
-  logic [9:0] flits_after;
+  logic [5:0] used_kept;
+  logic [5:0] used_released;
+  logic [9:0] flits_kept;
+  logic [9:0] flits_released;
 
-  assign release_length = slot_end[head_slot] - head_ptr[8:0] + 9'd1;
-  assign head_ptr_after = release_head ? head_ptr + {1'b0, release_length} : head_ptr;
-  assign tail_ptr_after = tail_ptr + {9'd0, write_valid};
-  assign used_after     = tlps_held + {5'd0, alloc} - {5'd0, release_head};
-  assign flits_after    = tail_ptr_after - head_ptr_after;
+  assign release_length    = slot_end[head_slot] - head_ptr[8:0] + 9'd1;
+  assign head_ptr_released = head_ptr + {1'b0, release_length};
+  assign tail_ptr_after    = tail_ptr + {9'd0, write_valid};
+  assign used_kept         = alloc ? tlps_held + 6'd1 : tlps_held;
+  assign used_released     = alloc ? tlps_held : tlps_held - 6'd1;
+  assign flits_kept        = flits_held + {9'd0, write_valid};
+  assign flits_released    = tail_ptr_after - head_ptr_released;
 
-  assign head_ptr_next  = head_ptr_after[8:0];
+  assign head_ptr_next  = release_head ? head_ptr_released[8:0] : head_ptr[8:0];
   assign tail_ptr_next  = tail_ptr_after[8:0];
-  assign tlps_held_next = used_after;
+  assign tlps_held_next = release_head ? used_released : used_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,18 +137,23 @@ module lfu_index #(
         tail_slot   <= next_slot(tail_slot);
         newest_slot <= tail_slot;
       end
-      if (release_head) begin
-        head_slot <= next_slot(head_slot);
-      end
       if (write_valid) begin
         open_tlp <= !write_eop;
       end
-      head_ptr    <= head_ptr_after;
-      tail_ptr    <= tail_ptr_after;
-      tlps_held   <= used_after;
-      flits_held  <= flits_after;
-      queue_empty <= (used_after == 6'd0);
-      slot_free   <= (used_after != 6'(INDEX_SLOTS));
+      tail_ptr <= tail_ptr_after;
+      if (release_head) begin
+        head_slot   <= next_slot(head_slot);
+        head_ptr    <= head_ptr_released;
+        tlps_held   <= used_released;
+        flits_held  <= flits_released;
+        queue_empty <= (used_released == 6'd0);
+        slot_free   <= 1'b1;
+      end else begin
+        tlps_held   <= used_kept;
+        flits_held  <= flits_kept;
+        queue_empty <= (used_kept == 6'd0);
+        slot_free   <= (used_kept != 6'(INDEX_SLOTS));
+      end
     end
   end
 

@@ -72,6 +72,7 @@ module lfu_port #(
   logic       walk_read;
   logic       walk_ur_load;
   logic       walk_release;
+  logic       walk_advance;
   logic       walk_drop;
   logic       freeze_event;
   logic       timeout_event;
@@ -127,6 +128,7 @@ module lfu_port #(
   logic [8:0] check_cost;
   logic       issue_valid;
   logic [8:0] issue_cost;
+  logic       accept_armed;
   logic       accept_valid;
   logic       accept_replayed;
   logic [1:0] accept_class;
@@ -137,10 +139,10 @@ module lfu_port #(
   logic             synced;
   logic [2:0][7:0]  limit_header_next;
   logic [2:0][11:0] limit_data_next;
-  logic [2:0][7:0]  consumed_header_next;
-  logic [2:0][11:0] consumed_data_next;
-  logic [11:0]      next_seq_next;
   logic [11:0]      ack_seq_next;
+  logic [2:0][7:0]  consumed_header_now;
+  logic [2:0][11:0] consumed_data_now;
+  logic [11:0]      next_seq_now;
 
   // snapshot
   logic [2:0][7:0]  snap_limit_header;
@@ -152,9 +154,11 @@ module lfu_port #(
   logic [8:0]       snap_head_ptr;
   logic [8:0]       snap_tail_ptr;
   logic [5:0]       snap_tlps_held;
+  logic             snap_loading;
 
   // completions and counters
   logic             cpl_done;
+  logic [8:0]       cpl_cost;
   logic [5:0][31:0] count;
 
   lfu_port_ctrl u_port_ctrl (
@@ -187,6 +191,7 @@ module lfu_port #(
     .walk_read         (walk_read),
     .walk_ur_load      (walk_ur_load),
     .walk_release      (walk_release),
+    .walk_advance      (walk_advance),
     .walk_drop         (walk_drop),
     .freeze_event      (freeze_event),
     .timeout_event     (timeout_event)
@@ -252,7 +257,7 @@ module lfu_port #(
     .tlps_held_next (tlps_held_next),
     .cursor_enable  (replay_mode | abort_mode),
     .cursor_restart (cursor_restart),
-    .cursor_advance (cursor_advance | walk_release),
+    .cursor_advance (cursor_advance | walk_advance),
     .cursor_valid   (cursor_valid),
     .cursor_open    (cursor_open),
     .cursor_end     (cursor_end),
@@ -318,6 +323,7 @@ module lfu_port #(
     .check_cost      (check_cost),
     .issue_valid     (issue_valid),
     .issue_cost      (issue_cost),
+    .accept_armed    (accept_armed),
     .accept_valid    (accept_valid),
     .accept_replayed (accept_replayed),
     .accept_class    (accept_class),
@@ -345,10 +351,12 @@ module lfu_port #(
     .start_ok             (start_ok),
     .issue_valid          (issue_valid),
     .issue_cost           (issue_cost),
+    .accept_armed         (accept_armed),
     .accept_valid         (accept_valid),
     .accept_class         (accept_class),
     .accept_cost          (accept_cost),
     .resume               (resume),
+    .snap_loading         (snap_loading),
     .snap_consumed_header (snap_consumed_header),
     .snap_consumed_data   (snap_consumed_data),
     .snap_next_seq        (snap_next_seq),
@@ -356,16 +364,16 @@ module lfu_port #(
     .new_has_data         (new_has_data),
     .new_length           (new_length),
     .abort_np_release     (cpl_done),
-    .abort_np_cost        (cursor_cost),
+    .abort_np_cost        (cpl_cost),
     .nph_avail            (xbar_nph_avail),
     .npd_avail            (xbar_npd_avail),
     .synced               (synced),
     .limit_header_next    (limit_header_next),
     .limit_data_next      (limit_data_next),
-    .consumed_header_next (consumed_header_next),
-    .consumed_data_next   (consumed_data_next),
-    .next_seq_next        (next_seq_next),
-    .ack_seq_next         (ack_seq_next)
+    .ack_seq_next         (ack_seq_next),
+    .consumed_header_now  (consumed_header_now),
+    .consumed_data_now    (consumed_data_now),
+    .next_seq_now         (next_seq_now)
   );
 
   lfu_snapshot u_snapshot (
@@ -375,13 +383,13 @@ module lfu_port #(
     .load                 (freeze),
     .limit_header_next    (limit_header_next),
     .limit_data_next      (limit_data_next),
-    .consumed_header_next (consumed_header_next),
-    .consumed_data_next   (consumed_data_next),
-    .next_seq_next        (next_seq_next),
     .ack_seq_next         (ack_seq_next),
     .head_ptr_next        (head_ptr_next),
     .tail_ptr_next        (tail_ptr_next),
     .tlps_held_next       (tlps_held_next),
+    .consumed_header_now  (consumed_header_now),
+    .consumed_data_now    (consumed_data_now),
+    .next_seq_now         (next_seq_now),
     .limit_header         (snap_limit_header),
     .limit_data           (snap_limit_data),
     .consumed_header      (snap_consumed_header),
@@ -390,7 +398,8 @@ module lfu_port #(
     .ack_seq              (snap_ack_seq),
     .head_ptr             (snap_head_ptr),
     .tail_ptr             (snap_tail_ptr),
-    .tlps_held            (snap_tlps_held)
+    .tlps_held            (snap_tlps_held),
+    .consumed_loading     (snap_loading)
   );
 
   lfu_ur_gen u_ur_gen (
@@ -398,11 +407,13 @@ module lfu_port #(
     .rst_n            (core_rst_n),
     .load             (walk_ur_load),
     .request          (head_data),
+    .request_cost     (cursor_cost),
     .cfg_completer_id (cfg_completer_id),
     .cpl_valid        (cpl_valid),
     .cpl_data         (cpl_data),
     .cpl_ready        (cpl_ready),
-    .cpl_done         (cpl_done)
+    .cpl_done         (cpl_done),
+    .cpl_cost         (cpl_cost)
   );
 
   lfu_counters u_counters (
@@ -443,11 +454,27 @@ module lfu_port #(
     endcase
   end
 
+  // While the consumed bank loads, its words show the live values. They are
+  // selected last to keep the live adders off the long read-back mux.
+  logic [31:0] rb_loading;
+  logic        rb_live;
+
+  always_comb begin
+    case (rb_word[1:0])
+      2'd3:    rb_loading = {4'd0, consumed_data_now[0], 8'd0, consumed_header_now[0]};
+      2'd0:    rb_loading = {4'd0, consumed_data_now[1], 8'd0, consumed_header_now[1]};
+      2'd1:    rb_loading = {4'd0, consumed_data_now[2], 8'd0, consumed_header_now[2]};
+      default: rb_loading = {4'd0, snap_ack_seq, 4'd0, next_seq_now};
+    endcase
+  end
+
+  assign rb_live = snap_loading & (rb_word >= 5'd19) & (rb_word <= 5'd22);
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       rb_data <= '0;
     end else begin
-      rb_data <= rb_select;
+      rb_data <= rb_live ? rb_loading : rb_select;
     end
   end
 

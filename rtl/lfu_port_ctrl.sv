@@ -46,6 +46,7 @@ module lfu_port_ctrl (
   output logic        walk_read,
   output logic        walk_ur_load,
   output logic        walk_release,
+  output logic        walk_advance,
   output logic        walk_drop,
 
   // events
@@ -182,12 +183,16 @@ module lfu_port_ctrl (
     end
   end
 
-  // abort walk
-  assign walk_ready   = abort_mode & cursor_valid & !cursor_open;
+  // Abort walk. The cursor leaves a non-posted TLP once its completion is
+  // loaded, while the head slot is released only when the crossbar takes the
+  // completion, so the cursor never waits on the completion ready pin. The
+  // TLP behind it is acted on after that release.
+  assign walk_ready   = abort_mode & cursor_valid & !cursor_open & !walk_busy;
   assign walk_drop    = walk_ready & (cursor_class != 2'd1);
-  assign walk_read    = walk_ready & (cursor_class == 2'd1) & !walk_busy;
+  assign walk_read    = walk_ready & (cursor_class == 2'd1);
   assign walk_ur_load = abort_mode & walk_busy & read_data_valid & !cpl_valid;
   assign walk_release = walk_drop | cpl_done;
+  assign walk_advance = walk_drop | walk_ur_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,9 +1,11 @@
 // Freeze snapshot: credits, sequence numbers and queue pointers
 //
-// Each bank loads the next-state values of the live registers on the edge
-// where the freeze bit is set, so a TLP wholly accepted on that edge is already
-// counted. The gates are held open during a core reset so that the banks are
-// cleared like every other register.
+// The limit and queue banks load the next-state values of the live registers
+// on the edge where the freeze bit is set. The consumed and sequence bank loads
+// the live values one edge later, when an end flit accepted on the freeze edge
+// has reached them, and flags that cycle so that readers take the live values.
+// The gates are held open during a core reset so that the banks are cleared
+// like every other register.
 module lfu_snapshot (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,13 +15,15 @@ module lfu_snapshot (
   // next-state values of the live registers
   input  logic [2:0][7:0]  limit_header_next,
   input  logic [2:0][11:0] limit_data_next,
-  input  logic [2:0][7:0]  consumed_header_next,
-  input  logic [2:0][11:0] consumed_data_next,
-  input  logic [11:0]      next_seq_next,
   input  logic [11:0]      ack_seq_next,
   input  logic [8:0]       head_ptr_next,
   input  logic [8:0]       tail_ptr_next,
   input  logic [5:0]       tlps_held_next,
+
+  // live values as of the last edge
+  input  logic [2:0][7:0]  consumed_header_now,
+  input  logic [2:0][11:0] consumed_data_now,
+  input  logic [11:0]      next_seq_now,
 
   // snapshot
   output logic [2:0][7:0]  limit_header,
@@ -30,16 +34,24 @@ module lfu_snapshot (
   output logic [11:0]      ack_seq,
   output logic [8:0]       head_ptr,
   output logic [8:0]       tail_ptr,
-  output logic [5:0]       tlps_held
+  output logic [5:0]       tlps_held,
+  output logic             consumed_loading
 );
 
   logic gate_test;
   logic limit_clk;
   logic consumed_clk;
-  logic sequence_clk;
   logic queue_clk;
 
   assign gate_test = scan_en | !rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      consumed_loading <= 1'b0;
+    end else begin
+      consumed_loading <= load;
+    end
+  end
 
   lfu_clock_gate u_gate_limit (
     .clk         (clk),
@@ -50,16 +62,9 @@ module lfu_snapshot (
 
   lfu_clock_gate u_gate_consumed (
     .clk         (clk),
-    .enable      (load),
+    .enable      (consumed_loading),
     .test_enable (gate_test),
     .gated_clk   (consumed_clk)
-  );
-
-  lfu_clock_gate u_gate_sequence (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (gate_test),
-    .gated_clk   (sequence_clk)
   );
 
   lfu_clock_gate u_gate_queue (
@@ -69,36 +74,29 @@ module lfu_snapshot (
     .gated_clk   (queue_clk)
   );
 
-  // credit limits
+  // credit limits and acknowledged sequence
   always_ff @(posedge limit_clk) begin
     if (!rst_n) begin
       limit_header <= '0;
       limit_data   <= '0;
+      ack_seq      <= '0;
     end else begin
       limit_header <= limit_header_next;
       limit_data   <= limit_data_next;
+      ack_seq      <= ack_seq_next;
     end
   end
 
-  // consumed counts
+  // consumed counts and next transmit sequence
   always_ff @(posedge consumed_clk) begin
     if (!rst_n) begin
       consumed_header <= '0;
       consumed_data   <= '0;
+      next_seq        <= '0;
     end else begin
-      consumed_header <= consumed_header_next;
-      consumed_data   <= consumed_data_next;
-    end
-  end
-
-  // sequence numbers
-  always_ff @(posedge sequence_clk) begin
-    if (!rst_n) begin
-      next_seq <= '0;
-      ack_seq  <= '0;
-    end else begin
-      next_seq <= next_seq_next;
-      ack_seq  <= ack_seq_next;
+      consumed_header <= consumed_header_now;
+      consumed_data   <= consumed_data_now;
+      next_seq        <= next_seq_now;
     end
   end
 

@@ -1,16 +1,19 @@
-// Unsupported Request completion for a non-posted TLP dropped by an abort
+// Unsupported Request completion for a non-posted TLP dropped by an abort, held
+// with the request's data credit cost until the crossbar takes it
 module lfu_ur_gen (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         load,
   input  logic [127:0] request,
+  input  logic [8:0]   request_cost,
   input  logic [15:0]  cfg_completer_id,
 
   output logic         cpl_valid,
   output logic [127:0] cpl_data,
   input  logic         cpl_ready,
-  output logic         cpl_done
+  output logic         cpl_done,
+  output logic [8:0]   cpl_cost
 );
 
   logic        traffic_t9;
@@ -41,6 +44,7 @@ module lfu_ur_gen (
       completer_id  <= '0;
       requester_id  <= '0;
       tag           <= '0;
+      cpl_cost      <= '0;
     end else if (load) begin
       traffic_t9    <= request[23];
       traffic_t8    <= request[19];
@@ -49,6 +53,7 @@ module lfu_ur_gen (
       completer_id  <= cfg_completer_id;
       requester_id  <= request[63:48];
       tag           <= request[47:40];
+      cpl_cost      <= request_cost;
     end
   end
 
