@@ -382,7 +382,7 @@ is read at every cycle, so a write during the outage takes effect at once; a
 value at or below the time already spent aborts within 70 cycles. A
 ``TIMEOUT`` of 0 never aborts.
 
-The hold queue holds 512 flits and ``INDEX_SLOTS`` TLPs (24 in this design).
+The hold queue holds 512 flits and ``INDEX_SLOTS`` TLPs (16 in this design).
 A TLP of 258 flits always fits an empty queue.
 
 Unsupported Request completions

@@ -443,9 +443,14 @@ Budgets
 Size
 ----
 
-``INDEX_SLOTS`` was planned at 24 and may lie between 16 and 32. One slot is
-worth about 260 instances across the four ports. It is set after the first
-synthesis to bring the instance count nearest 52,000. The estimate is about
-12,000 flops, each with its output inverter, since ASAP7's scan flop has only
-an inverted output, and about 25,000 other cells. The first synthesis count and
-the value chosen are recorded in the run records.
+``INDEX_SLOTS`` was planned at 24 and may lie between 16 and 32. It was set
+from the synthesized cell count to bring the block nearest 52,000 instances.
+The first synthesis of the full RTL gave 52,701 cells at 24 slots. Once the
+ready inputs were taken out of the arithmetic (see Budgets), the same setting
+gave 56,675, and 16 slots gave 51,803, so one slot is worth about 610 cells
+across the four ports, more than twice the plan's estimate of 260. ``INDEX_SLOTS``
+is therefore 16, the nearest to 52,000 within its range. A port then holds 8 KB
+or 16 TLPs, whichever fills first, and ``xbar{p}_ready`` falls at 14 TLPs held.
+The estimate had been about 12,000 flops, each with its output inverter since
+ASAP7's scan flop has only an inverted output, and about 25,000 other cells.
+The counts are recorded in the run records.

@@ -80,6 +80,9 @@ module lfu_ref_model
   localparam int RESUME_LIMIT = 7;
   localparam int RESUME_LATE  = 9;
 
+  // hold queue size in TLPs, from the interface
+  localparam int INDEX_SLOTS  = 16;
+
   // a start flit accepted this close to the registered link-up may still be
   // in write staging, which the interface allows the longer resume for
   localparam int STAGING_EDGES = 8;
@@ -538,7 +541,7 @@ module lfu_ref_model
   // ready may fall at any time, but never for good while the queue has room
   function automatic void ingress_liveness(int p);
     if (core_rst_n && synced[p] && xbar_valid[p] && !xbar_ready[p] &&
-        queued_flits(p) < 400 && entries[p].size() < 16 &&
+        queued_flits(p) < 400 && entries[p].size() < INDEX_SLOTS - 4 &&
         (entries[p].size() == 0 ||
          credit_fits(p, entries[p][0].tlp_class, entries[p][0].cost_header,
                      entries[p][0].cost_data)))
@@ -650,9 +653,11 @@ module lfu_ref_model
       consumed[p][th + 1] = (consumed[p][th + 1] + entries[p][0].cost_data) & 12'hFFF;
       next_seq[p] = (next_seq[p] + 1) & 12'hFFF;
       count(p, 5, 1);
-      if (entries[p][0].replay == 2)
+      // A TLP taken up to the edge that stops egress left by bypass, even when
+      // a short pulse has already marked the queue for replay.
+      if (entries[p][0].replay == 2 && cyc > freeze_edge1[p] + 3)
         count(p, 1, 1);
-      else if (entries[p][0].replay == 1)
+      else if (entries[p][0].replay != 0)
         count(p, 1, 0);
       if (abort_mode[p])
         end_abort(p);

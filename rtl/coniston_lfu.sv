@@ -1,5 +1,5 @@
 module coniston_lfu #(
-  parameter int INDEX_SLOTS = 24
+  parameter int INDEX_SLOTS = 16
 ) (
   // clocks, resets and test
   input  logic         core_clk,

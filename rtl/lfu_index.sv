@@ -8,7 +8,7 @@
 // head and moves on once the head is dropped or its completion is loaded.
 // While its TLP is still arriving it follows each written flit.
 module lfu_index #(
-  parameter int INDEX_SLOTS = 24
+  parameter int INDEX_SLOTS = 16
 ) (
   input  logic       clk,
   input  logic       rst_n,

@@ -1,6 +1,6 @@
 // Port slice: ingress, hold queue, index, credits, snapshot, control, egress
 module lfu_port #(
-  parameter int INDEX_SLOTS = 24
+  parameter int INDEX_SLOTS = 16
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
