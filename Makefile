@@ -30,6 +30,10 @@ FLOW_SYNTH := flow/synth.mk flow/coniston_lfu.sdc constraints/coniston_lfu_func.
 FLOW_FLOORPLAN := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/netlist.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOW_GLOBAL_PLACE := flow/scan_stitch.tcl flow/netlist.tcl
 FLOW_PLACE := flow/place.tcl
+FLOW_CTS := flow/cts_pre.tcl flow/cts_post.tcl
+FLOW_GLOBAL_ROUTE :=
+FLOW_ROUTE :=
+FLOW_FINAL := flow/final_report.tcl
 
 # A stage runs again only when the hash of its inputs (files, the previous stage's
 # hash and the ORFS command line) differs from the one in its stamp.
@@ -44,7 +48,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan global-place place ci-flow floorplan-check
+.PHONY: synth floorplan global-place place cts global-route route final flow-results ci-flow floorplan-check
 
 synth:
 	$(call flow_stage,synth,$(FLOW_RTL) $(FLOW_SYNTH),,do-yosys-canonicalize do-yosys do-1_synth)
@@ -58,6 +62,29 @@ global-place: floorplan
 # through detailed placement
 place: global-place
 	$(call flow_stage,place,$(FLOW_PLACE),global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call flow_stage,cts,$(FLOW_CTS),place,do-4_1_cts do-4_cts)
+
+global-route: cts
+	$(call flow_stage,global-route,$(FLOW_GLOBAL_ROUTE),cts,do-5_1_grt)
+
+# detailed route and filler cells
+route: global-route
+	$(call flow_stage,route,$(FLOW_ROUTE),global-route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# final report and GDS
+final: route
+	$(call flow_stage,final,$(FLOW_FINAL),route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# the files that signoff/coniston_lfu.toml reads
+SIGNOFF_FILES := $(BUILD)/coniston_lfu
+
+flow-results: final
+	@mkdir -p $(SIGNOFF_FILES)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(SIGNOFF_FILES)/synth.v
+	cp $(FLOW_RESULTS)/6_final.odb $(SIGNOFF_FILES)/final.odb
+	cp $(FLOW_RESULTS)/6_final.gds $(SIGNOFF_FILES)/final.gds
 
 # CI: the flow through global placement, then each mode's constraints against the
 # placed netlist, the macros and the supplies, and the floorplan targets
@@ -79,3 +106,28 @@ FLOORPLAN_SETTINGS ?= flow/config.mk
 floorplan-check: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(FLOORPLAN_ODB)),place)
 	ODB=$(FLOORPLAN_ODB) SETTINGS=$(FLOORPLAN_SETTINGS) FLOW_DIR=$(CURDIR)/flow LEGALISE=$(LEGALISE) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# ==============================================================================
+# Function, models and sign-off
+# ==============================================================================
+
+SIGNOFF_CONFIG := signoff/coniston_lfu.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: bench model early ci
+
+# bench, coverage and mutants on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-bench
+
+# protocol models (rumur), outside CI
+model:
+	$(MAKE) -C murphi
+
+# constraints and taps on the globally placed, stitched block
+early: global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
+
+# landing checks, the README's test command
+ci: bench ci-flow early
+	@echo "ci: 4 passed, 0 failed (bench with coverage and mutants, flow to global placement, early sign-off, floorplan check)"

@@ -1,0 +1,61 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at SS (0.63 V, 100 C)
+with 5% derates and the specification's uncertainties; before the clock tree
+the clocks are ideal. WNS and TNS are for core_clk unless stated. A dash means
+the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Utilization
+   * - `synth-1 <synth-1.rst>`_
+     - 4be7b0b
+     - synthesis
+     - 52,701
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `place-1 <place-1.rst>`_
+     - 4be7b0b RTL
+     - detailed placement
+     - 52,701
+     - -269.1
+     - -93,281.7
+     - -
+     - -
+     - -
+     - -
+   * - `synth-2 <synth-1.rst>`_
+     - 5cd282d (24 slots), a6f7884 (16 slots)
+     - synthesis
+     - 56,675 and 51,803
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `place-2 <place-2.rst>`_
+     - 8aa2f4f
+     - detailed placement, trial global route
+     - 51,803
+     - -0.8 (ft_clk +192.3, hclk +197.5)
+     - -1.5
+     - -
+     - 0
+     - -
+     - 51.3%
