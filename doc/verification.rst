@@ -204,19 +204,63 @@ What is not checked
 Mutants that survive
 --------------------
 
-The mutant check passes its bars (28 of 30 over all modules, 14 of 20 needed
-in control logic, 18 caught) on the draw of the first landing, but these
-survivors have no test that catches them yet:
+The mutant check passes its bars on the draw of the first landing, with 28 of
+30 caught over all modules (one more proved equivalent) and 18 of 20 in control
+logic (one more set aside, 14 needed). These survivors have no test that
+catches them yet:
 
-* The counter-clear pulse held for four ``core_clk`` cycles instead of one.
-  The interface does not fix the cycle on which a clear lands, so nothing at
-  the ports tells them apart.
 * The synchroniser's first stage without reset. This only moves the first
   registered link-up after a core reset by one edge.
-* The index writing a TLP's cost on flits other than the start flit, and an
-  extra write to the even macro. Longer non-posted TLPs under tight credits
-  were added to expose them, and they still survive.
+* One bit of the index's count of held TLPs forced high on the path taken
+  when the head slot is released. It has not been analysed yet.
+* The index writing a TLP's cost on every flit rather than on the start flit
+  alone. The crossbar model can fill the data flits of a TLP with a DW0 that
+  reads as a header of another cost (256 data credits, or none when the TLP's
+  own cost is large). ``freeze_long`` and ``abort`` send such TLPs on every
+  port. They are replayed after a freeze, sent behind a full index, aborted as
+  non-posted TLPs of two and three flits, and replayed in ``abort`` under
+  96-credit windows where a 256-credit cost could never start. The consumed
+  counts, the snapshots and the non-posted exports all stay exact with the
+  mutant in place. We take this to mean that the cost written with a data
+  flit is still the one parsed from the start flit, so the mutant changes
+  nothing at the pins.
+* An extra write to the even macro when a lone odd flit is written. In
+  ``freeze_long`` every port receives TLPs of odd flit counts with one to four
+  idle cycles between them while it is frozen, so a TLP often ends on an even
+  address and the next one starts on the odd address after a gap. Every
+  replayed flit is compared. A further section holds a replayed end flit at
+  the port while short TLPs keep arriving at the tail of the queue, then drops
+  the link so that the TLP is read from the macros a second time. The mutant
+  survives both, which suggests that the extra write puts back the even flit
+  already stored at that address.
+
+An earlier draw also left the counter-clear pulse held for four ``core_clk``
+cycles instead of one. The interface does not fix the cycle on which a clear
+lands, so nothing at the ports tells the two apart.
 
 While the bench was written, the only RTL bodies read were those of the three
 wrappers (``lfu_sync``, ``lfu_clock_gate`` and ``lfu_sram_256x128``). No check
 depends on what they showed.
+
+Known weaknesses
+----------------
+
+These were seen while the stimulus for the survivors was written. None is in a
+run that sign-off executes, and none is fixed yet.
+
+* ``+test=random +seed=9`` fails on the current RTL and bench: a PORT_STATUS
+  read of port 0 returned 0x00040230 where the model expected 0x00090528 (the
+  link-up and snapshot-valid bits and the held counts differ). It has not been
+  diagnosed, so it is not known whether the RTL or the model is wrong.
+* A link that comes up for a single cycle and drops again is not specified.
+  With a frozen port and an empty queue the model reported no replayed flit
+  nine cycles after the registered link-up; with a port in DOWN after an
+  abort the model expected SNAP_QUEUE 0 and the unit read 0x16. The runs
+  wait 40 cycles after a link-up before the next drop, to stay clear of it.
+* In RUN a port held not-ready stops the crossbar after about five flits,
+  since the queue is only read in REPLAY and ABORT. The interface allows
+  ``xbar{p}_ready`` to fall at any time, but the model's liveness check does
+  not allow for this, so the runs keep such stalls short.
+* The runs table above does not yet describe the added content of
+  ``freeze_long`` and ``abort`` (odd-length TLPs with gaps while frozen,
+  data flits that read as headers of another cost, full index).

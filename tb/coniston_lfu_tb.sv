@@ -559,6 +559,8 @@ module coniston_lfu_tb;
       xbar_cpl_pct[p]   = 15;
       xbar_length[p]    = 1;
       xbar_break_np[p]  = 0;
+      xbar_decoy_pct[p] = 0;
+      xbar_tlp_gap[p]   = 0;
       port_ready_pct[p]       = 100;
       port_ready_down_low[p]  = 0;
       port_ready_force_low[p] = 0;
@@ -790,10 +792,64 @@ module coniston_lfu_tb;
     cycles(500);
   endtask
 
+  // A TLP of an odd number of flits whose data flits parse as a header of
+  // another cost: posted write, completion with data, atomic (3 flits) or a
+  // one-flit posted write.
+  function automatic tlp_t odd_decoy(int p);
+    tlp_t tlp;
+    int   length_dw;
+    length_dw = 8 * random_range(STREAM_TEST, 1, 12) - 2 + random_range(STREAM_TEST, 0, 3);
+    case (random_range(STREAM_TEST, 0, 3))
+      0: tlp = make_tlp(STREAM_TEST, p, 2'd0, 0, length_dw, 0, 0, 0);
+      1: tlp = make_tlp(STREAM_TEST, p, 2'd2, 6, length_dw, 0, 0, 0);
+      2: tlp = make_tlp(STREAM_TEST, p, 2'd1, 5, 8, 1, 0, 0);
+      default: tlp = make_tlp(STREAM_TEST, p, 2'd0, 0, 1, 0, 0, 0);
+    endcase
+    tlp.decoy = 1;
+    return tlp;
+  endfunction
+
+  // non-posted TLPs of two and three flits, data flits parsed as headers
+  function automatic tlp_t np_decoy(int p);
+    tlp_t tlp;
+    if (random_range(STREAM_TEST, 0, 1))
+      tlp = make_tlp(STREAM_TEST, p, 2'd1, 2, random_range(STREAM_TEST, 1, 1024), 1, 1, 0);
+    else
+      tlp = make_tlp(STREAM_TEST, p, 2'd1, 5, 8, 1, 0, 0);
+    tlp.decoy = 1;
+    return tlp;
+  endfunction
+
+  // one-flit TLPs of every class, the first non-posted
+  function automatic tlp_t one_flit(int p, int i);
+    if (i % 3 == 0)
+      return read_request(p, random_range(STREAM_TEST, 1, 64));
+    if (i % 3 == 1)
+      return posted(p, 1);
+    return make_tlp(STREAM_TEST, p, 2'd2, 7, 0, 0, 0, 0);
+  endfunction
+
+  task automatic all_links(bit value);
+    fork
+      set_link(0, value, 0.15);
+      set_link(1, value, 0.40);
+      set_link(2, value, 0.65);
+      set_link(3, value, 0.90);
+    join
+  endtask
+
+  task automatic all_resolved();
+    for (int p = 0; p < PORTS; p++)
+      wait_resolved(p);
+  endtask
+
   // R1: a freeze cuts a maximum TLP while the port holds ready low, the
   // timeout aborts it with non-posted TLPs behind; then a second drop in the
   // middle of a replayed TLP.
   task automatic test_freeze_long();
+    port_infinite[3]     = 0;
+    port_initial[3]      = '{8, 96, 8, 96, 8, 96};
+    port_return_delay[3] = 20;
     bring_up();
     reg_write(port_addr(0, TIMEOUT_REG), 2);
     reg_write(port_addr(0, COMPLETER), 32'h0000_BEEF);
@@ -849,6 +905,119 @@ module coniston_lfu_tb;
     cycles(100);
     set_link(2, 1, 0.3);
     cycles(400);
+
+    // Every port: TLPs of odd flit counts with idle cycles between them and
+    // data flits that parse as headers, queued while frozen and replayed. The
+    // second round fills every index slot, and the third queues the TLPs
+    // behind a stalled port before the freeze cuts them.
+    traffic(0);
+    for (int p = 0; p < PORTS; p++) begin
+      port_ready_pct[p] = 100;
+      reg_write(port_addr(p, TIMEOUT_REG), 16'h0400);
+    end
+    all_resolved();
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) begin
+        for (int p = 0; p < PORTS; p++)
+          port_ready_force_low[p] = 1;
+      end else begin
+        all_links(0);
+      end
+      cycles(8);
+      for (int p = 0; p < PORTS; p++) begin
+        xbar_tlp_gap[p] = round == 1 ? 0 : 4;
+        if (round == 1) begin
+          for (int i = 0; i < 15; i++)
+            send(p, one_flit(p, i));
+          send(p, np_decoy(p));
+          send(p, odd_decoy(p));
+          send(p, odd_decoy(p));
+        end else begin
+          for (int i = 0; i < 12; i++)
+            send(p, odd_decoy(p));
+        end
+      end
+
+      // A full index holds the crossbar back until the replay. In RUN a
+      // stalled port holds the crossbar back as well, so the freeze follows
+      // within a few cycles.
+      if (round == 1) begin
+        cycles(80);
+      end else begin
+        if (round == 2) begin
+          cycles(12);
+          all_links(0);
+        end
+        for (int p = 0; p < PORTS; p++)
+          wait_sent(p);
+        cycles(10);
+        for (int p = 0; p < PORTS; p++)
+          port_ready_force_low[p] = 0;
+      end
+      all_links(1);
+      all_resolved();
+    end
+
+    // consumed counts after the replays, read back at a later freeze
+    all_links(0);
+    cycles(20);
+    for (int p = 0; p < PORTS; p++)
+      read_snapshot(p);
+    all_links(1);
+
+    // Short TLPs trickle in while the replay runs at the tail of the queue.
+    // The port holds the end flit of a replayed TLP while the next TLP
+    // arrives, then the link drops, so that TLP is read from the queue again.
+    for (int p = 0; p < PORTS; p++) begin
+      xbar_length[p]    = 0;
+      xbar_gap_pct[p]   = 20;
+      xbar_np_pct[p]    = 10;
+      xbar_cpl_pct[p]   = 20;
+      xbar_decoy_pct[p] = 30;
+      xbar_tlp_gap[p]   = 3;
+      xbar_auto[p]      = 1;
+    end
+    running = PORTS;
+    for (int p = 0; p < PORTS; p++)
+      fork
+        automatic int q = p;
+        begin
+          tail_drops(q, 16);
+          running--;
+        end
+      join_none
+    while (running > 0)
+      cycles(1);
+    traffic(0);
+    for (int p = 0; p < PORTS; p++) begin
+      xbar_decoy_pct[p] = 0;
+      xbar_tlp_gap[p]   = 0;
+    end
+  endtask
+
+  task automatic tail_drops(int p, int count);
+    // the first drop waits for the previous link-up to settle
+    cycles(40);
+    set_link(p, 0, 0.3);
+    cycles(60);
+    set_link(p, 1, 0.6);
+    for (int i = 0; i < count; i++) begin
+      for (int guard = 0; guard < 300; guard++) begin
+        if (model_state[p] == 2 && model_queued[p] <= 3 && egr_valid[p] && egr_eop[p])
+          break;
+        @(posedge core_clk);
+      end
+      port_ready_force_low[p] = 1;
+      cycles(2 + i % 6);
+      set_link(p, 0, 0.3);
+      xbar_tlp_gap[p]   = i % 4;
+      xbar_gap_pct[p]   = 10 * (i % 3);
+      port_ready_pct[p] = 100 - 15 * (i % 4);
+      cycles(30 + 40 * (i % 5));
+      port_ready_force_low[p] = 0;
+      set_link(p, 1, 0.6);
+    end
+    port_ready_pct[p] = 100;
   endtask
 
   // S1 and S2: end flits taken on the edges around the snapshot load, and
@@ -1008,9 +1177,12 @@ module coniston_lfu_tb;
   task automatic test_abort();
     int unsigned urs_before [PORTS];
     int          grants_before;
-    port_infinite[1]     = 0;
-    port_initial[1]      = '{8, 300, 32, 512, 32, 512};
-    port_return_delay[1] = 20;
+    for (int p = 0; p < PORTS; p++) begin
+      port_infinite[p]     = 0;
+      port_initial[p]      = '{8, 96, 8, 96, 8, 96};
+      port_return_delay[p] = 20;
+    end
+    port_initial[1] = '{8, 300, 32, 96, 32, 96};
     bring_up();
     for (int p = 0; p < PORTS; p++) begin
       reg_write(port_addr(p, COMPLETER), 32'(random_word(STREAM_TEST)));
@@ -1129,6 +1301,63 @@ module coniston_lfu_tb;
     expect_not_state(0, 1);
     set_link(0, 1, 0.5);
     wait_resolved(0);
+
+    // Every port: non-posted TLPs of two and three flits whose data flits
+    // parse as headers, aborted with other TLPs between them. Then every
+    // index slot is filled before the timeout, the head non-posted.
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(port_addr(p, TIMEOUT_REG), 1);
+      xbar_tlp_gap[p] = 3;
+    end
+    all_resolved();
+    for (int round = 0; round < 3; round++) begin
+      int unsigned requests [PORTS];
+      if (round == 1) begin
+        for (int p = 0; p < PORTS; p++) begin
+          reg_write(port_addr(p, TIMEOUT_REG), 4);
+          xbar_tlp_gap[p] = 0;
+        end
+      end
+      if (round == 2) begin
+        for (int p = 0; p < PORTS; p++) begin
+          reg_write(port_addr(p, TIMEOUT_REG), 16'h0400);
+          xbar_tlp_gap[p] = 3;
+        end
+      end
+      all_links(0);
+      for (int p = 0; p < PORTS; p++) begin
+        tlp_t batch [$];
+        if (round != 1) begin
+          for (int i = 0; i < 4; i++) begin
+            batch.push_back(np_decoy(p));
+            batch.push_back(odd_decoy(p));
+          end
+        end else begin
+          for (int i = 0; i < 15; i++)
+            batch.push_back(one_flit(p, i));
+          batch.push_back(np_decoy(p));
+          batch.push_back(odd_decoy(p));
+          batch.push_back(odd_decoy(p));
+        end
+        requests[p] = model_urs[p];
+        foreach (batch[i]) begin
+          send(p, batch[i]);
+          if (batch[i].tlp_class == 2'd1 && round < 2)
+            requests[p]++;
+        end
+      end
+      for (int p = 0; p < PORTS; p++)
+        wait_urs(p, requests[p], 3000);
+      if (round == 2) begin
+        for (int p = 0; p < PORTS; p++)
+          wait_sent(p);
+        cycles(10);
+      end
+      all_links(1);
+      all_resolved();
+    end
+    for (int p = 0; p < PORTS; p++)
+      xbar_tlp_gap[p] = 0;
   endtask
 
   // S3 and S4: non-posted credits exhausted, rule broken, a limit granted

@@ -11,6 +11,7 @@ package lfu_tb_pkg;
     logic [127:0] header;
     int          flits;
     logic [1:0]  last_dw;
+    bit          decoy;       // data flits carry a DW0 that parses as another header
   } tlp_t;
 
   // run control
@@ -25,6 +26,8 @@ package lfu_tb_pkg;
   int          xbar_cpl_pct   [PORTS];
   int          xbar_length    [PORTS];  // 0 short, 1 mixed, 2 long, 3 maximum
   bit          xbar_break_np  [PORTS];
+  int          xbar_decoy_pct [PORTS];
+  int          xbar_tlp_gap   [PORTS];  // up to this many idle cycles after each TLP
   tlp_t        xbar_todo      [PORTS][$];
   int unsigned xbar_serial    [PORTS];
   bit          xbar_busy      [PORTS];
@@ -137,12 +140,29 @@ package lfu_tb_pkg;
     return x;
   endfunction
 
+  function automatic int data_cost(logic [31:0] dw0);
+    if (!dw0[30])
+      return 0;
+    return ((dw0[9:0] == 0 ? 1024 : int'(dw0[9:0])) + 3) / 4;
+  endfunction
+
+  // A DW0 for a data flit that reads as a header of another cost: 256 data
+  // credits, or none when the TLP's own cost is large.
+  function automatic logic [31:0] decoy_dw0(tlp_t tlp, int index, logic [31:0] mix);
+    int own;
+    own = data_cost(tlp.header[31:0]);
+    if (own < 128)
+      return {3'b011, 5'b00000, mix[23:10], 10'd0};
+    return {3'b001, 5'b00000, mix[23:10], 10'(index)};
+  endfunction
+
   function automatic logic [127:0] flit_data(tlp_t tlp, int index);
     logic [31:0] mix;
     if (index == 0)
       return tlp.header;
     mix = hash32({tlp.port[1:0], tlp.serial[17:0], 12'(index)});
-    return {mix, ~mix ^ tlp.serial, {tlp.serial[15:0], 16'(index)}, hash32(mix)};
+    return {mix, ~mix ^ tlp.serial, {tlp.serial[15:0], 16'(index)},
+            tlp.decoy ? decoy_dw0(tlp, index, mix) : hash32(mix)};
   endfunction
 
   // Header kinds: 0 MWr, 1 Msg without data, 2 MRd, 3 CfgWr, 4 IOWr,
@@ -189,6 +209,7 @@ package lfu_tb_pkg;
     tlp.header    = {hash32(tlp.serial), {2'(port), 6'h2A, tlp.serial[23:0]}, dw1, dw0};
     tlp.flits     = (total_dw + 3) / 4;
     tlp.last_dw   = 2'((total_dw - 1) % 4);
+    tlp.decoy     = 0;
     return tlp;
   endfunction
 

@@ -22,6 +22,7 @@ module lfu_xbar_driver
   bit          have;
   int          index;
   bit          presenting;
+  int          idle;
 
   // non-posted start flits presented in the last two cycles
   int unsigned recent_serial [2];
@@ -64,6 +65,7 @@ module lfu_xbar_driver
     poison = 0;
     have = 0;
     presenting = 0;
+    idle = 0;
     recent_serial = '{default: 32'hFFFF_FFFF};
     recent_header = '{default: 0};
     recent_data   = '{default: 0};
@@ -76,8 +78,11 @@ module lfu_xbar_driver
     if (valid && ready) begin
       index++;
       presenting = 0;
-      if (index == current.flits)
+      if (index == current.flits) begin
         have = 0;
+        if (xbar_tlp_gap[PORT] > 0)
+          idle = random_range(STREAM_XBAR + PORT, 1, xbar_tlp_gap[PORT]);
+      end
     end
 
     // non-posted start flits seen during the cycle that just ended
@@ -96,7 +101,9 @@ module lfu_xbar_driver
     end
 
     // next TLP
-    if (!have) begin
+    if (!have && idle > 0) begin
+      idle--;
+    end else if (!have) begin
       if (xbar_todo[PORT].size() > 0) begin
         if (xbar_todo[PORT][0].tlp_class != 2'd1 || np_fits(xbar_todo[PORT][0]) ||
             xbar_break_np[PORT]) begin
@@ -110,6 +117,8 @@ module lfu_xbar_driver
         current = random_tlp(STREAM_XBAR + PORT, PORT, choice, xbar_length[PORT]);
         if (choice == 2'd1 && !np_fits(current) && !xbar_break_np[PORT])
           current = random_tlp(STREAM_XBAR + PORT, PORT, random_range(STREAM_XBAR + PORT, 0, 1) ? 2'd0 : 2'd2, xbar_length[PORT]);
+        if (xbar_decoy_pct[PORT] > 0)
+          current.decoy = random_range(STREAM_XBAR + PORT, 0, 99) < xbar_decoy_pct[PORT];
         have = 1;
         index = 0;
       end
