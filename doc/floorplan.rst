@@ -148,3 +148,72 @@ within M1 to M7 with nothing above M7 and supply pins on M7, and 16 chains from
 ``make ci-flow`` runs the same check on the globally placed block, which the check
 legalises in its own session first, since keep-outs and fences hold only once
 every cell sits in a row.
+
+Clock trees
+-----------
+
+The three trees are built by the flow's clock tree step with two hooks of our own,
+``flow/cts_pre.tcl`` before it and ``flow/cts_post.tcl`` after it, in one session.
+Every buffer of the trees is ``BUFx12`` in SLVT. With LVT buffers the core_clk
+registers arrived 341 ps after the edge on average at SS, so the latest ones would
+have been past the 350 ps insertion target. SLVT took the mean to 294 ps for a few
+hundred cells, which is well within the SLVT share.
+
+The platform estimates clock wires at about 51 ohm/um, while the tree is routed
+on M5 at 19 ohm/um. The builder sizes the tree from that estimate, so we set the
+clock wire model to M5 before it runs, and it then builds a shorter tree.
+
+The eight SRAM clock pins are taken off core_clk before the tree is built.
+Otherwise the builder gives them a macro tree of their own, which arrives well
+ahead of the registers and would take most of the 80 ps skew budget. Once the
+register tree stands, each pin is connected to the nearest leaf net whose
+registers arrive between 20 ps before and 5 ps after the domain's mean. Only
+leaves whose path back to the ``core_clk`` port has nothing but buffers on it are
+taken, so the SRAMs never hang behind a clock gate. Their 50 ps input hold is
+then met by repair like any other hold path.
+
+The hclk tree clocks about 200 flops and comes out much shorter than core_clk's,
+but paths between the two clocks are timed on the same edge. Its root therefore
+gets a chain of ``BUFx4`` (SLVT, like the tree, so that the chain tracks
+core_clk over the corners), one at a time, until its mean arrival is within half
+a stage of core_clk's at SS. Nine buffers were needed.
+
+The ft_clk tree is left to the builder, which reaches the west and east columns
+through two branches off one trunk. We measure the mean arrival of each column
+after the tree is built (259 and 273 ps at SS).
+
+The flow's own timing repair after the tree is skipped. The port budgets count
+from the registers' mean clock arrival, which is only known once the tree
+exists, so the hook reads the SDC again after ``set ::clock_tree_built 1`` and
+then repairs setup and hold at SS and FF with a hold margin of 10 ps. The
+platform's dont-use list bars the HB delay cells along with every other ``*xp*``
+cell. Hold repair with ``BUFx2`` alone put over 14,000 buffers on the SRAM inputs
+and the scan paths, so the delay cells are allowed for this repair only, which
+took it to 5,460.
+
+``scripts/clock_tree.tcl`` gave these figures on the database after the tree and
+its repair, with parasitics estimated from placement:
+
+======== ====== ========= ============== =========== ===============
+clock    corner skew (ps) insertion (ps) mean (ps)   offset to core
+======== ====== ========= ============== =========== ===============
+core_clk SS     68.1      326.6          275.7
+core_clk TT     51.1      245.3          209.6
+core_clk FF     45.0      206.2          174.4
+hclk     SS     11.2      310.1          283.9       8.2
+hclk     TT     9.9       238.4          217.8       8.2
+hclk     FF     9.3       198.5          181.0       6.6
+ft_clk   SS     29.6      285.9          248.6
+ft_clk   TT     26.0      219.2          188.8
+ft_clk   FF     24.5      183.9          157.0
+======== ====== ========= ============== =========== ===============
+
+The tree as built does not yet meet the 60 ps clock slew that sign-off allows on
+ASAP7. At SS, 35 pins of the trees are over it (112 ps at worst), all on the
+nets from the clock ports to the roots, on one branch of the core_clk tree that
+feeds clock gates, and on the ft_clk leaf that clocks the control flops of each
+column. These nets are long and lightly loaded, and the builder puts no buffer
+on them. In a trial on the placed database, ``repair_clock_nets -max_wire_length
+80`` after the tree took every pin under 57 ps at SS and left the core_clk mean
+where it was, but moved its latest register to 350 ps, on the limit. It is not
+yet part of the flow.

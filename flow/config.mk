@@ -32,3 +32,19 @@ export SKIP_REPORT_METRICS = 1
 # routing layers: M8 and M9 belong to the switch
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# Timing is repaired in POST_CTS_TCL, once the SDC has been read again against the
+# built tree, because the port budgets count from the registers' mean clock arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CONISTON_SDC_FILE = $(FLOW_DIR)/coniston_lfu.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+# The platform ships no layout for the SRAM, so the merge keeps it as an empty cell
+# instead of stopping.
+export GDS_ALLOW_EMPTY = fakeram_256x128
