@@ -59,3 +59,13 @@ the stage did not produce the figure.
      - 0
      - -
      - 51.3%
+   * - `route-1 <route-1.rst>`_
+     - f055acd
+     - detailed route, unfinished
+     - 51,803
+     - -
+     - -
+     - -
+     - 0
+     - 4,670 at 80% of the first optimisation pass
+     - -

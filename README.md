@@ -19,9 +19,10 @@ Placement at commit 8aa2f4f (run `place-2`), made by `scripts/layout_image.tcl`.
 
 **Not signed off.** The RTL, testbench, protocol models, constraints and the
 flow through placement are in place, and the block places within its timing
-target. Clock tree synthesis, routing, GDS and the full sign-off run have not
-been done yet, so none of the layout, power, IR-drop, DRC or LVS targets has a
-measured figure. RTL freeze has not been declared.
+target. The clock tree has been built (run `route-1`, commit f055acd), but
+detailed routing had not finished when these figures were taken, so there is
+no GDS and no full sign-off run yet, and none of the layout, power, IR-drop,
+DRC or LVS targets has a measured figure. RTL freeze has not been declared.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -38,7 +39,9 @@ measured figure. RTL freeze has not been declared.
 | Placed utilization | 54% at sign-off | 51.3% | `place-2`, 8aa2f4f |
 | Setup and hold, all corners, both modes | 0 ps | not run | |
 | Hold buffers | under 8% of cell area | not run | |
-| Skew and insertion per domain | 80 ps, 350 ps | not run | |
+| Skew per domain at SS | 80 ps | core_clk 72.4, hclk 12.0, ft_clk 32.0 ps (flow estimate, not the own script) | `route-1` after CTS, f055acd |
+| Mean insertion at SS | 350 ps | core_clk 294, hclk 302, ft_clk 266 ps (flow estimate) | `route-1` after CTS, f055acd |
+| hclk to core_clk offset | 30 ps | +7 ps at SS and FF (flow estimate) | `route-1` after CTS, f055acd |
 | SLVT share | at most 35% | not run | |
 | Static IR drop per rail | 3% | not run | |
 | DRC, LVS | clean | not run | |
