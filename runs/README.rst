@@ -61,11 +61,11 @@ the stage did not produce the figure.
      - 51.3%
    * - `route-1 <route-1.rst>`_
      - f055acd
-     - detailed route, unfinished
+     - detailed route, stopped
      - 51,803
-     - -
-     - -
-     - -
+     - +4.7 (global route, SS)
      - 0
-     - 4,670 at 80% of the first optimisation pass
-     - -
+     - +9.9 (FF)
+     - 0
+     - 4,670 at 90% of the second pass, stopped
+     - 53.95% at global route

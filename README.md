@@ -37,12 +37,14 @@ DRC or LVS targets has a measured figure. RTL freeze has not been declared.
 | Placed setup at SS, core_clk | WNS within -50 ps | -0.8 ps (2 endpoints) | `place-2`, 8aa2f4f |
 | Placed setup at SS, ft_clk and hclk | WNS within -50 ps | +192 ps, +198 ps | `place-2`, 8aa2f4f |
 | Placed utilization | 54% at sign-off | 51.3% | `place-2`, 8aa2f4f |
-| Setup and hold, all corners, both modes | 0 ps | not run | |
-| Hold buffers | under 8% of cell area | not run | |
-| Skew per domain at SS | 80 ps | core_clk 72.4, hclk 12.0, ft_clk 32.0 ps (flow estimate, not the own script) | `route-1` after CTS, f055acd |
-| Mean insertion at SS | 350 ps | core_clk 294, hclk 302, ft_clk 266 ps (flow estimate) | `route-1` after CTS, f055acd |
-| hclk to core_clk offset | 30 ps | +7 ps at SS and FF (flow estimate) | `route-1` after CTS, f055acd |
-| SLVT share | at most 35% | not run | |
+| Setup and hold, extracted, all corners, both modes | 0 ps | not run | |
+| Skew per domain | 80 ps | core_clk 68.1, hclk 11.2, ft_clk 29.6 ps at SS (estimated parasitics) | `route-1` after CTS, f055acd |
+| Insertion per domain | 350 ps | core_clk 326.6, hclk 310.1, ft_clk 285.9 ps at SS (estimated parasitics) | `route-1` after CTS, f055acd |
+| hclk to core_clk offset | 30 ps | 8.2 ps at SS (estimated parasitics) | `route-1` after CTS, f055acd |
+| Clock-pin slew at SS | 60 ps | 112 ps, 35 pins over: **missed** | `route-1` after CTS, f055acd |
+| Setup and hold after global route | 0 ps | SS setup +4.7 ps, FF hold +9.9 ps (func, estimated parasitics) | `route-1`, f055acd |
+| Hold buffers | under 8% of cell area | 6.30% at global route | `route-1`, f055acd |
+| SLVT share | at most 35% | 8.84% at global route | `route-1`, f055acd |
 | Static IR drop per rail | 3% | not run | |
 | DRC, LVS | clean | not run | |
 
