@@ -67,6 +67,9 @@ Every cycle the model also checks:
 * ``egr{p}_valid`` held with a stable flit until taken, low after a reset edge,
   while unsynced, and from the sixth edge of a freeze until the resume, and
   never idle for 40 cycles while a TLP is ready with credits;
+* the snapshot registers after every freeze, with a TLP whose end flit is
+  taken on the load edge already out of the SNAP_QUEUE head pointer and TLP
+  count;
 * freeze cycles at most 5 on every freeze, and resume cycles at most 7, or 9
   after a one- or two-cycle pulse or a start flit taken in the 8 cycles before
   the registered link-up;
@@ -103,11 +106,17 @@ Runs
      - Review R1: a freeze cuts a 258-flit posted write after 100 flits while the
        port holds ready low, non-posted TLPs queue behind it and the timeout
        aborts them. A second drop in the middle of a replayed TLP with arrivals
-       continuing, and the same with the port stalling.
+       continuing, and the same with the port stalling. Then on every port,
+       TLPs of odd flit counts with idle cycles between them and data flits
+       that read as headers of another cost, queued while frozen and replayed,
+       once with every index slot filled and once queued behind a stalled
+       port before the drop. Last, 16 drops per port while the replay reads
+       the tail of the queue and the port holds a replayed end flit.
    * - ``freeze_edge``
      - S1 and S2: the end flit of a TLP taken on edge 3, 4 and 5 of a freeze at
-       three pin phases; snapshot read back. TLPs taken after the pin falls and
-       before the stop belong to the port.
+       three pin phases; snapshot read back. On every port, the end flit taken
+       on edge 3 or 4 with one or two TLPs held and no arrival near the load.
+       TLPs taken after the pin falls and before the stop belong to the port.
    * - ``link_phase``
      - R2: the pin falls and rises at five phases of the clock on every port,
        with traffic.
@@ -121,13 +130,19 @@ Runs
        cut and aborted twice, then posted traffic; TIMEOUT of 0, and TIMEOUT
        written during an outage; arrivals in DOWN; link-up during ABORT; a
        non-posted TLP cut in the middle; the timeout window read while it runs.
+       Then on every port, non-posted TLPs of two and three flits whose data
+       flits read as headers, aborted between other TLPs, every index slot
+       filled before the timeout with a non-posted TLP at the head, and the
+       same TLPs replayed after a short outage.
    * - ``credits``
      - S3: non-posted credits exhausted while posted TLPs and completions flow,
        then a crossbar that breaks the reservation rule; the last posted header
        credit with back-to-back TLPs; S4: a limit granted after the freeze edge
        survives the resume; reload kinds and reserved kind sent while synced.
    * - ``resets``
-     - R4, S5, S6: each reset alone in the middle of traffic with every interface
+     - R4, S5, S6: link pins that fall in the first cycle after a core reset,
+       with the sync taken on the first edge, so that every port stays in DOWN;
+       each reset alone in the middle of traffic with every interface
        busy and an access in the first cycle after; core reset with the link up
        and the sync held back across a link drop; ``hrst_n`` in a write data
        phase, in a read wait state and with an address phase taken during it;
@@ -157,7 +172,7 @@ Figures
 
    * - Figure
      - Measured as
-     - Result on the current RTL
+     - Result, run at commit COMMIT
    * - ``bypass_gbps``
      - Flits taken by all four ports in 2000 cycles of bypass, times 128 bits
      - 512
@@ -174,6 +189,33 @@ Figures
 
 All twelve runs take about 2.2 s together.
 
+The sign-off bench, coverage and mutant checks, run at commit COMMIT, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - Runs passed
+     - 12 of 12
+     - every run
+   * - Line coverage
+     - 99.7% (756 of 758)
+     - 90%
+   * - Branch coverage
+     - 99.7% (357 of 358)
+     - 90%
+   * - Mutants caught, all modules
+     - 30 of 30 (one more proved equivalent)
+     - 26
+   * - Mutants caught, control logic
+     - 18 of 20 (one more set aside)
+     - 14
+
+The lines not reached are one case item of the port controller
+(``lfu_port_ctrl.sv`` lines 133 and 134).
+
 Where the bench reads the specification
 ---------------------------------------
 
@@ -184,6 +226,9 @@ Where the bench reads the specification
   protocol model state.
 * The SNAP_QUEUE tail pointer may name the last flit written or the next free
   one.
+* An egress port whose consumed counts and next transmit sequence number are
+  still zero may send the sync update alone and its limits after it, since
+  every load would write the value that the reset left.
 * A posted TLP that sits complete at the head of a port in ABORT with its link
   up, credits available and egress idle for 64 cycles is taken as dropped.
 
@@ -195,8 +240,9 @@ What is not checked
   since it may also fall at any time.
 * The cycle at which ABORT starts inside its 70-cycle window, other than
   through the state read back.
-* The held counts of PORT_STATUS and SNAP_QUEUE when TLPs arrive or leave near
-  the read or the freeze, and ``ahb_hrdata`` in the last cycle of an ERROR.
+* The held counts of PORT_STATUS when TLPs arrive or leave near the read, the
+  SNAP_QUEUE tail pointer and TLP count when a start flit arrives near the
+  freeze, and ``ahb_hrdata`` in the last cycle of an ERROR.
 * Counter wrap at 2^32.
 * Round robin of completions outside the directed case where every port holds
   several non-posted TLPs behind a slow crossbar.
@@ -204,15 +250,30 @@ What is not checked
 Mutants that survive
 --------------------
 
-The mutant check passes its bars on the draw of the first landing, with 28 of
-30 caught over all modules (one more proved equivalent) and 18 of 20 in control
-logic (one more set aside, 14 needed). These survivors have no test that
-catches them yet:
+Two survivors of the first landing's draw are now caught:
 
-* The synchroniser's first stage without reset. This only moves the first
-  registered link-up after a core reset by one edge.
+* The synchroniser's first stage without reset. The plan gives every register
+  a synchronous reset, so after a core reset the registered link-up can rise
+  only two edges after the first stage sees the pin. In ``resets`` the pins
+  stay high through a core reset and fall in the first cycle after it, and
+  the egress port sends the sync update alone on the first edge (its totals
+  are still zero, so the reload has nothing to load). Without the reset the
+  first stage carries the high pin out of the reset, and the second stage
+  shows one cycle of link-up while the port is synced. The mutant's port
+  leaves DOWN and freezes, where the interface keeps it in DOWN, and the
+  PORT_STATUS read finds it FROZEN with its snapshot valid.
 * One bit of the index's count of held TLPs forced high on the path taken
-  when the head slot is released. It has not been analysed yet.
+  when the head slot is released. The count is right again one edge later,
+  so PORT_STATUS never shows it, but the snapshot loads the count of the
+  load edge itself. ``freeze_edge`` now takes the end flit on edge 3 or 4
+  with one or two TLPs held on every port, and SNAP_QUEUE then reads 2 or 3
+  TLPs where 0 or 1 is right. The model used to leave the count free whenever
+  a TLP left near the freeze. It is exact now unless a start flit arrives
+  near the load, because the interface puts a TLP wholly accepted on the
+  load edge outside the snapshot.
+
+Two survivors of the control draw still have no test that catches them:
+
 * The index writing a TLP's cost on every flit rather than on the start flit
   alone. The crossbar model can fill the data flits of a TLP with a DW0 that
   reads as a header of another cost (256 data credits, or none when the TLP's
@@ -242,16 +303,35 @@ While the bench was written, the only RTL bodies read were those of the three
 wrappers (``lfu_sync``, ``lfu_clock_gate`` and ``lfu_sram_256x128``). No check
 depends on what they showed.
 
+Random seed 9
+-------------
+
+``+test=random +seed=9`` stopped at 5764.5 ns on a PORT_STATUS read of port 0
+that returned 0x00040230: RUN, registered link-up 0, snapshot valid 1,
+synced. The port had left its previous outage through ABORT, so its
+snapshot-valid bit was still 1, and the read landed on the one edge where a
+one-cycle pulse had the registered link-up low. The unit then went to FROZEN
+with valid 0, loaded the snapshot, and started REPLAY on the next edge, as the
+interface requires.
+
+The model was wrong. The interface clears snapshot valid on entry to FROZEN
+and to REPLAY, which is edge 3 of the freeze and of the resume timeline. The
+model cleared it on edge 2, where it sees the registered link change, so its
+history never held RUN, link-up 0 and valid 1 together. The same slip hid a
+second window of one edge at every resume, and after a short pulse the model
+also expected REPLAY on the load edge, where the unit is still in FROZEN.
+
+The model now clears the bit on the edge that enters FROZEN and on the edge
+that starts REPLAY, and it expects FROZEN in the state field until REPLAY
+starts. Seed 9 passes, and so do random seeds 1 to 60 and reset_min seeds 1 to
+10 with no other failure.
+
 Known weaknesses
 ----------------
 
 These were seen while the stimulus for the survivors was written. None is in a
 run that sign-off executes, and none is fixed yet.
 
-* ``+test=random +seed=9`` fails on the current RTL and bench: a PORT_STATUS
-  read of port 0 returned 0x00040230 where the model expected 0x00090528 (the
-  link-up and snapshot-valid bits and the held counts differ). It has not been
-  diagnosed, so it is not known whether the RTL or the model is wrong.
 * A link that comes up for a single cycle and drops again is not specified.
   With a frozen port and an empty queue the model reported no replayed flit
   nine cycles after the registered link-up; with a port in DOWN after an
@@ -261,6 +341,3 @@ run that sign-off executes, and none is fixed yet.
   since the queue is only read in REPLAY and ABORT. The interface allows
   ``xbar{p}_ready`` to fall at any time, but the model's liveness check does
   not allow for this, so the runs keep such stalls short.
-* The runs table above does not yet describe the added content of
-  ``freeze_long`` and ``abort`` (odd-length TLPs with gaps while frozen,
-  data flits that read as headers of another cost, full index).

@@ -806,7 +806,6 @@ module lfu_ref_model
         cyc == freeze_edge1[p] + 1) begin
       state[p]       = FROZEN;
       frozen_edge[p] = cyc + 1;
-      snap_valid[p]  = 0;
       freeze_uncertain[p] = 0;
       abort_hinted[p] = 0;
       count(p, 0, 1);
@@ -830,7 +829,6 @@ module lfu_ref_model
           if (cyc <= freeze_edge1[p] + 3 ||
               (entries[p].size() > 0 && cyc - entries[p][0].arrived < STAGING_EDGES))
             resume_limit[p] = RESUME_LATE;
-          snap_valid[p] = 0;
           replay_start[p] = cyc + 1 > freeze_edge1[p] + 4 ? cyc + 1 : freeze_edge1[p] + 4;
           state[p] = REPLAY;
           foreach (entries[p][i])
@@ -876,6 +874,10 @@ module lfu_ref_model
       egress_count[p] = 0;
     end
 
+    // Snapshot valid falls as the unit enters FROZEN and REPLAY, one edge
+    // after the registered link change that the model acts on.
+    if ((state[p] == FROZEN || state[p] == REPLAY) && cyc == frozen_edge[p])
+      snap_valid[p] = 0;
     if (state[p] == REPLAY && cyc == replay_start[p])
       snap_valid[p] = 0;
 
@@ -996,10 +998,14 @@ module lfu_ref_model
       // the index and tail may not yet show a start flit taken near the load
       if (cyc - last_arrival[p] <= 12)
         snap_dc[p][7][31:16] = 16'hFDFF;
+      // A TLP released up to the load edge is out of the snapshot, so the
+      // head and the count are exact unless an abort walk may have dropped one.
       for (int r = 1; r <= 6; r++) begin
-        if (cand_queue[p][r][8:0] != cand_queue[p][4][8:0]) snap_dc[p][7][8:0] = 9'h1FF;
+        bit loose;
+        loose = r > 4 || freeze_uncertain[p] || abort_mode[p];
+        if (loose && cand_queue[p][r][8:0] != cand_queue[p][4][8:0]) snap_dc[p][7][8:0] = 9'h1FF;
         if (cand_queue[p][r][24:16] != cand_queue[p][4][24:16]) snap_dc[p][7][24:16] = 9'h1FF;
-        if (cand_queue[p][r][31:26] != cand_queue[p][4][31:26]) snap_dc[p][7][31:26] = 6'h3F;
+        if (loose && cand_queue[p][r][31:26] != cand_queue[p][4][31:26]) snap_dc[p][7][31:26] = 6'h3F;
       end
     end
   endfunction
@@ -1091,7 +1097,7 @@ module lfu_ref_model
       case (state[p])
         RUN:    mask = cyc - run_since[p] < 16 ? 5'b01101 : 5'b00001;
         FROZEN: mask = abort_mode[p] ? 5'b11010 : 5'b00010;
-        REPLAY: mask = 5'b00101;
+        REPLAY: mask = cyc < replay_start[p] ? 5'b00010 : 5'b00101;
         ABORT:  mask = 5'b11111;
         default: mask = 5'b11001;
       endcase

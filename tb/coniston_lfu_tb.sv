@@ -569,6 +569,7 @@ module coniston_lfu_tb;
       port_return_delay[p]    = 8;
       port_sync_delay[p]      = random_range(STREAM_TEST, 0, 20);
       port_upd_in_reset[p]    = 0;
+      port_quick_sync[p]      = 0;
       port_noise_pct[p]       = 0;
       port_initial[p]         = '{64, 1024, 32, 256, 64, 1024};
       link_up[p]              = 0;
@@ -1059,6 +1060,44 @@ module coniston_lfu_tb;
         cycles(10);
       end
     end
+
+    // The same end flit taken on edge 3 or 4 with one or two TLPs held and
+    // nothing arriving near the load, on every port, so the snapshot's TLP
+    // count is exact.
+    for (int p = 0; p < PORTS; p++)
+      for (int held = 1; held <= 2; held++)
+        for (int edge_number = 3; edge_number <= 4; edge_number++) begin
+          port_ready_force_low[p] = 1;
+          cycles(4);
+          send(p, posted(p, 12));
+          if (held == 2)
+            send(p, read_request(p, 1));
+          while (!(egr_valid[p] && egr_sop[p]))
+            @(posedge core_clk);
+          #(0.1 * period);
+          for (int i = 0; i < 3; i++)
+            port_ready_script[p].push_back(1);
+          wait_flits(p, 3, 50);
+          wait_sent(p);
+          cycles(20);
+
+          @(posedge core_clk);
+          #(0.05 * period);
+          for (int i = 0; i < edge_number - 2; i++)
+            port_ready_script[p].push_back(0);
+          port_ready_script[p].push_back(1);
+          for (int i = 0; i < 4; i++)
+            port_ready_script[p].push_back(0);
+          #(0.45 * period);
+          link_up[p] = 0;
+          cycles(30);
+          reg_touch(port_addr(p, PORT_STATUS));
+          read_snapshot(p);
+          port_ready_force_low[p] = 0;
+          set_link(p, 1, 0.5);
+          wait_resolved(p);
+          cycles(10);
+        end
     read_counters(2);
 
     // TLPs the port takes after the pin falls are its own
@@ -1444,6 +1483,30 @@ module coniston_lfu_tb;
     ahb_result_t result;
     logic [31:0] value;
     bring_up();
+
+    // Pins high through a core reset and falling in the first cycle after it,
+    // with the sync taken on the first edge. The synchroniser starts from its
+    // reset value, so no registered link-up follows and every port stays in DOWN.
+    for (int p = 0; p < PORTS; p++) begin
+      port_quick_sync[p]   = 1;
+      port_upd_in_reset[p] = 1;
+    end
+    core_reset(8);
+    fork
+      #(0.1 * period) link_up[0] = 0;
+      #(0.3 * period) link_up[1] = 0;
+      #(0.5 * period) link_up[2] = 0;
+      #(0.7 * period) link_up[3] = 0;
+    join
+    cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_state(p, 4);
+      read_port(p);
+      port_quick_sync[p] = 0;
+    end
+    recover();
+    cycles(20);
+
     for (int p = 0; p < PORTS; p++) begin
       port_ready_pct[p]    = 80;
       port_upd_in_reset[p] = 1;

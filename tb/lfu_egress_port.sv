@@ -95,6 +95,20 @@ module lfu_egress_port
     if (!started)
       start_limits();
     started = 1;
+
+    // With nothing consumed or sent, the values the reset cleared are already
+    // right, so the sync update can go first and the limits follow it.
+    if (port_quick_sync[PORT]) begin
+      for (int i = 0; i < 6; i++)
+        if (consumed[i] != 0)
+          fail($sformatf("port %0d: quick sync asked for with consumed counts set", PORT));
+      if (next_seq != 0)
+        fail($sformatf("port %0d: quick sync asked for after TLPs were sent", PORT));
+      reload = '{15};
+      for (int i = 0; i < 6; i++)
+        dirty[i] = 1;
+      ack_dirty = 1;
+    end
   endfunction
 
   initial begin

@@ -45,6 +45,7 @@ package lfu_tb_pkg;
   int unsigned port_discarded      [PORTS];  // unfinished TLPs thrown away
   bit          port_synced_view    [PORTS];
   bit          port_upd_in_reset   [PORTS];
+  bit          port_quick_sync     [PORTS];  // kind 15 alone, for a partner with zero totals
   int          port_noise_pct      [PORTS];
   int          port_grant          [PORTS][6];
   int unsigned port_flits          [PORTS];
