@@ -31,17 +31,18 @@ FLOW_FLOORPLAN := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/scan_swap
 FLOW_GLOBAL_PLACE := flow/scan_stitch.tcl flow/netlist.tcl
 FLOW_PLACE := flow/place.tcl
 FLOW_CTS := flow/cts_pre.tcl flow/cts_post.tcl
-FLOW_GLOBAL_ROUTE :=
+FLOW_GLOBAL_ROUTE := flow/grt_pre.tcl
 FLOW_ROUTE :=
 FLOW_FINAL := flow/final_report.tcl
 
 # A stage runs again only when the hash of its inputs (files, the previous stage's
 # hash and the ORFS command line) differs from the one in its stamp.
-# $(1) stage, $(2) input files, $(3) previous stage, $(4) ORFS targets
+# The stage also runs when its last result file ($(5), in the results folder) is gone.
+# $(1) stage, $(2) input files, $(3) previous stage, $(4) ORFS targets, $(5) result
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@sum=$$( { echo "$(ORFS) $(4)"; cat $(2) $(if $(3),$(FLOW_STAMPS)/$(3)); } | sha256sum | cut -c1-64 ); \
-	if [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$sum" ]; then \
+	if [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] && [ -f $(FLOW_RESULTS)/$(5) ]; then \
 		echo "$(1): up to date"; \
 	else \
 		rm -f $(FLOW_STAMPS)/$(1) && $(ORFS) $(4) && echo "$$sum" > $(FLOW_STAMPS)/$(1); \
@@ -51,31 +52,31 @@ endef
 .PHONY: synth floorplan global-place place cts global-route route final flow-results ci-flow floorplan-check
 
 synth:
-	$(call flow_stage,synth,$(FLOW_RTL) $(FLOW_SYNTH),,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call flow_stage,synth,$(FLOW_RTL) $(FLOW_SYNTH),,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
 
 floorplan: synth
-	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN),synth,do-floorplan)
+	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN),synth,do-floorplan,2_floorplan.odb)
 
 global-place: floorplan
-	$(call flow_stage,global-place,$(FLOW_GLOBAL_PLACE),floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call flow_stage,global-place,$(FLOW_GLOBAL_PLACE),floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb)
 
 # through detailed placement
 place: global-place
-	$(call flow_stage,place,$(FLOW_PLACE),global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call flow_stage,place,$(FLOW_PLACE),global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb)
 
 cts: place
-	$(call flow_stage,cts,$(FLOW_CTS),place,do-4_1_cts do-4_cts)
+	$(call flow_stage,cts,$(FLOW_CTS),place,do-4_1_cts do-4_cts,4_cts.odb)
 
 global-route: cts
-	$(call flow_stage,global-route,$(FLOW_GLOBAL_ROUTE),cts,do-5_1_grt)
+	$(call flow_stage,global-route,$(FLOW_GLOBAL_ROUTE),cts,do-5_1_grt,5_1_grt.odb)
 
 # detailed route and filler cells
 route: global-route
-	$(call flow_stage,route,$(FLOW_ROUTE),global-route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,$(FLOW_ROUTE),global-route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
 # final report and GDS
 final: route
-	$(call flow_stage,final,$(FLOW_FINAL),route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call flow_stage,final,$(FLOW_FINAL),route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
 
 # the files that signoff/coniston_lfu.toml reads
 SIGNOFF_FILES := $(BUILD)/coniston_lfu
@@ -127,6 +128,77 @@ model:
 # constraints and taps on the globally placed, stitched block
 early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
+
+# ==============================================================================
+# Sign-off: the command on the final layout, then the project's own checks
+# ==============================================================================
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# $(1) corner tag in the file names (SS, TT, FF)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(LIB_DIR)/fakeram_256x128.lib
+
+CHECK_DIR := $(abspath $(BUILD))/checks
+CHECK_ODB ?= $(abspath $(SIGNOFF_FILES))/final.odb
+CHECK_NETLIST ?= $(abspath $(SIGNOFF_FILES))/synth.v
+CHECK_FUNC_SDC ?= $(CURDIR)/constraints/coniston_lfu_func.sdc
+CHECK_SHIFT_SDC ?= $(CURDIR)/constraints/coniston_lfu_shift.sdc
+CHECK_ENV := ODB=$(CHECK_ODB) FUNC_SDC=$(CHECK_FUNC_SDC) SHIFT_SDC=$(CHECK_SHIFT_SDC) \
+	LIBS_SS='$(call corner_libs,SS)' LIBS_TT='$(call corner_libs,TT)' LIBS_FF='$(call corner_libs,FF)' \
+	FLOW_HOME=$(FLOW_HOME) CHECK_WORK_DIR=$(CHECK_DIR) CHECK_THREADS=4 \
+	UTILIZATION_TARGET=54 UTILIZATION_TOLERANCE=1
+# ONLY names a subset of the checks, as the cases in tests/cases do
+ONLY ?=
+OPENROAD_CHECK := openroad@-no_init@-no_splash@-exit@-threads@4
+
+# name:command pairs, run in this order; each writes its log to $(CHECK_DIR)/NAME.log
+OWN_CHECKS := \
+	hold_buffers:$(OPENROAD_CHECK)@scripts/hold_buffers.tcl \
+	tt_hold:$(OPENROAD_CHECK)@scripts/tt_hold.tcl \
+	slvt_share:$(OPENROAD_CHECK)@scripts/slvt_share.tcl \
+	utilization:$(OPENROAD_CHECK)@scripts/utilization.tcl \
+	clock_tree:$(OPENROAD_CHECK)@scripts/clock_tree.tcl \
+	clock_slew:$(OPENROAD_CHECK)@scripts/clock_slew.tcl \
+	sim_x:python3@scripts/sim_x.py@$(CHECK_NETLIST) \
+	scan_shift:python3@scripts/scan_shift.py@--odb@$(CHECK_ODB)@--chains@16
+
+.PHONY: signoff signoff-run checks power-sources
+
+# IR-drop feed points where the switch's M8 straps cross the block's M7 straps
+power-sources: floorplan
+	ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCE_PITCH=21.6 SOURCE_OFFSET=5.4 \
+		SOURCES_TOML=signoff/coniston_lfu.power.toml $(subst @, ,$(OPENROAD_CHECK)) scripts/power_sources.tcl
+
+# Every check runs even when an earlier one fails; the target fails if any did.
+signoff: flow-results
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: command and own checks passed"
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_FLAGS)
+
+# the project's own checks on the files that flow-results copied
+checks:
+	@mkdir -p $(CHECK_DIR); failed=""; passed=0; \
+	for check in $(OWN_CHECKS); do \
+		name=$${check%%:*}; command=$$(echo "$${check#*:}" | tr @ ' '); \
+		if [ -n "$(ONLY)" ] && ! echo " $(ONLY) " | grep -q " $$name "; then continue; fi; \
+		echo "== $$name: $$command"; \
+		if env $(CHECK_ENV) $$command > $(CHECK_DIR)/$$name.log 2>&1; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed="$$failed $$name"; \
+		fi; \
+		grep -E "^[a-zA-Z_0-9]+: |^MISS|^FAIL" $(CHECK_DIR)/$$name.log | grep -v "^\[" || echo "$$name: no figures in $(CHECK_DIR)/$$name.log"; \
+	done; \
+	echo "checks: $$passed passed, failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 # landing checks, the README's test command
 ci: bench ci-flow early

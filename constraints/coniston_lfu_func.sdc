@@ -19,6 +19,11 @@ create_clock -name ft_clk -period 1000 -waveform {0 500} [get_ports ft_clk]
 set_clock_uncertainty -setup 30 [get_clocks ft_clk]
 set_clock_uncertainty -hold 8 [get_clocks ft_clk]
 
+# clock-pin slew
+# The sign-off limit for the kit is 60 ps at TT; the tree is built to meet it at
+# every corner, SS included.
+set_max_transition -clock_path 60 [get_clocks {core_clk hclk ft_clk}]
+
 # test
 # Scan shift is held off in the functional mode; the shift mode times the chains.
 set_case_analysis 0 [get_ports scan_en]

@@ -9,6 +9,9 @@ create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports {core_cl
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# clock-pin slew: the same tree as in func, so the same 60 ps limit
+set_max_transition -clock_path 60 [get_clocks scan_clk]
+
 # test
 # scan_en is high for the whole of the shift mode.
 set_case_analysis 1 [get_ports scan_en]

@@ -25,6 +25,12 @@ ft_clk     1000   30                8                ``u_passthru``
 scan_clk   10000  300               8                every flop (shift only)
 ========== ====== ================= ================ ========================
 
+Clock pins may see at most 60 ps of slew (``set_max_transition -clock_path``) in
+both modes. Sign-off holds ASAP7 trees to that at TT, and we ask it of the tree at
+every corner, SS included, so that the limit is met by construction rather than by
+the corner it is judged at. ``scripts/clock_slew.tcl`` measures every clock tree pin
+against it at SS, TT and FF.
+
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF.
 Cells and nets are derated by 5% early and late. The SRAM has a typical view only,
 so ``fakeram_256x128`` gets 10% on its own delays.

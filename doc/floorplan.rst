@@ -106,9 +106,14 @@ three or four straps of each net.
 The vias between the M6 and M7 straps use a cut pitch of 0.078 um. The deck wants
 45 nm between V6 cuts, and the default array puts them 34 nm apart.
 
-The switch feeds the block where its M8 straps cross our M7 straps. Each net has
-one M7 strap every 10.8 um, so a switch M8 strap of that net meets 25 of them
-across the block, and the IR-drop sources are those crossings.
+The switch feeds the block where its M8 straps cross our M7 straps. We assume the
+switch runs its M8 straps east-west with each net every 21.6 um, VDD from 5.4 um
+above the core's lower edge and VSS 10.8 um above that, which the integration must
+keep. Each net has one M7 strap every 10.8 um, so each M8 strap meets 26 of them
+across the block. The IR-drop analysis is fed at those crossings only (182 points
+on VDD and 156 on VSS), not along the whole of every M7 strap.
+``scripts/power_sources.tcl`` lists the points from the floorplan database into
+the sign-off configuration's power table (``make power-sources``).
 
 Scan chains
 -----------

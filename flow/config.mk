@@ -43,6 +43,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 # The platform ships no layout for the SRAM, so the merge keeps it as an empty cell

@@ -70,6 +70,29 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_report "tree as built, SRAM clock pins off"
 
+# Clock ports and long clock wires
+# The builder puts each tree's root buffers at the middle of its sinks, about 85 um
+# from the north pins, so the port's own driver carried that wire: 89.5 ps at
+# clkbuf_0_core_clk/A at SS on global-route parasitics (route-1). A strong buffer goes
+# beside the core_clk and ft_clk pins; hclk's root delay buffers stand there already.
+# Leaves up to 95 um long (the pass-through control flops at the foot of the columns)
+# reached 133 ps. The builder's own repair judged them on the M5 wire estimate, which
+# counts no vias or detours, so wires over 90 um are cut here. A 60 um cut mended the
+# same pins but put buffers on 20 branches and took core_clk's skew at SS from 72 to
+# 93 ps.
+foreach clock {core_clk ft_clk} {
+  set port [$block findBTerm $clock]
+  set box [$port getBBox]
+  set port_x [expr {double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set port_y [expr {double([[$block getCoreArea] yMax]) / $dbu - 2.0}]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets $clock] \
+    -location [list $port_x $port_y] -buffer_name ${clock}_port_buf \
+    -net_name ${clock}_port_net
+}
+repair_clock_nets -max_wire_length 90
+estimate_parasitics -placement
+clock_report "port buffers, clock wires cut at 90 um"
+
 # SRAM clock pins back on the register tree
 # Each pin joins the nearest leaf net of a clock buffer whose registers arrive within
 # a few picoseconds of the domain's mean. The builder drives leaves behind a clock
@@ -153,6 +176,10 @@ puts [format "hclk root delay: %d buffers, slow-corner gap to core_clk %.1f ps" 
 if {$gap < -($stage_ps / 2.0) - 5.0} {
   puts "hclk mean arrival is [format %.1f [expr {-$gap}]] ps after core_clk's"
 }
+
+# the wire from the last root delay buffer to the hclk tree, cut as above
+repair_clock_nets -max_wire_length 90
+estimate_parasitics -placement
 
 # ft_clk columns
 set die_middle [expr {double([[$block getDieArea] xMax]) / $dbu / 2.0}]

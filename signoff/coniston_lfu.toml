@@ -1,5 +1,5 @@
 # Coniston-LFU sign-off configuration
-include = "signoff/coniston_lfu.limits.toml"
+include = ["signoff/coniston_lfu.limits.toml", "signoff/coniston_lfu.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -27,6 +27,50 @@ name = "fakeram_256x128"
 scheme = "synchroniser"
 from = ["link0_up", "link1_up", "link2_up", "link3_up"]
 reason = "link status arrives asynchronously from the port's physical layer"
+
+# fixed fields of the UR completion header
+[[allow]]
+what = "constant_output"
+names = [
+  "xbar_cpl_data[0]", "xbar_cpl_data[1]", "xbar_cpl_data[2]", "xbar_cpl_data[3]",
+  "xbar_cpl_data[4]", "xbar_cpl_data[5]", "xbar_cpl_data[6]", "xbar_cpl_data[7]",
+  "xbar_cpl_data[8]", "xbar_cpl_data[9]", "xbar_cpl_data[10]", "xbar_cpl_data[11]",
+  "xbar_cpl_data[14]", "xbar_cpl_data[15]", "xbar_cpl_data[16]", "xbar_cpl_data[17]",
+  "xbar_cpl_data[18]", "xbar_cpl_data[24]", "xbar_cpl_data[26]", "xbar_cpl_data[28]",
+  "xbar_cpl_data[29]", "xbar_cpl_data[30]", "xbar_cpl_data[31]", "xbar_cpl_data[32]",
+  "xbar_cpl_data[33]", "xbar_cpl_data[35]", "xbar_cpl_data[36]", "xbar_cpl_data[37]",
+  "xbar_cpl_data[38]", "xbar_cpl_data[39]", "xbar_cpl_data[40]", "xbar_cpl_data[41]",
+  "xbar_cpl_data[42]", "xbar_cpl_data[43]", "xbar_cpl_data[44]", "xbar_cpl_data[46]",
+  "xbar_cpl_data[47]", "xbar_cpl_data[64]", "xbar_cpl_data[65]", "xbar_cpl_data[66]",
+  "xbar_cpl_data[67]", "xbar_cpl_data[68]", "xbar_cpl_data[69]", "xbar_cpl_data[70]",
+  "xbar_cpl_data[71]", "xbar_cpl_data[96]", "xbar_cpl_data[97]", "xbar_cpl_data[98]",
+  "xbar_cpl_data[99]", "xbar_cpl_data[100]", "xbar_cpl_data[101]", "xbar_cpl_data[102]",
+  "xbar_cpl_data[103]", "xbar_cpl_data[104]", "xbar_cpl_data[105]",
+  "xbar_cpl_data[106]", "xbar_cpl_data[107]", "xbar_cpl_data[108]",
+  "xbar_cpl_data[109]", "xbar_cpl_data[110]", "xbar_cpl_data[111]",
+  "xbar_cpl_data[112]", "xbar_cpl_data[113]", "xbar_cpl_data[114]",
+  "xbar_cpl_data[115]", "xbar_cpl_data[116]", "xbar_cpl_data[117]",
+  "xbar_cpl_data[118]", "xbar_cpl_data[119]", "xbar_cpl_data[120]",
+  "xbar_cpl_data[121]", "xbar_cpl_data[122]", "xbar_cpl_data[123]",
+  "xbar_cpl_data[124]", "xbar_cpl_data[125]", "xbar_cpl_data[126]", "xbar_cpl_data[127]"
+]
+reason = "a UR completion has a fixed format, type, length, status, byte count and lower address, and its fourth header word is zero"
+
+# AHB inputs the slave does not need
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]",
+  "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+  "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
+  "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+  "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+  "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+  "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+  "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "the register map spans 4 KB and ahb_hsel selects the slave, HBURST and HPROT are ignored, SEQ and NONSEQ are taken alike, and no register is wider than 16 bits"
 
 # scan stitched after placement
 [[inserted]]

@@ -1,4 +1,5 @@
-// Reset with every input at 0: afterwards no control output of coniston_lfu may be unknown
+// Reset with every input idle (0, and ahb_hready high as the interconnect drives it): afterwards
+// no control output of coniston_lfu may be unknown
 `timescale 1ns / 1ps
 
 module sim_x_tb;
@@ -217,7 +218,7 @@ module sim_x_tb;
     .ahb_hburst(3'd0),
     .ahb_hprot(4'd0),
     .ahb_hwdata(32'd0),
-    .ahb_hready(1'b0),
+    .ahb_hready(1'b1),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
