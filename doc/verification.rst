@@ -172,7 +172,7 @@ Figures
 
    * - Figure
      - Measured as
-     - Result, run at commit COMMIT
+     - Result, run at commit eeb9b55
    * - ``bypass_gbps``
      - Flits taken by all four ports in 2000 cycles of bypass, times 128 bits
      - 512
@@ -189,7 +189,7 @@ Figures
 
 All twelve runs take about 2.2 s together.
 
-The sign-off bench, coverage and mutant checks, run at commit COMMIT, gave:
+The sign-off bench, coverage and mutant checks, run at commit eeb9b55, gave:
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +325,65 @@ The model now clears the bit on the edge that enters FROZEN and on the edge
 that starts REPLAY, and it expects FROZEN in the state field until REPLAY
 starts. Seed 9 passes, and so do random seeds 1 to 60 and reset_min seeds 1 to
 10 with no other failure.
+
+Power-up from a random state
+----------------------------
+
+Sign-off also runs the bench on the synthesised and the final netlist, each
+from three random register start states and from all ones. Every reset of the
+unit is synchronous, so until the first clock edge of a reset the outputs show
+whatever the start state gave them. *Coniston-LFU interface* allows for this in
+*Port TLPs out*: a flit presented before the first edge of a core reset may be
+transferred on that edge.
+
+The model used to treat the first ``core_clk`` edge as if a reset edge had
+already passed, and stopped at 0.50 ns on an ``egr{p}_valid`` left high by the
+start state. It now judges no ``core_clk`` output before the first edge with
+``core_rst_n`` low. From the edge after it every rule applies, as after any
+later core reset. ``xbar{p}_ready`` is ANDed with ``core_rst_n`` and is still
+checked low on that first edge. On the ``hclk`` side ``ahb_hreadyout`` and
+``ahb_hrdata`` are gated by ``hrst_n``, and the pass-through checks already
+start on the first ``ft_rst_n`` edge.
+
+The next failure was on the bus. The slave's pending-transfer flag is not
+cleared by ``hrst_n`` and follows only the edges where ``ahb_hready`` is high.
+*AHB-Lite slave* has the interconnect drive ``ahb_hready`` high during
+``hrst_n`` while no data phase of the slave is open, but the bench returned
+``ahb_hreadyout`` as the bus ready, and that is low throughout ``hrst_n``. A
+flag that powered up set was therefore answered with ERROR after the power-on
+reset, and the model found ``ahb_hreadyout`` low with no transfer open. The
+bench's bus now keeps ``ahb_hready`` high whenever no data phase of the slave
+is open. Two cases in ``resets`` were adjusted to it. The address phase that
+must be performed is issued so that it is taken on the first edge after
+``hrst_n`` rises, and the address phase taken during ``hrst_n`` no longer
+needs another slave's ready to get in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Synthesised netlist
+     - Final netlist
+     - First failure
+   * - Before
+     - 0 of 12
+     - 0 of 12
+     - 0.50 ns, ``egr_valid high in state 4`` (port 2, port 1 on the final
+       netlist)
+   * - Model judges from the first reset edge
+     - 0 of 12
+     - 0 of 12
+     - 16.50 ns, ``ahb_hreadyout low with no transfer in progress``
+       (synthesised from every start, final from seed 2 and all ones)
+   * - Bus keeps ``ahb_hready`` high, run at commit COMMIT
+     - 12 of 12
+     - 12 of 12
+     - none
+
+A run counts only if it passes from all four start states. With a scratch
+force on ``egr1_valid`` or ``xbar_cpl_valid`` over the second edge the run
+still stops at 1.50 ns, and the same force on ``xbar_cpl_valid`` over the
+first edge alone passes.
 
 Known weaknesses
 ----------------

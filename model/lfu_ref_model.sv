@@ -158,6 +158,7 @@ module lfu_ref_model
   entry_t entries [PORTS][$];
   flit_t  flits   [PORTS][$];
 
+  bit     core_started;           // a core reset edge has been seen
   bit     reset_last   [PORTS];   // core reset seen at the previous edge
   longint reset_release[PORTS];
   bit     synced       [PORTS];
@@ -395,6 +396,7 @@ module lfu_ref_model
 
   initial begin
     cyc = 0;
+    core_started = 0;
     freeze_enable = 4'hF;
     for (int p = 0; p < PORTS; p++) begin
       timeout_reg[p]   = 16'h0400;
@@ -477,6 +479,8 @@ module lfu_ref_model
 
     if (!core_rst_n && xbar_ready[p])
       fail($sformatf("%s: xbar_ready high during a core reset", port_text(p)));
+    if (!core_started)
+      return;
     if (core_rst_n && !synced[p] && xbar_ready[p] && !reset_last[p])
       fail($sformatf("%s: xbar_ready high while unsynced", port_text(p)));
 
@@ -1137,17 +1141,23 @@ module lfu_ref_model
   // core_clk edge
   // ------------------------------------------------------------------
 
+  // Registered outputs are judged only from the edge after the first core
+  // reset edge, because before it they hold the power-up start state.
   always @(posedge core_clk) begin
     cyc++;
     core_cycle = cyc;
     for (int p = 0; p < PORTS; p++) begin
-      check_avail(p);
+      if (core_started)
+        check_avail(p);
       expect_avail(p, !core_rst_n);
       ingress_edge(p);
-      ingress_liveness(p);
-      egress_edge(p);
+      if (core_started) begin
+        ingress_liveness(p);
+        egress_edge(p);
+      end
     end
-    completion_edge();
+    if (core_started)
+      completion_edge();
     for (int p = 0; p < PORTS; p++) begin
       update_edge(p);
       link_edge(p);
@@ -1164,6 +1174,8 @@ module lfu_ref_model
       model_queued[p]     = queued_flits(p);
     end
     record_registers();
+    if (!core_rst_n)
+      core_started = 1;
   end
 
   // ------------------------------------------------------------------

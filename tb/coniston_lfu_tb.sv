@@ -238,8 +238,18 @@ module coniston_lfu_tb;
     .hrdata (ahb_hrdata)
   );
 
-  // a single slave on the bus, except where a test plays another slave's ready
-  assign ahb_hready = ahb_force_hready ? 1'b1 : ahb_hreadyout;
+  // A single slave on the bus. The interconnect keeps ahb_hready high while no
+  // data phase of the slave is open, through hrst_n too, so the slave's pending
+  // flag settles from the power-up state during the reset.
+  bit ahb_data_phase;
+
+  initial ahb_data_phase = 0;
+
+  always @(posedge hclk)
+    if (ahb_hready)
+      ahb_data_phase <= ahb_hsel && ahb_htrans[1];
+
+  assign ahb_hready = !ahb_data_phase || ahb_hreadyout;
 
   lfu_ref_model u_model (
     .core_clk       (core_clk),
@@ -576,7 +586,6 @@ module coniston_lfu_tb;
     end
     cpl_ready_pct    = 100;
     ft_valid_pct     = 50;
-    ahb_force_hready = 0;
     ahb_idle_select  = 1;
   endtask
 
@@ -1598,25 +1607,21 @@ module coniston_lfu_tb;
     // no transfer pending: an address phase in the first cycle after hrst_n is performed
     @(posedge hclk);
     set_h_reset(0);
+    hcycles(1);
+    #(0.05 * period);
     ahb_issue(1, port_addr(2, COMPLETER), 32'h77);
-    hcycles(2);
+    hcycles(1);
     set_h_reset(1);
     ahb_wait(result);
     if (result.error)
       fail("a write in the first cycle after hrst_n ended with ERROR");
     reg_read(port_addr(2, COMPLETER), value);
 
-    // an address phase taken during hrst_n while another slave drives ahb_hready
+    // an address phase taken during hrst_n, with the bus idle
     @(posedge hclk);
     set_h_reset(0);
     ahb_issue(1, port_addr(1, COMPLETER), 32'h5555);
-    @(posedge hclk);
-    #(0.05 * period);
-    ahb_force_hready = 1;
-    @(posedge hclk);
-    #(0.05 * period);
-    ahb_force_hready = 0;
-    hcycles(2);
+    hcycles(4);
     set_h_reset(1);
     ahb_wait(result);
     if (!result.error)

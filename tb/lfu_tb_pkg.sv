@@ -67,7 +67,6 @@ package lfu_tb_pkg;
 
   ahb_request_t ahb_requests [$];
   ahb_result_t  ahb_results  [$];
-  bit           ahb_force_hready;
   bit           ahb_idle_select;
 
   // pass-through driver
