@@ -162,7 +162,12 @@ OWN_CHECKS := \
 	sim_x:python3@scripts/sim_x.py@$(CHECK_NETLIST) \
 	scan_shift:python3@scripts/scan_shift.py@--odb@$(CHECK_ODB)@--chains@16
 
-.PHONY: signoff signoff-run checks power-sources
+.PHONY: signoff signoff-run checks power-sources layout-image
+
+# the README's picture of the routed block (needs xvfb-run)
+layout-image:
+	ODB=$(abspath $(SIGNOFF_FILES))/final.odb IMAGE=$(CURDIR)/doc/img/layout.png ROUTED=1 \
+		xvfb-run -a openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
 # IR-drop feed points where the switch's M8 straps cross the block's M7 straps
 power-sources: floorplan

@@ -454,3 +454,16 @@ or 16 TLPs, whichever fills first, and ``xbar{p}_ready`` falls at 14 TLPs held.
 The estimate had been about 12,000 flops, each with its output inverter since
 ASAP7's scan flop has only an inverted output, and about 25,000 other cells.
 The counts are recorded in the run records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a6f7884, the last commit that changed ``rtl/``. The
+first layout and sign-off reports after it asked for no RTL change: the
+failures they showed (random seed 9, the gate-level runs from a random start)
+were in the reference model, and the timing misses are the layout's. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and is recorded in the run table with that reason.
+
+The outline stays at 280.8 by 140.4 um, which the final layout fills to the
+planned 54% (see the run records for the figure).

@@ -330,7 +330,10 @@ Power-up from a random state
 ----------------------------
 
 Sign-off also runs the bench on the synthesised and the final netlist, each
-from three random register start states and from all ones. Every reset of the
+from three random register start states and from all ones. The table below was
+taken before the first routed database existed, with the globally routed
+database of ``route-1`` standing in for the final netlist. The full sign-off
+run repeats the check on the routed layout. Every reset of the
 unit is synchronous, so until the first clock edge of a reset the outputs show
 whatever the start state gave them. *Coniston-LFU interface* allows for this in
 *Port TLPs out*: a flit presented before the first edge of a core reset may be
@@ -375,7 +378,7 @@ needs another slave's ready to get in.
      - 0 of 12
      - 16.50 ns, ``ahb_hreadyout low with no transfer in progress``
        (synthesised from every start, final from seed 2 and all ones)
-   * - Bus keeps ``ahb_hready`` high, run at commit COMMIT
+   * - Bus keeps ``ahb_hready`` high, run at commit f39a8f4
      - 12 of 12
      - 12 of 12
      - none
