@@ -69,3 +69,13 @@ the stage did not produce the figure.
      - 0
      - 4,670 at 90% of the second pass, stopped
      - 53.95% at global route
+   * - `route-2 <route-2.rst>`_
+     - 047bc94 flow, 4ee9e13 sign-off
+     - GDS, whole sign-off run
+     - 51,795
+     - +10.0 (extracted, SS, func)
+     - 0
+     - -2.6 (func SS, 1 endpoint)
+     - 0
+     - 0 (router and deck)
+     - 53.92%

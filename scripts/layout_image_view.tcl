@@ -6,6 +6,8 @@ if {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"} {
   gui::set_display_controls "Layers/M1" visible false
   gui::set_display_controls "Layers/M8" visible false
   gui::set_display_controls "Layers/M9" visible false
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 } else {

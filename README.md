@@ -11,42 +11,50 @@ TLPs and answers non-posted ones with Unsupported Request completions. It is one
 flat ASAP7 block at 1.0 GHz with eight fakeram_256x128 macros, three clocks
 (core_clk, hclk, ft_clk) and two modes (func, shift).
 
-![Placed block: four macro pairs with their channels, pass-through columns at the west and east edges](doc/img/placement.png)
+![Routed block: four macro pairs with their channels, the pass-through bus across the macro row on M6, the pass-through columns at the west and east edges](doc/img/layout.png)
 
-Placement at commit 8aa2f4f (run `place-2`), made by `scripts/layout_image.tcl`.
+The routed block of run `route-2` (flow at commit 047bc94), drawn by `make layout-image`.
 
 ## Status
 
-**Not signed off.** The RTL, testbench, protocol models, constraints and the
-flow through placement are in place, and the block places within its timing
-target. The clock tree has been built (run `route-1`, commit f055acd), but
-detailed routing had not finished when these figures were taken, so there is
-no GDS and no full sign-off run yet, and none of the layout, power, IR-drop,
-DRC or LVS targets has a measured figure. RTL freeze has not been declared.
+**Not signed off.** The block is routed to GDS, and the whole `signoff run`
+has read it in both modes (run `route-2`, commit 4ee9e13): SIGNOFF OPEN. Every
+sign-off check passed except one hold endpoint (func, SS, -2.6 ps), which
+stands in `signoff/pending`. The project's own clock-slew check missed its
+60 ps limit at SS and TT on three branch nets. An ECO stage for both (`make
+eco`, `flow/eco.tcl`) is written, but its first run was still in detailed
+routing, with 569 violations after its first pass, when these figures were
+landed, so nothing below comes from it. RTL freeze is declared at commit
+a6f7884 (see the plan, section RTL freeze).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bypass throughput, four ports | 512 Gb/s | 512 Gb/s | bench `workload`, a6f7884 |
-| Replay throughput with arrivals | 512 Gb/s | 512 Gb/s | bench `workload`, a6f7884 |
-| Freeze from the link pin | 5 cycles | 4 | bench, every run, a6f7884 |
-| Resume from registered link-up | 7 cycles | 6 | bench, every run, a6f7884 |
-| Bench runs | all pass | 12 of 12 | `make bench`, a6f7884 |
-| Line and branch coverage | 90% | 99.7% and 99.7% | `make bench`, a6f7884 |
-| Mutants, all and control | 85% and 70% | 93% and 90% | `make bench`, a6f7884 |
-| Instances (synthesis) | about 52,000 | 51,803 | `synth`, a6f7884 |
-| Placed setup at SS, core_clk | WNS within -50 ps | -0.8 ps (2 endpoints) | `place-2`, 8aa2f4f |
-| Placed setup at SS, ft_clk and hclk | WNS within -50 ps | +192 ps, +198 ps | `place-2`, 8aa2f4f |
-| Placed utilization | 54% at sign-off | 51.3% | `place-2`, 8aa2f4f |
-| Setup and hold, extracted, all corners, both modes | 0 ps | not run | |
-| Skew per domain | 80 ps | core_clk 68.1, hclk 11.2, ft_clk 29.6 ps at SS (estimated parasitics) | `route-1` after CTS, f055acd |
-| Insertion per domain | 350 ps | core_clk 326.6, hclk 310.1, ft_clk 285.9 ps at SS (estimated parasitics) | `route-1` after CTS, f055acd |
-| hclk to core_clk offset | 30 ps | 8.2 ps at SS (estimated parasitics) | `route-1` after CTS, f055acd |
-| Clock-pin slew at SS | 60 ps | 112 ps, 35 pins over: **missed** | `route-1` after CTS, f055acd |
-| Setup and hold after global route | 0 ps | SS setup +4.7 ps, FF hold +9.9 ps (func, estimated parasitics) | `route-1`, f055acd |
-| Hold buffers | under 8% of cell area | 6.30% at global route | `route-1`, f055acd |
-| SLVT share | at most 35% | 8.84% at global route | `route-1`, f055acd |
-| Static IR drop per rail | 3% | not run | |
-| DRC, LVS | clean | not run | |
+| Bypass throughput, four ports | 512 Gb/s | 512 Gb/s | sign-off bench, 4ee9e13 |
+| Replay throughput with arrivals | 512 Gb/s | 512 Gb/s | sign-off bench, 4ee9e13 |
+| Freeze from the link pin | 5 cycles | 4 | sign-off bench, 4ee9e13 |
+| Resume from registered link-up | 7 cycles | 6 | sign-off bench, 4ee9e13 |
+| Bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 gate-level items | `route-2`, 4ee9e13 |
+| Line and branch coverage | 90% | 99.7% and 99.7% | `route-2`, 4ee9e13 |
+| Mutants, all and control | 85% and 70% | 100% and 90% | `route-2`, 4ee9e13 |
+| Instances (synthesis) | about 52,000 | 51,795 | `route-2`, 047bc94 |
+| Setup, extracted, func SS / TT / FF | 0 ps | +10.0 / +147.3 / +180.0 ps | `route-2`, 4ee9e13 |
+| Setup, extracted, shift SS / TT / FF | 0 ps | +111.7 / +156.4 / +180.0 ps | `route-2`, 4ee9e13 |
+| Hold, extracted, func SS / TT / FF | 0 ps | **-2.6** (1 endpoint) / +9.0 / +1.5 ps | `route-2`, 4ee9e13 |
+| Hold, extracted, shift SS / TT / FF | 0 ps | +13.1 / +8.2 / +0.6 ps | `route-2`, 4ee9e13 |
+| Skew per domain, SS | 80 ps | core_clk 67.5, hclk 14.8, ft_clk 42.6 ps | `route-2`, `make checks` |
+| Insertion per domain, SS | 350 ps | core_clk 309.6, hclk 284.3, ft_clk 281.9 ps | `route-2`, `make checks` |
+| hclk to core_clk offset | 30 ps | 4.5 / 0.3 / -3.1 ps at SS / TT / FF | `route-2`, `make checks` |
+| Clock-tree pin slew | 60 ps | SS 65.3 (19 pins), TT 60.6 (1 pin), FF 59.8 ps: **missed** | `route-2`, `make checks` |
+| Port registers from the mean arrival | 50 ps | 32.8 ps | `route-2`, 4ee9e13 |
+| Hold buffers | under 8% of cell area | 6.17% | `route-2`, `make checks` |
+| SLVT share | at most 35% | 8.86% | `route-2`, `make checks` |
+| Utilisation | 54% | 53.92% | `route-2`, 4ee9e13 |
+| Static IR drop, VDD / VSS | 3% | 0.82% / 1.25% | `route-2`, 4ee9e13 |
+| Power, workload at TT | none | 74.9 mW (macros 46.8 mW) | `route-2`, 4ee9e13 |
+| Router and DRC deck violations | 0 | 0 and 0 | `route-2`, 4ee9e13 |
+| LVS (traced, no device extraction in the kit) | clean | clean | `route-2`, 4ee9e13 |
+| Scan shift, 16 chains | no bit wrong | 0 errors | `route-2`, `make checks` |
+| Four-state reset simulation | no unknown control output | none | `route-2`, `make checks` |
 
 The run table and records are in `runs/`. Open items are listed in
 `signoff/pending`.
@@ -67,9 +75,22 @@ The test command is `bash .ci/run`, which runs `make ci`:
   supplies and the floorplan and scan targets.
 - `make early`: `signoff run --early` on the globally placed block.
 
-Other targets: `make place` (through detailed placement), `make model` (the
-Murphi protocol models, outside CI), `make floorplan-check`. The build goes to
-`build/`, which may be a link to a cache folder.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the
+whole `signoff run` and then the project's own checks
+(`scripts/README.rst`), and fails if any of them fails. It takes about three
+hours on 8 threads and 26 GB. Its parts: `make flow-results` (the flow to GDS,
+copied to `build/coniston_lfu`), `make signoff-run` (the command alone) and
+`make checks` (the own checks alone). The figures above come from those parts
+run one after the other on one build; `make signoff` itself has not yet been
+run from a clean checkout in one go. `make eco-results` puts the ECO's layout
+in `build/coniston_lfu` in place of the flow's.
+
+Other targets: `make place`, `make cts`, `make global-route`, `make route`,
+`make final` and `make eco` (the flow's stages, each redone only when its
+inputs' content changes), `make model` (the Murphi protocol models, outside
+CI), `make floorplan-check`, `make power-sources` (the IR-drop feed points) and
+`make layout-image`. The build goes to `build/`, which may be a link to a cache
+folder.
 
 ## Documents
 
