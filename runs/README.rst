@@ -4,7 +4,10 @@ Runs
 Every run that decided something, in order. Timing is at SS (0.63 V, 100 C)
 with 5% derates and the specification's uncertainties; before the clock tree
 the clocks are ideal. WNS and TNS are for core_clk unless stated. A dash means
-the stage did not produce the figure.
+the stage did not produce the figure. ``runs/signoff.csv`` holds the main
+figures of the last whole sign-off run, written by ``signoff run --record``
+(``make signoff-run SIGNOFF_FLAGS=--record``), which its ``record`` check
+compares later runs against.
 
 .. list-table::
    :header-rows: 1
