@@ -49,7 +49,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan global-place place cts global-route route final eco flow-results eco-results ci-flow floorplan-check
+.PHONY: synth floorplan global-place place cts global-route route final eco flow-results ci-flow floorplan-check
 
 synth:
 	$(call flow_stage,synth,$(FLOW_RTL) $(FLOW_SYNTH),,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -78,16 +78,12 @@ route: global-route
 final: route
 	$(call flow_stage,final,$(FLOW_FINAL),route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
 
-# ECO on the routed block, in a flow variant of its own: a delay buffer ahead of each
-# hold endpoint that the sign-off run found short, and stronger drivers on the clock
-# nets whose far loads it found over the slew limit (see runs/route-2.rst)
+# ECO on the routed block, in a flow variant of its own: threshold-voltage swaps that
+# need no new routing, from the first whole sign-off run (see runs/route-2.rst)
 FLOW_ECO := flow/eco.tcl
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/coniston_lfu/eco
-ECO_HOLD_PINS := u_passthru.fte_data[470]$$_DFF_P_/SI
-ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
-ECO_CLOCK_DRIVERS := clkbuf_6_42_0_core_clk_regs:BUFx24_ASAP7_75t_SL \
-	clkbuf_6_43_0_core_clk_regs:BUFx24_ASAP7_75t_SL clkbuf_1_0_0_core_clk:BUFx24_ASAP7_75t_SL
-ECO_ENV := ECO_HOLD_PINS='$(ECO_HOLD_PINS)' ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_CLOCK_DRIVERS='$(ECO_CLOCK_DRIVERS)' 
+ECO_VT_SWAPS := u_passthru.fte_data[470]$$_DFF_P_:SDFHx1_ASAP7_75t_R
+ECO_ENV := ECO_VT_SWAPS='$(ECO_VT_SWAPS)'
 
 eco: final
 	@mkdir -p $(ECO_RESULTS)
@@ -107,15 +103,7 @@ eco: final
 # the files that signoff/coniston_lfu.toml reads
 SIGNOFF_FILES := $(BUILD)/coniston_lfu
 
-flow-results: final
-	@mkdir -p $(SIGNOFF_FILES)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(SIGNOFF_FILES)/synth.v
-	cp $(FLOW_RESULTS)/6_final.odb $(SIGNOFF_FILES)/final.odb
-	cp $(FLOW_RESULTS)/6_final.gds $(SIGNOFF_FILES)/final.gds
-
-# The ECO's results go to build/coniston_lfu only when asked for, because its first
-# run had not converged in detailed routing (see runs/route-2.rst).
-eco-results: eco
+flow-results: eco
 	@mkdir -p $(SIGNOFF_FILES)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(SIGNOFF_FILES)/synth.v
 	cp $(ECO_RESULTS)/6_final.odb $(SIGNOFF_FILES)/final.odb
