@@ -82,3 +82,13 @@ compares later runs against.
      - 0
      - 0 (router and deck)
      - 53.92%
+   * - `route-2 ECO <route-2.rst>`_
+     - 3a880cd
+     - RVT swap on one flop, whole sign-off run
+     - 51,795
+     - +10.0 (extracted, SS, func)
+     - 0
+     - +0.6 (shift FF); SIGNOFF PASS
+     - 0
+     - 0 (router and deck)
+     - 53.92%

@@ -194,17 +194,100 @@ only, where the worst is 38.9 ps.
 ECO
 ---
 
-``make eco`` works on the routed database in a flow variant of its own
-(``flow/eco.tcl``): a ``BUFx2`` ahead of the short hold endpoint, and
-``BUFx24`` in place of the three branch drivers. A what-if on the extracted
+The first ECO worked on the routed database in a flow variant of its own: a
+``BUFx2`` ahead of the short hold endpoint, and ``BUFx24`` in place of the
+three branch drivers that miss the slew limit. A what-if on the extracted
 parasitics, with only the drivers swapped, gave 57.5 ps at the eight leaves
 and 60.1 ps at ``clkbuf_leaf_0_core_clk/A`` at SS, so the last pin would still
-miss by 0.1 ps.
+have missed by 0.1 ps. With every other cell locked, the four cells moved by
+0.1 um in all, but detailed routing took 27 minutes for its first pass, as
+long as a pass over the whole block, and left 569 violations (203 M1 and 264
+M2 spacing). The second pass was still at 531 after 70% of its windows and was
+stopped. Inserting the hold buffer alone went the same way (407 violations at
+80% of the first pass). The cause has not been found.
 
-Its first run placed the four cells (0.1 um of displacement) and routed again
-with every other cell locked. Detailed routing took 27 minutes for its first
-pass, as long as a pass over the whole block, and left 569 violations, 203 of
-them M1 and 264 M2 spacing. The second pass was at 549 after 30% of its
-windows when these figures were landed. The cause has not been found. The ECO
-has therefore not been signed off, and ``make flow-results`` still takes the
-flow's own layout.
+The ECO that was kept needs no routing. The short endpoint's flop
+(``u_passthru.fte_data[470]``) is swapped from ``SDFHx1_ASAP7_75t_L`` to
+``SDFHx1_ASAP7_75t_R``, which has the same layout and pins and a shorter hold
+time on SI. On route-2's extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check at ``u_passthru.fte_data[470]``
+     - LVT (route-2)
+     - RVT
+   * - SI hold from ``scan_in[14]``, SS
+     - -2.55 ps
+     - +4.22 ps
+   * - SI hold from ``scan_in[14]``, FF
+     - +4.24 ps
+     - +7.72 ps
+   * - D setup, SS
+     - +669.5 ps
+     - +649.2 ps
+   * - Output ``fte_data[470]`` setup, SS
+     - -
+     - +226.5 ps
+   * - Next flop's SI hold, SS
+     - -
+     - +60.4 ps
+
+``make eco`` (``flow/eco.tcl``) swaps the cell on the flow's final database,
+checks that the two masters have the same size, and writes the final report
+and GDS in the ``eco`` flow variant. ``make flow-results`` takes that layout.
+The clock-slew misses are not addressed by it.
+
+After the ECO
+-------------
+
+``make flow-results`` and ``make signoff-run SIGNOFF_FLAGS=--record`` at commit
+3a880cd, with ``signoff/pending`` empty, took 34 minutes::
+
+   PASS  slack        36 of 36 items passed, 333 s
+   PASS  gatesim      24 of 24 items passed, 1483 s
+   PASS  clocks       16 of 16 items passed, 2017 s
+   SIGNOFF PASS coniston_lfu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func
+     - SS
+     - +10.0
+     - +4.2
+   * - func
+     - TT
+     - +147.3
+     - +9.0
+   * - func
+     - FF
+     - +180.0
+     - +1.5
+   * - shift
+     - SS
+     - +111.7
+     - +13.1
+   * - shift
+     - TT
+     - +156.4
+     - +8.2
+   * - shift
+     - FF
+     - +180.0
+     - +0.6
+
+TNS is 0 for setup and hold in every mode and corner. The worst setup path at
+SS runs from ``u_cpl_arb.xbar_cpl_port[0]`` to ``xbar_cpl_data[87]``'s
+register, and the worst hold at FF from ``xbar0_data[45]`` into the ingress
+skid buffer. The other figures are those of the run before the ECO, which the
+swap does not move at the precision given. DRC ran its 258 rules on 87 of the
+die's 435 windows, which the command draws at random.
+
+``make checks`` on the same database gave the figures of the table above
+again, with the clock-tree pin slew still missed at SS (19 pins, 65.3 ps) and
+TT (1 pin, 60.6 ps), so ``make signoff`` fails on that check.

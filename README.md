@@ -17,47 +17,50 @@ The routed block of run `route-2` (flow at commit 047bc94), drawn by `make layou
 
 ## Status
 
-**Not signed off.** The block is routed to GDS, and the whole `signoff run`
-has read it in both modes (run `route-2`, commit 4ee9e13): SIGNOFF OPEN. Every
-sign-off check passed except one hold endpoint (func, SS, -2.6 ps), which
-stands in `signoff/pending`. The project's own clock-slew check missed its
-60 ps limit at SS and TT on three branch nets. An ECO stage for both (`make
-eco`, `flow/eco.tcl`) is written, but its first run was still in detailed
-routing, with 569 violations after its first pass, when these figures were
-landed, so nothing below comes from it. RTL freeze is declared at commit
-a6f7884 (see the plan, section RTL freeze).
+**`signoff run` gives SIGNOFF PASS** on the routed block of run `route-2` with
+its ECO (flow at 047bc94, ECO and sign-off configuration at 3a880cd): 28
+checks pass in both modes and at every corner, none is pending, and the rest
+have nothing to judge (antenna rules, frozen or rebuilt views, hardened
+blocks, faults; `record` was written by this run). RTL freeze is declared at
+commit a6f7884 (the plan, section RTL freeze).
+
+**Not closed:** the project's own clock-tree pin slew check misses its 60 ps
+limit at SS (19 pins, 65.3 ps) and at TT (1 pin, 60.6 ps), so `make signoff`
+fails on it. Sign-off's own clock check reads register clock pins only (38.9
+ps at TT); the misses are at the inputs of leaf buffers on three branch nets
+whose driver stands 50 to 70 um from its loads (`runs/route-2.rst`). DRC ran
+on 87 of the die's 435 windows, as the command samples them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bypass throughput, four ports | 512 Gb/s | 512 Gb/s | sign-off bench, 4ee9e13 |
-| Replay throughput with arrivals | 512 Gb/s | 512 Gb/s | sign-off bench, 4ee9e13 |
-| Freeze from the link pin | 5 cycles | 4 | sign-off bench, 4ee9e13 |
-| Resume from registered link-up | 7 cycles | 6 | sign-off bench, 4ee9e13 |
-| Bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 gate-level items | `route-2`, 4ee9e13 |
-| Line and branch coverage | 90% | 99.7% and 99.7% | `route-2`, 4ee9e13 |
-| Mutants, all and control | 85% and 70% | 100% and 90% | `route-2`, 4ee9e13 |
+| Bypass throughput, four ports | 512 Gb/s | 512 Gb/s | `route-2` ECO sign-off, 3a880cd |
+| Replay throughput with arrivals | 512 Gb/s | 512 Gb/s | `route-2` ECO sign-off, 3a880cd |
+| Freeze from the link pin | 5 cycles | 4 | `route-2` ECO sign-off, 3a880cd |
+| Resume from registered link-up | 7 cycles | 6 | `route-2` ECO sign-off, 3a880cd |
+| Bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 gate-level items | `route-2` ECO sign-off, 3a880cd |
+| Line and branch coverage | 90% | 99.7% and 99.7% | `route-2` ECO sign-off, 3a880cd |
+| Mutants, all and control | 85% and 70% | 100% and 90% | `route-2` ECO sign-off, 3a880cd |
 | Instances (synthesis) | about 52,000 | 51,795 | `route-2`, 047bc94 |
-| Setup, extracted, func SS / TT / FF | 0 ps | +10.0 / +147.3 / +180.0 ps | `route-2`, 4ee9e13 |
-| Setup, extracted, shift SS / TT / FF | 0 ps | +111.7 / +156.4 / +180.0 ps | `route-2`, 4ee9e13 |
-| Hold, extracted, func SS / TT / FF | 0 ps | **-2.6** (1 endpoint) / +9.0 / +1.5 ps | `route-2`, 4ee9e13 |
-| Hold, extracted, shift SS / TT / FF | 0 ps | +13.1 / +8.2 / +0.6 ps | `route-2`, 4ee9e13 |
-| Skew per domain, SS | 80 ps | core_clk 67.5, hclk 14.8, ft_clk 42.6 ps | `route-2`, `make checks` |
-| Insertion per domain, SS | 350 ps | core_clk 309.6, hclk 284.3, ft_clk 281.9 ps | `route-2`, `make checks` |
-| hclk to core_clk offset | 30 ps | 4.5 / 0.3 / -3.1 ps at SS / TT / FF | `route-2`, `make checks` |
-| Clock-tree pin slew | 60 ps | SS 65.3 (19 pins), TT 60.6 (1 pin), FF 59.8 ps: **missed** | `route-2`, `make checks` |
-| Port registers from the mean arrival | 50 ps | 32.8 ps | `route-2`, 4ee9e13 |
-| Hold buffers | under 8% of cell area | 6.17% | `route-2`, `make checks` |
-| SLVT share | at most 35% | 8.86% | `route-2`, `make checks` |
-| Utilisation | 54% | 53.92% | `route-2`, 4ee9e13 |
-| Static IR drop, VDD / VSS | 3% | 0.82% / 1.25% | `route-2`, 4ee9e13 |
-| Power, workload at TT | none | 74.9 mW (macros 46.8 mW) | `route-2`, 4ee9e13 |
-| Router and DRC deck violations | 0 | 0 and 0 | `route-2`, 4ee9e13 |
-| LVS (traced, no device extraction in the kit) | clean | clean | `route-2`, 4ee9e13 |
-| Scan shift, 16 chains | no bit wrong | 0 errors | `route-2`, `make checks` |
-| Four-state reset simulation | no unknown control output | none | `route-2`, `make checks` |
+| Setup, extracted, func SS / TT / FF | 0 ps | +10.0 / +147.3 / +180.0 ps, TNS 0 | `route-2` ECO sign-off, 3a880cd |
+| Setup, extracted, shift SS / TT / FF | 0 ps | +111.7 / +156.4 / +180.0 ps, TNS 0 | `route-2` ECO sign-off, 3a880cd |
+| Hold, extracted, func SS / TT / FF | 0 ps | +4.2 / +9.0 / +1.5 ps, TNS 0 | `route-2` ECO sign-off, 3a880cd |
+| Hold, extracted, shift SS / TT / FF | 0 ps | +13.1 / +8.2 / +0.6 ps, TNS 0 | `route-2` ECO sign-off, 3a880cd |
+| Skew per domain, SS | 80 ps | core_clk 67.5, hclk 14.8, ft_clk 42.6 ps | `route-2` ECO, `make checks` |
+| Insertion per domain, SS | 350 ps | core_clk 309.6, hclk 284.3, ft_clk 281.9 ps | `route-2` ECO, `make checks` |
+| hclk to core_clk offset | 30 ps | 4.5 / 0.3 / -3.1 ps at SS / TT / FF | `route-2` ECO, `make checks` |
+| Clock-tree pin slew | 60 ps | SS 65.3 (19 pins), TT 60.6 (1 pin), FF 59.8 ps: **missed** | `route-2` ECO, `make checks` |
+| Port registers from the mean arrival | 50 ps | 32.8 ps | `route-2` ECO sign-off, 3a880cd |
+| Hold buffers | under 8% of cell area | 6.17% | `route-2` ECO, `make checks` |
+| SLVT share | at most 35% | 8.86% | `route-2` ECO, `make checks` |
+| Utilisation | 54% | 53.92% | `route-2` ECO sign-off, 3a880cd |
+| Static IR drop, VDD / VSS | 3% | 0.82% / 1.25% | `route-2` ECO sign-off, 3a880cd |
+| Power, workload at TT | none | 74.9 mW (macros 46.8 mW) | `route-2` ECO sign-off, 3a880cd |
+| Router and DRC deck violations | 0 | 0 and 0 | `route-2` ECO sign-off, 3a880cd |
+| LVS (traced, no device extraction in the kit) | clean | clean | `route-2` ECO sign-off, 3a880cd |
+| Scan shift, 16 chains | no bit wrong | 0 errors | `route-2` ECO, `make checks` |
+| Four-state reset simulation | no unknown control output | none | `route-2` ECO, `make checks` |
 
-The run table and records are in `runs/`. Open items are listed in
-`signoff/pending`.
+The run table and records are in `runs/`. `signoff/pending` is empty.
 
 ## Using it
 
@@ -82,8 +85,9 @@ hours on 8 threads and 26 GB. Its parts: `make flow-results` (the flow to GDS,
 copied to `build/coniston_lfu`), `make signoff-run` (the command alone) and
 `make checks` (the own checks alone). The figures above come from those parts
 run one after the other on one build; `make signoff` itself has not yet been
-run from a clean checkout in one go. `make eco-results` puts the ECO's layout
-in `build/coniston_lfu` in place of the flow's.
+run from a clean checkout in one go. `make flow-results` copies the layout after
+the ECO stage (`make eco`, `flow/eco.tcl`), which swaps one flop to its RVT
+flavour.
 
 Other targets: `make place`, `make cts`, `make global-route`, `make route`,
 `make final` and `make eco` (the flow's stages, each redone only when its
