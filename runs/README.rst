@@ -4,8 +4,10 @@ Runs
 Every run that decided something, in order. Timing is at SS (0.63 V, 100 C)
 with 5% derates and the specification's uncertainties; before the clock tree
 the clocks are ideal. WNS and TNS are for core_clk unless stated. A dash means
-the stage did not produce the figure. ``runs/signoff.csv`` holds the main
-figures of the last whole sign-off run, written by ``signoff run --record``
+the stage did not produce the figure. ``cts-cut60`` (clock wires cut at 60 um,
+core_clk skew 72 to 93 ps at SS, so the cut went to 90 um) and ``eco-routed``
+(the routed ECO that did not converge) are described in the ``route-2``
+record. ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, written by ``signoff run --record``
 (``make signoff-run SIGNOFF_FLAGS=--record``), which its ``record`` check
 compares later runs against.
 
@@ -72,6 +74,16 @@ compares later runs against.
      - 0
      - 4,670 at 90% of the second pass, stopped
      - 53.95% at global route
+   * - `cts-cut60 <route-2.rst>`_
+     - 047bc94 before the 90 um cut
+     - clock tree, stopped
+     - 51,795
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `route-2 <route-2.rst>`_
      - 047bc94 flow, 4ee9e13 sign-off
      - GDS, whole sign-off run
@@ -82,6 +94,16 @@ compares later runs against.
      - 0
      - 0 (router and deck)
      - 53.92%
+   * - `eco-routed <route-2.rst>`_
+     - 202e242 with a routed flow/eco.tcl, not committed
+     - ECO detailed route, stopped
+     - 51,795
+     - -
+     - -
+     - -
+     - -
+     - 569 after pass 1 (four cells), 407 at 80% of pass 1 (one buffer)
+     - -
    * - `route-2 ECO <route-2.rst>`_
      - 3a880cd
      - RVT swap on one flop, whole sign-off run

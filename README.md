@@ -28,8 +28,20 @@ commit a6f7884 (the plan, section RTL freeze).
 limit at SS (19 pins, 65.3 ps) and at TT (1 pin, 60.6 ps), so `make signoff`
 fails on it. Sign-off's own clock check reads register clock pins only (38.9
 ps at TT); the misses are at the inputs of leaf buffers on three branch nets
-whose driver stands 50 to 70 um from its loads (`runs/route-2.rst`). DRC ran
-on 87 of the die's 435 windows, as the command samples them.
+whose driver stands 50 to 70 um from its loads (`runs/route-2.rst`).
+
+Also open:
+
+- ECOs that need routing leave hundreds of detailed-route violations on this
+  database (cause not found), so the ECO stage is limited to swaps between
+  threshold-voltage flavours.
+- `make signoff` has been run in its parts on one build, not end to end from a
+  clean checkout in one go.
+- DRC ran on 87 of the die's 435 windows, as the command samples them.
+- Two control mutants survive, and two behaviours are unspecified or unchecked
+  by the model (`doc/verification.rst`, Known weaknesses).
+- The cycle-level Murphi model has not been updated for the abort cursor
+  timing of commit 5cd282d.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
