@@ -30,7 +30,7 @@ FLOW_SYNTH := flow/synth.mk flow/coniston_lfu.sdc constraints/coniston_lfu_func.
 FLOW_FLOORPLAN := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/netlist.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOW_GLOBAL_PLACE := flow/scan_stitch.tcl flow/netlist.tcl
 FLOW_PLACE := flow/place.tcl
-FLOW_CTS := flow/cts_pre.tcl flow/cts_post.tcl
+FLOW_CTS := flow/cts_pre.tcl flow/cts_post.tcl flow/cts_relocate.tcl
 FLOW_GLOBAL_ROUTE := flow/grt_pre.tcl
 FLOW_ROUTE :=
 FLOW_FINAL := flow/final_report.tcl
@@ -78,16 +78,16 @@ route: global-route
 final: route
 	$(call flow_stage,final,$(FLOW_FINAL),route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
 
-# ECO on the routed block, in a flow variant of its own: threshold-voltage swaps that
-# need no new routing, from the first whole sign-off run (see runs/route-2.rst)
+# ECO on the routed block, in a flow variant of its own, from the change list
+# flow/eco_changes.txt (swaps, sizes and buffers; see runs/route-2.rst)
 FLOW_ECO := flow/eco.tcl
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/coniston_lfu/eco
-ECO_VT_SWAPS := u_passthru.fte_data[470]$$_DFF_P_:SDFHx1_ASAP7_75t_R
-ECO_ENV := ECO_VT_SWAPS='$(ECO_VT_SWAPS)'
+ECO_CHANGES := flow/eco_changes.txt
+ECO_ENV := ECO_CHANGES=$(CURDIR)/$(ECO_CHANGES)
 
 eco: final
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$( { echo "$(ORFS) $(ECO_ENV)"; cat $(FLOW_ECO) $(FLOW_STAMPS)/final; } | sha256sum | cut -c1-64 ); \
+	@sum=$$( { echo "$(ORFS) $(ECO_ENV)"; cat $(FLOW_ECO) $(ECO_CHANGES) $(FLOW_STAMPS)/final; } | sha256sum | cut -c1-64 ); \
 	if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$sum" ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
 		echo "eco: up to date"; \
 	else \
@@ -186,10 +186,10 @@ OWN_CHECKS := \
 
 .PHONY: signoff signoff-run checks power-sources layout-image
 
-# the README's picture of the routed block (needs xvfb-run)
+# the README's floorplan picture (needs xvfb-run)
 layout-image:
-	ODB=$(abspath $(SIGNOFF_FILES))/final.odb IMAGE=$(CURDIR)/doc/img/layout.png ROUTED=1 \
-		xvfb-run -a openroad -no_init -no_splash -exit scripts/layout_image.tcl
+	ODB=$(abspath $(SIGNOFF_FILES))/final.odb IMAGE=$(CURDIR)/doc/img/floorplan.png \
+		xvfb-run -a openroad -no_init -no_splash -exit -threads 2 scripts/layout_image.tcl
 
 # IR-drop feed points where the switch's M8 straps cross the block's M7 straps
 power-sources: floorplan
@@ -201,8 +201,9 @@ signoff: flow-results
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: command and own checks passed"
+	echo "signoff: command, own checks and views passed"
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -228,5 +229,18 @@ checks:
 	[ -z "$$failed" ]
 
 # landing checks, the README's test command
-ci: bench ci-flow early
-	@echo "ci: 4 passed, 0 failed (bench with coverage and mutants, flow to global placement, early sign-off, floorplan check)"
+# The bench runs beside the flow, which needs a serial make of its own.
+ci:
+	@mkdir -p $(BUILD); start=$$(date +%s); \
+	$(MAKE) --no-print-directory bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	echo "ci: flow to global placement and its checks ended after $$(( $$(date +%s) - start )) s"; \
+	if [ $$flow -eq 0 ]; then $(MAKE) --no-print-directory early; early=$$?; else early=1; fi; \
+	echo "ci: early sign-off ended after $$(( $$(date +%s) - start )) s"; \
+	wait $$bench; bench_status=$$?; cat $(BUILD)/ci-bench.log; \
+	echo "ci: bench ended, $$(( $$(date +%s) - start )) s in all"; \
+	failed=$$(( (bench_status != 0) + (flow != 0) + (early != 0) )); \
+	echo "ci: bench $$bench_status, flow and floorplan checks $$flow, early sign-off $$early (0 is a pass)"; \
+	[ $$failed -eq 0 ] && echo "ci: 4 passed, 0 failed (bench with coverage and mutants, flow to global placement, early sign-off, floorplan check)"
+
+include mk/views.mk

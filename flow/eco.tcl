@@ -1,39 +1,244 @@
-# Routed-block ECO: threshold-voltage swaps that need no new routing
+# Routed-block ECO from the change list in ECO_CHANGES
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set block [ord::get_db_block]
-set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
-# swaps
-# The first whole sign-off run on the routed block (route-2) missed hold in func at SS
-# by 2.6 ps at the first flop of scan chain 14, whose ft_clk leaf arrives 62 ps after
-# the mean that the scan_in budget counts from. The RVT flop has the same layout and
-# pins as the LVT one and a shorter hold time on SI: on route-2's extracted wires the
-# slack became +4.2 ps at SS and +7.7 ps at FF, and its setup slack stayed above 180 ps.
-foreach entry [regexp -all -inline {\S+} $::env(ECO_VT_SWAPS)] {
-  set split_at [string last : $entry]
-  set name [string range $entry 0 [expr {$split_at - 1}]]
-  set master_name [string range $entry [expr {$split_at + 1}] end]
-  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
-    set inst [$block findInst $name]
+    set inst [[ord::get_db_block] findInst $name]
   }
   if {$inst eq "NULL"} {
     error "ECO instance $name not found"
   }
-  set old [$inst getMaster]
-  set new [$db findMaster $master_name]
-  if {$new eq "NULL"} {
-    error "ECO master $master_name not found"
-  }
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    error "[$old getName] and $master_name differ in size, so the swap would need routing"
-  }
-  $inst swapMaster $new
-  puts "ECO: $name from [$old getName] to $master_name"
+  return $inst
 }
 
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "ECO master $name not found"
+  }
+  return $master
+}
+
+proc new_buffer {net prefix} {
+  foreach term [$net getITerms] {
+    if {[string match "${prefix}*" [[$term getInst] getName]]} {
+      return [$term getInst]
+    }
+  }
+  error "ECO buffer $prefix not found on [$net getName]"
+}
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# change list
+set swaps {}
+set sizes {}
+set buffers {}
+set source [open $::env(ECO_CHANGES)]
+set line_number 0
+while {[gets $source line] >= 0} {
+  incr line_number
+  set fields [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+  if {[llength $fields] == 0} {
+    continue
+  }
+  switch -- [lindex $fields 0]/[llength $fields] {
+    swap/3 { lappend swaps [lrange $fields 1 end] }
+    size/3 { lappend sizes [lrange $fields 1 end] }
+    buffer/4 { lappend buffers [lrange $fields 1 end] }
+    default { error "$::env(ECO_CHANGES):$line_number: cannot read '$line'" }
+  }
+}
+close $source
+
+# swaps
+# A swap keeps the cell's layout and pins, so its wires stay. It is made before the
+# incremental global route starts, because inside it the router drops the wires of
+# every net on the swapped cell, among them a scan enable and a clock leaf.
+foreach change $swaps {
+  lassign $change name master_name
+  set inst [find_inst $name]
+  set old [$inst getMaster]
+  set new [find_master $master_name]
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "[$old getName] and $master_name differ in size: list $name under size"
+  }
+  $inst swapMaster $new
+  puts "ECO swap: $name from [$old getName] to $master_name"
+}
+
+if {[llength $sizes] + [llength $buffers] == 0} {
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# placement edits
+set start [clock seconds]
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+set changed_insts {}
+set touched {}
+
+# buffers
+# insert_buffer appends a number to the names that it is given, so the new cell is
+# found by its prefix on the net that it now drives or loads.
+foreach change $buffers {
+  lassign $change target master_name buffer_name
+  find_master $master_name
+  if {[string first / $target] >= 0} {
+    set load_pin [get_pins [string map {[ \\[ ] \\]} $target]]
+    if {[llength $load_pin] != 1} {
+      error "ECO load pin $target matches [llength $load_pin] pins"
+    }
+    set db_pin [sta::sta_to_db_pin $load_pin]
+    lassign [$db_pin getAvgXY] found x y
+    insert_buffer -buffer_cell $master_name -load_pins $load_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [new_buffer [$db_pin getNet] $buffer_name]
+  } else {
+    set net [$block findNet [string map {[ \\[ ] \\]} $target]]
+    if {$net eq "NULL"} {
+      error "ECO net $target not found"
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    insert_buffer -buffer_cell $master_name -net [get_nets [string map {[ \\[ ] \\]} $target]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [new_buffer $net $buffer_name]
+  }
+  lappend changed_insts $buffer
+  lappend touched {*}[signal_nets $buffer]
+  puts "ECO buffer: [$buffer getName] ($master_name) ahead of $target"
+}
+
+# sizes
+foreach change $sizes {
+  lassign $change name master_name
+  set inst [find_inst $name]
+  set old_name [[$inst getMaster] getName]
+  find_master $master_name
+  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $master_name
+  lappend changed_insts $inst
+  lappend touched {*}[signal_nets $inst]
+  puts "ECO size: $name from $old_name to $master_name"
+}
+
+# Only the new and resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to reroute
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# The detailed router starts from track assignment on every net that has guides,
+# whether or not it is routed, and then works over the whole die. Held nets lose
+# their guides for the run, so that only the open nets are routed, and get them
+# back afterwards for the next round.
+set reroute {}
+set held_guides {}
+set held_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend reroute $net
+    }
+    continue
+  }
+  dict set held_wires $net "[$wire getLength] [$wire count]"
+  foreach guide [$net getGuides] {
+    lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+}
+set names {}
+foreach net $reroute {
+  lappend names [$net getName]
+}
+puts "ECO reroute: [llength $reroute] nets ([join $names {, }]), [dict size $held_wires] held"
+
+# detailed route
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+if {![file exists $drc_report]} {
+  error "detailed_route wrote no violation report"
+}
+set report [open $drc_report]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+if {$violations > 0} {
+  error "detailed_route left $violations violations, see $drc_report"
+}
+foreach net $reroute {
+  if {[$net getWire] eq "NULL"} {
+    error "ECO net [$net getName] is still open"
+  }
+}
+set moved {}
+dict for {net before} $held_wires {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || "[$wire getLength] [$wire count]" ne $before} {
+    lappend moved [$net getName]
+  }
+}
+if {[llength $moved] > 0} {
+  error "detailed_route changed [llength $moved] held nets: [lrange $moved 0 9]"
+}
+puts "ECO route: [llength $reroute] nets, 0 violations, held nets unchanged, [expr {[clock seconds] - $start}] s"
+
+foreach saved $held_guides {
+  lassign $saved net layer via_layer box congested jumper connected
+  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $connected
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
 check_placement
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,634 @@
+Coniston-LFU integration
+========================
+
+The switch carries six copies of ``coniston_lfu``, one per cluster of four x4
+ports. Each copy is the same hard block: one flat ASAP7 layout of 280.8 by
+140.4 um that routes on M1 to M7 and brings its supplies out as M7 straps, so
+M8 and M9 are free over the whole block for the switch's power grid. The
+crossbar is to the north, the four egress ports to the south, and the
+neighbouring cluster's bus crosses from west to east.
+
+Unless a figure says otherwise, it comes from run ``route-2`` with its ECO
+(flow at commit 047bc94, ECO and sign-off configuration at 3a880cd), either
+from ``signoff run`` or from ``make checks`` on that database. Figures marked
+*measured for this note* were read from the same routed database with
+OpenROAD and OpenSTA, using the parasitics that ``make checks`` extracted
+from it.
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 280.8 by 140.4 um (39,424 um2), origin at the south-west corner
+   * - Core
+     - 2.7 um in from the west and east edges, 1.35 um from the north and
+       south edges
+   * - Site grid
+     - 0.054 by 0.27 um
+   * - Pin tracks (M4 and M5)
+     - 0.012 + n x 0.048 um in block coordinates
+   * - Layers used
+     - M1 to M7, nothing on M8 or M9
+
+The block's origin should sit on a multiple of 0.048 um in x and in y, so
+that its pins stay on the switch's M4 and M5 tracks.
+
+The block was laid out and analysed in R0, and every copy should be placed
+that way. A copy mirrored about its vertical axis (MY) still has the crossbar
+to the north and the ports to the south, and its timing does not change, but
+its bus then enters on the east edge and leaves on the west, and port 0 is at
+the east end. It fits only where the bus runs east to west, and we have run no
+IR-drop analysis for it. Rotation, and mirroring about the horizontal axis,
+are not allowed. The crossbar, AHB, clock and scan pins are all on the north
+edge and must face the crossbar, and the M7 supply straps must run north to
+south under the switch's east-west M8 straps.
+
+The west neighbour drives ``ftw_*`` and the east neighbour takes ``fte_*``.
+Bit ``i`` of ``ftw_*`` and bit ``i`` of ``fte_*`` are at exactly the same
+height (checked on all 520 bits, measured for this note), so between two
+copies standing side by side the bus is 520 straight M4 wires across the gap.
+With the pass-through budgets (see `Port budgets`_), each block uses at most
+450 ps of the 1 ns cycle inside. The remaining 100 ps
+pays for the wire across the gap and for any difference between the two
+blocks' ``ft_clk`` arrivals. A gap of zero, with the pins touching, has not
+been checked for DRC.
+
+Pins
+----
+
+North and south pins are on M5, 0.024 um wide and 0.096 um deep. West and east
+pins are on M4, 0.096 um deep and 0.024 um tall. Every pin touches the die
+edge. Positions are pin centres in block coordinates, measured for this note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 18 36
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``xbar0_*``
+     - north
+     - M5
+     - 136 in, 21 out
+     - x 37.068 to 52.044, 0.096 apart
+   * - ``xbar1_*``
+     - north
+     - M5
+     - 136 in, 21 out
+     - x 100.956 to 115.932
+   * - ``xbar2_*``
+     - north
+     - M5
+     - 136 in, 21 out
+     - x 164.796 to 179.772
+   * - ``xbar3_*``
+     - north
+     - M5
+     - 136 in, 21 out
+     - x 228.636 to 243.612
+   * - ``ahb_*``
+     - north
+     - M5
+     - 79 in, 34 out
+     - x 123.756 to 134.508
+   * - ``hclk``, ``hrst_n``, ``core_rst_n``, ``core_clk``, ``scan_en``,
+       ``ft_rst_n``, ``ft_clk``
+     - north
+     - M5
+     - 7 in
+     - x 135.612, 137.196, 138.780, 140.412, 141.996, 143.580, 145.212
+   * - ``xbar_cpl_*``
+     - north
+     - M5
+     - 1 in, 131 out
+     - x 146.220 to 158.796
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north
+     - M5
+     - 16 in, 16 out
+     - x 159.852 to 162.828, ``scan_in[0]`` first
+   * - ``egr0_*``, ``upd0_*``, ``link0_up``
+     - south
+     - M5
+     - 19 in, 136 out
+     - x 37.164 to 51.948
+   * - ``egr1_*``, ``upd1_*``, ``link1_up``
+     - south
+     - M5
+     - 19 in, 136 out
+     - x 101.052 to 115.836
+   * - ``egr2_*``, ``upd2_*``, ``link2_up``
+     - south
+     - M5
+     - 19 in, 136 out
+     - x 164.892 to 179.676
+   * - ``egr3_*``, ``upd3_*``, ``link3_up``
+     - south
+     - M5
+     - 19 in, 136 out
+     - x 228.732 to 243.516
+   * - ``ftw_ctrl[7:0]``, ``ftw_data[511:0]``
+     - west
+     - M4
+     - 520 in
+     - y 3.372 to 137.052, 0.240 or 0.288 apart, ``ctrl[0]`` lowest,
+       ``data[511]`` highest
+   * - ``fte_ctrl[7:0]``, ``fte_data[511:0]``
+     - east
+     - M4
+     - 520 out
+     - the heights of the matching ``ftw_*`` bits
+
+Each port's pins are centred on its slice's SRAM channel, in bit order, and
+the clock and reset pins are about 1.6 um apart with ``core_clk`` at the
+middle of the north edge. *Coniston-LFU floorplan*, section Pins, gives the
+order within each group.
+
+Power
+-----
+
+The block's only supply pins are its M7 straps. Each net has 26 of them,
+0.544 um wide and 10.8 um apart, running from y = 1.341 to 139.059 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres (um)
+   * - VDD
+     - x = 5.660 + 10.8 n, n = 0 to 25
+   * - VSS
+     - x = 4.700 + 10.8 n, n = 0 to 25
+
+The IR-drop analysis assumes that the switch runs its M8 straps east to west
+across the block and drops vias onto every M7 strap it crosses. With
+each net every 21.6 um, the M8 straps must be centred at these heights in
+block coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M8 strap centres (um)
+     - Crossings with our M7
+   * - VDD
+     - y = 6.75 + 21.6 k, k = 0 to 6
+     - 182
+   * - VSS
+     - y = 17.55 + 21.6 k, k = 0 to 5
+     - 156
+
+These crossings are the feed points of the analysis, listed in the sign-off
+configuration's power table. ``make power-sources`` writes that list with a
+pitch of 21.6 um and an offset of 5.4 um from the core's lower edge. If the
+switch's grid has another pitch or offset, the list must be written again
+with its figures and the analysis run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Static IR drop, VDD
+     - 0.82% (5.72 mV of 0.70 V)
+   * - Static IR drop, VSS
+     - 1.25% (8.75 mV)
+   * - Power in the analysis
+     - 74.9 mW, the bench's workload at TT in func
+   * - of which the eight SRAMs
+     - 46.8 mW, including 3 mW added to each
+   * - Leakage
+     - 1.19 mW
+
+The specification's limit of 3% per rail is this block's share of the chip's
+budget. The drop in the switch's own grid, from its bumps down to these
+crossings, adds to ours, so it must fit in what the chip's budget leaves.
+
+Clocks
+------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. To the switch the block therefore looks
+like a set of registers clocked that long after the edge at its pin. The
+switch balances its trees so that the neighbours' registers see the edge at
+the same time as ours, which means reaching our pin earlier by the mean
+arrival below. Skew and the mean take the arrival midway between the early and
+late derates, and the latest arrival takes the late one (``make checks``,
+``scripts/clock_tree.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Latest arrival (ps)
+     - Skew (ps)
+   * - core_clk
+     - SS / TT / FF
+     - 253.4 / 198.1 / 168.4
+     - 309.6 / 238.2 / 200.6
+     - 67.5 / 50.3 / 42.0
+   * - hclk
+     - SS / TT / FF
+     - 257.8 / 198.4 / 165.4
+     - 284.3 / 219.1 / 182.8
+     - 14.8 / 12.7 / 11.7
+   * - ft_clk
+     - SS / TT / FF
+     - 239.4 / 186.2 / 157.8
+     - 281.9 / 220.1 / 187.2
+     - 42.6 / 35.3 / 31.9
+   * - scan_clk (shift)
+     - SS / TT / FF
+     - 252.2 / 197.0 / 167.4
+     -
+     -
+
+The specification's limits are 80 ps of skew and 350 ps of insertion delay per
+domain. The scan_clk means are sign-off's own figures for the shift mode.
+
+hclk is core_clk divided by 4 at the top, with each rising edge of hclk on a
+rising edge of core_clk. Paths between the two clocks are timed single cycle
+on the 1 ns edge pair, with no multicycle path, so the block assumes no offset
+between the two pins: both clocks are created without source latency. Inside,
+hclk's root carries a chain of eight ``BUFx4`` so that its mean arrival matches
+core_clk's, to within 4.5, 0.3 and -3.1 ps at SS, TT and FF (limit 30 ps).
+Whatever offset the switch leaves between the two pins comes out of the hold
+slack of the paths between them, which on this layout is at least +17.1 ps
+from hclk to core_clk and +26.6 ps from core_clk to hclk, both at FF and after
+the 8 ps hold uncertainty (measured for this note). The hclk edge at its pin
+may therefore be at most 17 ps early or 26 ps late against the core_clk edge.
+Setup on these paths has at least +109.7 ps at SS.
+
+ft_clk comes from the same PLL on the neighbour's branch, at any fixed phase
+to core_clk. No functional path joins it to the other two clocks, so only its
+arrival against the two neighbours on the bus matters (see `Outline and
+orientation`_).
+
+The constraints drive every input, the clock pins included, from a
+``BUFx4_ASAP7_75t_R``. The switch's clock drivers should give an edge at least
+as fast as that at each pin. A slower edge delays the whole tree, and the 60 ps
+clock-path transition limit of the constraints starts at the pin. The figures
+below were measured for this note, rise and fall taken together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - First cell inside
+     - Load at the pin (fF)
+     - Transition at the pin, SS / TT / FF (ps)
+   * - ``core_clk``
+     - ``BUFx16f_ASAP7_75t_SL``
+     - 2.0 to 3.1
+     - 19.9 / 13.5 / 10.2
+   * - ``hclk``
+     - ``BUFx4_ASAP7_75t_SL``
+     - 0.9 to 1.1
+     - 15.8 / 10.0 / 7.1
+   * - ``ft_clk``
+     - ``BUFx16f_ASAP7_75t_SL``
+     - 2.1 to 3.2
+     - 20.2 / 13.6 / 10.3
+
+In shift the switch drives all three pins from one 100 MHz test clock, which
+the shift constraints create as ``scan_clk`` on the three pins with no offset
+between them. No scan chain crosses domains, so an offset between the pins in
+shift only moves the ports of the late domain against the tester's budgets.
+
+Resets
+------
+
+Every reset is active low and synchronous to its own clock, so all three
+clocks must run while any reset is low. Each reset may be asserted alone or
+with the others, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum low time
+     - Effect alone
+   * - ``core_rst_n``
+     - 8 core_clk cycles
+     - Every port goes to DOWN and unsynced, its queue and index are emptied
+       (the TLPs it held are lost), and credits, sequence numbers, snapshot
+       and counters are cleared. Egress and completion outputs go idle.
+       ``xbar{p}_ready`` is low from the moment the pin is low. AHB accesses
+       to core-side registers are answered with ERROR while it is low. The
+       configuration in the hclk domain and the pass-through bus are kept.
+   * - ``hrst_n``
+     - 2 hclk cycles
+     - The configuration registers return to their reset values, which the
+       ports use from the next edge. ``ahb_hreadyout`` and ``ahb_hrdata`` are
+       low while it is low, and a transfer pending at the reset is answered
+       with ERROR afterwards. Port states and counters are kept.
+   * - ``ft_rst_n``
+     - 2 ft_clk cycles
+     - Both pass-through control stages are cleared, so ``fte_ctrl`` is 0
+       after the first edge. The data stages keep their contents.
+
+The core reset's eight cycles span two hclk edges, so that the AHB slave
+sees it and the counter clear handshake between the clocks is cleared on both
+sides. The reasons for the other lengths, and what the ports do around a
+reset, are in *Coniston-LFU interface*, section Clocks and resets.
+
+At power-up:
+
+#. Hold all three resets low from power-on.
+#. Start the three clocks, with hclk from the divider aligned to core_clk.
+#. Keep each reset low with its clock running for at least its minimum length.
+#. Release the resets in any order, each on its own clock.
+#. After ``core_rst_n`` rises, each egress port must load its consumed counts
+   and next transmit sequence number, send its limits and acknowledged
+   sequence number, and send the update of kind 15. Until then that port's
+   ``xbar{p}_ready`` stays low and it sends nothing.
+
+Until the first clock edge with its reset low, a register holds whatever
+state power-up gave it. ``xbar{p}_ready``, ``ahb_hreadyout`` and
+``ahb_hrdata`` are gated by their reset and are low at once, but
+``egr{p}_valid``, ``xbar_cpl_valid`` and ``fte_ctrl`` are unknown until that
+first edge, and the neighbours must ignore them until then.
+
+Port budgets
+------------
+
+Budgets are in ps from the mean clock arrival at the block's registers (see
+`Clocks`_). An input budget is the time the switch may use outside the block,
+and an output budget is the time it needs after the block's pin. Every minimum
+delay is 0, every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+carries 10 fF. The switch's drivers must be no weaker and its loads no
+heavier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 27 10 27 10
+
+   * - Interface
+     - Clock
+     - Inputs
+     - Input (ps)
+     - Outputs
+     - Output (ps)
+   * - Crossbar TLPs in
+     - core_clk
+     - ``xbar{p}_valid``, ``_data``, ``_sop``, ``_eop``, ``_class``,
+       ``_last_dw``, ``_poison``
+     - 500
+     - ``xbar{p}_ready``, ``_nph_avail``, ``_npd_avail``
+     - 450
+   * - UR completions
+     - core_clk
+     - ``xbar_cpl_ready``
+     - 500
+     - ``xbar_cpl_valid``, ``_data``, ``_port``
+     - 450
+   * - AHB-Lite
+     - hclk
+     - ``ahb_*``
+     - 1600
+     - ``ahb_*``
+     - 1600
+   * - Port TLPs out
+     - core_clk
+     - ``egr{p}_ready``
+     - 500
+     - ``egr{p}_valid``, ``_data``, ``_sop``, ``_eop``, ``_class``,
+       ``_last_dw``, ``_poison``
+     - 450
+   * - Updates
+     - core_clk
+     - ``upd{p}_*``
+     - 400
+     -
+     -
+   * - Pass-through
+     - ft_clk
+     - ``ftw_*``
+     - 550
+     - ``fte_*``
+     - 550
+   * - Resets
+     - own clock
+     - ``core_rst_n``, ``hrst_n``, ``ft_rst_n``
+     - 200, 1600, 400
+     -
+     -
+   * - Scan, chains 0 to 12
+     - core_clk
+     - ``scan_in[12:0]``
+     - 500
+     - ``scan_out[12:0]``
+     - 450
+   * - Scan, chains 13 and 14
+     - ft_clk
+     - ``scan_in[14:13]``
+     - 500
+     - ``scan_out[14:13]``
+     - 450
+   * - Scan, chain 15
+     - hclk
+     - ``scan_in[15]``
+     - 1600
+     - ``scan_out[15]``
+     - 1600
+   * - Shift mode
+     - scan_clk
+     - every input except the clocks, ``scan_en`` and ``link{p}_up``
+     - 3000
+     - every output
+     - 3000
+
+``link{p}_up`` is asynchronous and has no budget outside the block. Inside,
+the path from the pin to the first synchroniser stage is bounded at 250 ps in
+both modes. ``scan_en`` is held at 0 in func and at 1 in shift, so neither
+sign-off mode times it (see `Scan`_).
+
+Scan
+----
+
+There are 16 chains, each inside one clock domain, so that no chain crosses
+trees of unequal insertion. All 11,611 flops are on a chain. The chains
+start at ``scan_in[k]`` and end at ``scan_out[k]``, each through its own port
+buffer, and both ends of every chain are near the scan pins on the north
+edge. Lengths and domains were measured for this note by following each chain
+in the database. The polarity comes from ``scripts/scan_shift.py`` in ``make
+checks``, which traces each chain in the netlist and then shifted 862 cycles
+through every chain with no error. An inverting chain gives at ``scan_out``
+the complement of the bit shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Where
+     - Inverting
+   * - 0 to 5, 7 to 11
+     - core_clk
+     - 797
+     - strips of the port slices, west to east
+     - yes
+   * - 6, 12
+     - core_clk
+     - 798
+     - strips of the port slices
+     - no
+   * - 13
+     - ft_clk
+     - 520
+     - west pass-through column
+     - no
+   * - 14
+     - ft_clk
+     - 520
+     - east pass-through column
+     - no
+   * - 15
+     - hclk
+     - 208
+     - AHB slave
+     - no
+
+A scan load therefore takes 798 test clock cycles, about 8 us at 100 MHz.
+
+``scan_en`` feeds every scan flop and the test enable of every clock gate
+through a buffer tree. Sign-off holds it constant in each mode, so its
+changes are timed only by the flow, which treats it as a core_clk input
+arriving up to 300 ps after the edge at the registers' mean arrival. On this
+layout the tree takes at most 469, 372 and 321 ps from the pin to the last of
+its 11,662 enables at SS, TT and FF, and that budget is met with +54.8 ps to
+spare at SS. Its shortest path has +20.7 ps of hold slack at FF (measured for
+this note). The switch may therefore change ``scan_en`` in any cycle, as long as the
+change reaches the pin between 0 and 300 ps after the edge, counted as for the
+port budgets. With the 100 MHz test clock, a ``scan_en`` launched from a
+test-clock register in the switch meets this with a wide margin.
+
+The capture cycle (``scan_en`` at 0 on the test clock) is not a sign-off
+mode of its own. Its paths are the functional ones, which are timed at 1 GHz
+through the same trees.
+
+SRAM
+----
+
+Each port's hold queue is two ``fakeram_256x128`` macros, eight in all, from
+the ASAP7 platform. The macro's Liberty view has one typical corner only. We
+use it at every corner with 10% added to its own delays in each direction, so
+every timing figure on a path through a macro, and every power and IR-drop
+figure, is an estimate. The IR-drop analysis counts each macro with 3 mW on
+top of its Liberty power.
+
+The platform has no layout for the macro, so the block's GDS holds
+``fakeram_256x128`` as an empty cell, and the switch must merge its own
+memory layout under that name. The block was placed and routed against the
+platform's abstract of the macro. That abstract blocks M1 to M4 over the
+macro and brings VDD and VSS out as M4 stripes across its whole width, which
+our M5 straps drop onto, and its signal pins are on one long edge on M4
+(*Coniston-LFU floorplan*, sections The SRAM row and Power grid). A memory
+that replaces it must have the same outline, pins and supply stripes, or the
+block must be laid out again.
+
+Hand-off views
+--------------
+
+``make views`` writes the views for the switch into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - View
+     - Contents
+     - File
+   * - GDS
+     - The routed block, with ``fakeram_256x128`` as an empty cell
+       that the switch fills from its own memory layout.
+     - ``build/views/...``
+   * - LEF
+     - Abstract of the block: the outline, the signal pins as in `Pins`_,
+       VDD and VSS as M7 pins on the 26 straps of each net, and obstructions
+       on M1 to M7 over the whole block. Nothing on M8 or M9.
+     - ``build/views/...``
+   * - Liberty
+     - Timing models of the block's ports at SS and at FF, one for each mode
+       (func and shift), from the routed block and its parasitics.
+     - ``build/views/...``
+   * - Netlist
+     - Verilog of the routed block, one without supply pins and one with
+       VDD and VSS connected.
+     - ``build/views/...``
+   * - SPEF
+     - Extracted parasitics of the routed block.
+     - ``build/views/...``
+   * - SDC
+     - The constraints of each mode, func and shift, standing alone. They
+       are written for SS and for FF, because the port budgets of `Port
+       budgets`_ count from a mean clock arrival that differs by corner.
+     - ``build/views/...``
+
+Hold buffers
+------------
+
+``scripts/hold_buffers.tcl`` reports the buffers that hold repair inserted as
+a share of the standard-cell area, at SS, TT and FF. It counts the instances
+that ``repair_timing -hold`` named ``hold<N>``, which keep that name when a
+later repair resizes them, and divides their Liberty area by the area of every
+standard cell in the layout. Taps, fill, decap and the macros are not counted
+in either figure. Buffers placed for any other reason are not counted as hold
+buffers, even where they add delay: the port buffers, the placer's and the
+setup repair's buffers, the clock tree's own delay buffers and hclk's root
+delay chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Hold buffers
+     - 5,516 (5,318 ``HB4xp67`` delay cells and 198 ``BUFx2``)
+   * - Their area
+     - 557.19 um2
+   * - Standard-cell area
+     - 9,037.78 um2
+   * - Share, SS / TT / FF
+     - 6.17% / 6.17% / 6.17% (limit under 8%)
+
+The share is the same at every corner because ASAP7 gives a cell the same
+area in every corner's Liberty. The split between delay cells and ``BUFx2``
+was counted for this note.
+
+Open items and what was not checked
+-----------------------------------
+
+* The project's own check of clock-tree pin transitions misses its 60 ps
+  limit at SS (19 pins, worst 65.3 ps) and at TT (1 pin, 60.6 ps), at the
+  inputs of leaf buffers on three long core_clk branch nets. Sign-off's own
+  clock check, which reads register clock pins only, passes (38.9 ps at TT).
+  ``make signoff`` therefore fails, and the block is not signed off.
+* DRC ran on 87 of the die's 435 windows, which the sign-off command draws at
+  random. LVS traced the layout's connectivity, since the kit has no device
+  extraction.
+* Every SRAM figure rests on the typical-only model (see `SRAM`_).
+* No timing, IR-drop or DRC run has been made with the block placed in the
+  switch: not the bus between two copies, not the switch's M8 straps over our
+  M7, not a mirrored copy. The block's parasitics assume nothing above M7, so
+  coupling to the switch's M8 wires is not in its timing.
+* The hclk offset tolerance, the clock-pin transitions and loads, the
+  ``scan_en`` tree delay and slack, the pin positions and the chain lengths
+  were measured for this note on the routed database and are not part of any
+  check that ``make signoff`` runs.
+* The views are described here by what they are to contain, and have not
+  been compared with the layout in this note.
+* ``make signoff`` has not been run from a clean checkout in one go. The
+  figures come from its parts, run one after the other on one build.

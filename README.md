@@ -11,7 +11,7 @@ TLPs and answers non-posted ones with Unsupported Request completions. It is one
 flat ASAP7 block at 1.0 GHz with eight fakeram_256x128 macros, three clocks
 (core_clk, hclk, ft_clk) and two modes (func, shift).
 
-![Routed block: four macro pairs with their channels, the pass-through bus across the macro row on M6, the pass-through columns at the west and east edges](doc/img/layout.png)
+![Floorplan of the routed block: cells coloured by unit (ports 0 and 2 cyan, 1 and 3 magenta, pass-through columns green, AHB slave and completion arbiter blue, hold buffers red), each macro pair in its port colour, the first three clock-tree levels yellow](doc/img/floorplan.png)
 
 The routed block of run `route-2` (flow at commit 047bc94), drawn by `make layout-image`.
 
