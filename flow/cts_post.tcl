@@ -70,6 +70,31 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_report "tree as built, SRAM clock pins off"
 
+# Tree buffers beside the macros
+# The builder lays each tree out as an H-tree over its sinks' bounding box. A branch
+# point that falls on an SRAM pair is pushed to the nearer edge of the pair, which is
+# often the far side from its loads: in route-2, 19 leaf-buffer inputs were over the
+# 60 ps limit at SS, driven from 50 to 70 um away across a pair. A tree buffer whose
+# loads see more than 56 ps on the placement estimate, or whose longest wire is over
+# 70 um, is moved, top down, to the spot outside the macros that gives the shortest
+# longest wire on either side of it, as long as the parent's own net gets no longer
+# than 70 um or than it was. Nets over 90 um, and the loads on them, are left to the
+# cut below: a move that brought such a net under the cut left 87 ps at its far
+# loads, and a load moved away from one left 62 ps after the cut. Moving every
+# buffer with a long wire took core_clk's skew at SS from 72 to 94 ps.
+source $::env(FLOW_DIR)/cts_relocate.tcl
+set ::clock_tree_slew_target 56.0
+set ::clock_tree_span_target 70.0
+set ::clock_tree_cut_length 90.0
+set moved [clock_tree_relocate {core_clk hclk ft_clk}]
+detailed_placement
+estimate_parasitics -placement
+set moved_again [clock_tree_relocate {core_clk hclk ft_clk}]
+puts "clock tree buffers moved: $moved, then $moved_again"
+detailed_placement
+estimate_parasitics -placement
+clock_report "tree buffers moved off the SRAM edges"
+
 # Clock ports and long clock wires
 # The builder puts each tree's root buffers at the middle of its sinks, about 85 um
 # from the north pins, so the port's own driver carried that wire: 89.5 ps at
@@ -117,21 +142,23 @@ dict for {name arrivals} $leaf_arrivals {
 }
 
 # The wire from the leaf buffer adds delay, so leaves up to 20 ps early are preferred.
+# A leaf within 15 um is taken first: in a trial of the tree moves, one SRAM went on a
+# leaf 32 um away and saw 64 ps at its clock pin on the estimate.
 foreach entry $::sram_clock_pins {
   lassign $entry pin old_net
   lassign [$pin getAvgXY] found pin_x pin_y
   set pin_x [expr {double($pin_x) / $dbu}]
   set pin_y [expr {double($pin_y) / $dbu}]
   set best ""
-  foreach tolerance {{-20 5} {-30 10} {-50 20}} {
-    lassign $tolerance early late
+  foreach tolerance {{-20 5 15} {-30 10 15} {-20 5 1e9} {-50 20 1e9}} {
+    lassign $tolerance early late reach
     set best_distance 1e9
     foreach leaf $leaves {
       lassign $leaf net leaf_mean x y
       set offset [expr {$leaf_mean - $core_mean}]
       if {$offset < $early || $offset > $late} continue
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
+      if {$distance <= $reach && $distance < $best_distance} {
         set best_distance $distance
         set best $leaf
       }
