@@ -137,7 +137,7 @@ floorplan-check: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(FLOORPLAN_ODB)),pla
 SIGNOFF_CONFIG := signoff/coniston_lfu.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench model early ci
+.PHONY: bench model formal early ci
 
 # bench, coverage and mutants on the RTL
 bench:
@@ -146,6 +146,10 @@ bench:
 # protocol models (rumur), outside CI
 model:
 	$(MAKE) -C murphi
+
+# proof that a surviving control mutant changes no output (SymbiYosys), outside CI
+formal:
+	$(MAKE) -C formal BUILD=$(abspath $(BUILD))/formal
 
 # constraints and taps on the globally placed, stitched block
 early: global-place

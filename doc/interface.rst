@@ -327,6 +327,32 @@ acted on only on the edge after the load, and a start flit that arrived in the
 last cycles before the link-up and still waits in write staging, which must be
 written before it can be read.
 
+The unit acts on every change of the registered link-up and has no minimum
+pulse width, so a pin that is high for ``n`` cycles gives ``n`` edges of
+registered link-up. A link that comes up for less than the resume time and drops
+again is handled as the two timelines give, one after the other:
+
+* In FROZEN, the registered link-up starts REPLAY on the next edge, and the
+  registered drop that follows is a link drop during REPLAY. The port freezes
+  again with a new snapshot and a new timeout, and counter 0 counts the freeze.
+  Counted from the pin's rise, egress stops on edge ``n + 4`` and the first
+  replayed flit reaches the egress register on edge 7 at the earliest, so no flit
+  leaves when ``n`` is 3 or less. With a longer link-up the flits that leave
+  follow *Port TLPs out*: a TLP whose end flit was transferred is wholly
+  accepted and is not sent again, and any other is unfinished and is replayed
+  whole on the next resume.
+* In DOWN, with the port synced and the queue empty, the registered link-up
+  moves the port to RUN and the drop freezes it as a drop in RUN does. The port
+  is then FROZEN with a snapshot of its empty queue, and its timeout runs.
+* In ABORT the link-up changes nothing that `Port states`_ does not already give.
+
+For example, take a frozen port that holds three TLPs, and a pin that is high
+for one cycle. The first stage is high after edge 1. After edge 2 the registered
+link-up is high and the first stage is low again. Edge 3 enters REPLAY while the
+registered link-up falls, edge 4 sets the freeze vector bit and enters FROZEN,
+and edge 5 loads the snapshot. ``egr{p}_valid`` stays low throughout, and the
+three TLPs are replayed on the next resume.
+
 When ``FREEZE_ENABLE[p]`` is 0, a link drop does not freeze the port and
 traffic keeps passing.
 
@@ -617,7 +643,11 @@ Every other offset is unmapped. Unused bits read 0. The snapshot registers show
 the values copied at the last freeze. They are cleared by a core reset and keep
 their values otherwise. The snapshot-valid bit of ``PORT_STATUS`` is set by the
 load at the freeze edge and cleared on entry to FROZEN and to REPLAY, so it is 0
-between the freeze vector edge and the load, and after a resume.
+between the freeze vector edge and the load, and after a resume. The TLPs and
+flits held in ``PORT_STATUS`` count what is in the hold queue only. Up to two
+flits that have been taken from the crossbar but still sit in the ingress
+capture and skid registers are not counted, which shows only while egress is
+stalled.
 
 .. list-table::
    :header-rows: 1

@@ -136,12 +136,12 @@ Results
    * - ``lfu_port``
      - 2,248,428
      - 8,756,494
-     - 15 s
+     - 13 s
      - no error, every TLP resolved from every state (liveness)
    * - ``lfu_pipeline``
-     - 1,174,672
-     - 5,462,925
-     - 134 s
+     - 1,131,576
+     - 4,426,805
+     - 115 s
      - no error
 
 With one fix turned off at a time, each model stops on the counterexample below
@@ -168,6 +168,18 @@ within seconds.
    * - ``lfu_pipeline``, ingress held at handover
      - 2,445
      - egress register holds the head TLP
+   * - ``lfu_pipeline``, abort walk waits for the release
+     - 55,247
+     - walk drops a TLP behind the head
+
+The pipeline model follows the abort cursor timing of commit 5cd282d: the walk
+waits for the release of the TLP ahead of it, and the timeout cannot expire on
+the edge that loads the snapshot, because the unit registers the expiry one
+edge later. The other timing change of that commit, consumed counts and the
+sequence number that update one edge late with their snapshot bank loaded one
+edge after the freeze, is not modelled. The states to the error of the first
+four rows were counted before the model was brought up to that commit; with
+each of those fixes turned off the present model still fails on the same check.
 
 Findings
 --------

@@ -63,7 +63,8 @@ Every cycle the model also checks:
 * ``xbar{p}_nph_avail`` and ``xbar{p}_npd_avail`` exactly, from the limit,
   consumed count and held cost after the previous edge;
 * ``xbar{p}_ready`` low during a core reset and while unsynced, and not low
-  for 40 cycles while the queue has room and the head TLP has credits;
+  for 40 cycles while the queue has room, the head TLP has credits and the
+  port has not held ``egr{p}_ready`` low on a flit in the last 8 cycles;
 * ``egr{p}_valid`` held with a stable flit until taken, low after a reset edge,
   while unsynced, and from the sixth edge of a freeze until the resume, and
   never idle for 40 cycles while a TLP is ready with credits;
@@ -110,8 +111,12 @@ Runs
        TLPs of odd flit counts with idle cycles between them and data flits
        that read as headers of another cost, queued while frozen and replayed,
        once with every index slot filled and once queued behind a stalled
-       port before the drop. Last, 16 drops per port while the replay reads
-       the tail of the queue and the port holds a replayed end flit.
+       port before the drop. Then 16 drops per port while the replay reads
+       the tail of the queue and the port holds a replayed end flit. Last,
+       four rounds per port that fill the queue of a frozen port to all 512
+       flits and replay it, with the queue moved by one address every other
+       round, so that the last flit is written alone to the odd macro while
+       the head TLP's start flit sits at the next even address.
    * - ``freeze_edge``
      - S1 and S2: the end flit of a TLP taken on edge 3, 4 and 5 of a freeze at
        three pin phases; snapshot read back. On every port, the end flit taken
@@ -123,7 +128,12 @@ Runs
    * - ``link_pulse``
      - R3: one- and two-cycle pulses right after reset, at five phases, right
        after a resume and inside a replay; a pulse after a freeze that ended in
-       ABORT. Tight credits, so a stale snapshot would overrun or stall.
+       ABORT. Tight credits, so a stale snapshot would overrun or stall. Then
+       link-ups of 1 to 10 cycles on every port at four pin phases, first on
+       frozen ports (port 0 with an empty queue, the others with a backlog and
+       arrivals continuing), then on ports in DOWN after an abort. After each
+       one PORT_STATUS must read FROZEN, and the snapshot of one port is read
+       back.
    * - ``abort``
      - Six non-posted TLPs aborted on every port at once behind a slow crossbar,
        with the completion grants checked for round robin; S4: a 4 KB write
@@ -139,6 +149,8 @@ Runs
        then a crossbar that breaks the reservation rule; the last posted header
        credit with back-to-back TLPs; S4: a limit granted after the freeze edge
        survives the resume; reload kinds and reserved kind sent while synced.
+       Last, every port in RUN holds ``egr{p}_ready`` low for 1500 cycles
+       while its crossbar keeps sending, and must pass TLPs again afterwards.
    * - ``resets``
      - R4, S5, S6: link pins that fall in the first cycle after a core reset,
        with the sync taken on the first edge, so that every port stays in DOWN;
@@ -172,7 +184,7 @@ Figures
 
    * - Figure
      - Measured as
-     - Result, run at commit eeb9b55
+     - Result on the frozen RTL
    * - ``bypass_gbps``
      - Flits taken by all four ports in 2000 cycles of bypass, times 128 bits
      - 512
@@ -187,9 +199,12 @@ Figures
      - Worst resume under the 7-cycle limit's conditions
      - 6
 
-All twelve runs take about 2.2 s together.
-
-The sign-off bench, coverage and mutant checks, run at commit eeb9b55, gave:
+All twelve runs take about 2.7 s together, against 2.0 s before the parts for
+short link-ups, long stalls and a full queue were added. The sign-off bench,
+coverage and mutant checks (``signoff run`` with ``--only
+lock,design,bench,coverage,mutants -j 4``) took 7 min 24 s, against 6 min 41 s
+for the same checks without ``lock`` on the bench before those parts. They
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +225,8 @@ The sign-off bench, coverage and mutant checks, run at commit eeb9b55, gave:
      - 30 of 30 (one more proved equivalent)
      - 26
    * - Mutants caught, control logic
-     - 18 of 20 (one more set aside)
+     - 19 of 20 (one more set aside), the survivor proved equivalent by
+       ``formal/index_cost.sby``
      - 14
 
 The lines not reached are one case item of the port controller
@@ -231,6 +247,16 @@ Where the bench reads the specification
   every load would write the value that the reset left.
 * A posted TLP that sits complete at the head of a port in ABORT with its link
   up, credits available and egress idle for 64 cycles is taken as dropped.
+* In RUN the stream waits for egress, so a port that holds ``egr{p}_ready``
+  low may stop the crossbar for as long as it likes. ``xbar{p}_ready`` is
+  judged for liveness only while egress moves.
+* While ``egr{p}_ready`` is held low, the last two flits taken from the
+  crossbar wait in the ingress capture and skid registers. The held counts of
+  PORT_STATUS may then leave them out, along with the TLPs that they start.
+* A registered link-up acts however short it is, as *Link status* in the
+  interface gives it. The model moves a frozen port to REPLAY and a synced,
+  empty port in DOWN to RUN on the edge where it sees the registered
+  link-up, before it looks at the pin falling again.
 
 What is not checked
 -------------------
@@ -272,36 +298,59 @@ Two survivors of the first landing's draw are now caught:
   near the load, because the interface puts a TLP wholly accepted on the
   load edge outside the snapshot.
 
-Two survivors of the control draw still have no test that catches them:
+The two survivors of the control draw are now settled:
 
+* An extra write to the even macro when a lone odd flit is written
+  (``lfu_hold_queue.sv`` line 106, ``!pending_addr[0]`` stuck at 1). The extra
+  write goes to the even address after the odd flit, with the even flit
+  written before it. That address is free unless the queue holds all 512
+  flits, so the runs never saw it. ``freeze_long`` now fills a frozen queue
+  to 512 flits with the last flit on the odd macro, and the mutant overwrites
+  the head TLP's start flit. The replay then starts with a flit that is not
+  the next TLP, and the run stops. Each round of the section fills the queue
+  to 510, 511 or 512 flits.
 * The index writing a TLP's cost on every flit rather than on the start flit
-  alone. The crossbar model can fill the data flits of a TLP with a DW0 that
-  reads as a header of another cost (256 data credits, or none when the TLP's
-  own cost is large). ``freeze_long`` and ``abort`` send such TLPs on every
-  port. They are replayed after a freeze, sent behind a full index, aborted as
-  non-posted TLPs of two and three flits, and replayed in ``abort`` under
-  96-credit windows where a 256-credit cost could never start. The consumed
-  counts, the snapshots and the non-posted exports all stay exact with the
-  mutant in place. We take this to mean that the cost written with a data
-  flit is still the one parsed from the start flit, so the mutant changes
-  nothing at the pins.
-* An extra write to the even macro when a lone odd flit is written. In
-  ``freeze_long`` every port receives TLPs of odd flit counts with one to four
-  idle cycles between them while it is frozen, so a TLP often ends on an even
-  address and the next one starts on the odd address after a gap. Every
-  replayed flit is compared. A further section holds a replayed end flit at
-  the port while short TLPs keep arriving at the tail of the queue, then drops
-  the link so that the TLP is read from the macros a second time. The mutant
-  survives both, which suggests that the extra write puts back the even flit
-  already stored at that address.
+  alone (``lfu_index.sv`` line 86). No test can catch it, because the ingress
+  gives every data flit the cost that it registered from the start flit, and
+  the index writes the slot of that same TLP. The proof in
+  ``formal/index_cost.sby`` (``make -C formal``) shows this in two parts, each
+  from a start of zeros with every input free. The ingress writes a data flit
+  only after the start flit of its TLP and with that flit's cost. Given that,
+  the mutated index has the same outputs as the index in every cycle. Both
+  parts pass with ``abc pdr``. The mutant is built from ``rtl/lfu_index.sv``
+  by the makefile, and each part has a control task that must fail: an
+  ingress that parses a cost from every flit breaks the first, and the second
+  without the ingress rule stops on ``cursor_cost`` after 3 steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task of ``formal/index_cost.sby``
+     - Result
+     - Time
+   * - ``ingress``
+     - PASS
+     - under 1 s
+   * - ``index``
+     - PASS
+     - 222 s
+   * - ``ingress_control``
+     - FAIL as expected, at step 3
+     - under 1 s
+   * - ``index_control``
+     - FAIL as expected, at step 3
+     - 3 s
 
 An earlier draw also left the counter-clear pulse held for four ``core_clk``
 cycles instead of one. The interface does not fix the cycle on which a clear
 lands, so nothing at the ports tells the two apart.
 
 While the bench was written, the only RTL bodies read were those of the three
-wrappers (``lfu_sync``, ``lfu_clock_gate`` and ``lfu_sram_256x128``). No check
-depends on what they showed.
+wrappers (``lfu_sync``, ``lfu_clock_gate`` and ``lfu_sram_256x128``). The two
+control survivors above were then worked out from ``lfu_index``,
+``lfu_ingress`` and ``lfu_hold_queue``, and the pipeline model was brought up
+to the abort walk of ``lfu_port_ctrl``. The checks of the bench still come
+from the interface alone.
 
 Random seed 9
 -------------
@@ -388,18 +437,147 @@ force on ``egr1_valid`` or ``xbar_cpl_valid`` over the second edge the run
 still stops at 1.50 ns, and the same force on ``xbar_cpl_valid`` over the
 first edge alone passes.
 
+Short link-ups
+--------------
+
+A link that came up for less than the resume time and dropped again was not
+specified, and the model disagreed with the unit on it. With a one-cycle
+link-up on a frozen port, the model saw the pin fall one edge before it moved
+the port to REPLAY, so it never froze the port again. It then reported no
+replayed flit 7 cycles after the registered link-up and egress idle for 40
+cycles. In DOWN the model needed two edges of registered link-up to leave
+DOWN, so it missed the freeze that followed. The unit read FROZEN (0x31 in
+PORT_STATUS) where the model expected DOWN (0x30), along with a new snapshot.
+
+*Link status* in the interface now gives the rule. The unit acts on every
+change of the registered link-up, so a short link-up is a resume or a move to
+RUN followed by an ordinary freeze. The model follows it, and the sweep in
+``link_pulse`` passes on the RTL with no change to it. The same sweep with the
+previous model stops at the first pulse with the two errors above. The flits
+that left each port during the link-up were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link-up, cycles
+     - Flits out, ports 0 to 3
+     - One TLP cut and later replayed whole on
+   * - 1, 2, 3
+     - 0, 0, 0, 0
+     - none
+   * - 4
+     - 0, 0, 1, 0
+     - port 2
+   * - 5
+     - 0, 1, 2, 1
+     - ports 1, 2 and 3
+   * - 6
+     - 0, 2, 3, 2
+     - ports 1, 2 and 3
+   * - 7
+     - 0, 3, 4, 3
+     - ports 1, 2 and 3
+   * - 8
+     - 0, 4, 5, 4
+     - ports 1, 2 and 3
+   * - 9
+     - 0, 5, 6, 5
+     - ports 1, 2 and 3
+   * - 10
+     - 0, 6, 7, 6
+     - ports 1, 2 and 3
+
+Port 0 holds no TLP in this part, so no flit leaves it.
+
+Long egress stalls
+------------------
+
+In RUN a port held not-ready stops the crossbar after a few flits, since
+every TLP goes out through the bypass and the queue is read only in REPLAY and
+ABORT. The interface allows ``xbar{p}_ready`` to fall at any time, but the
+model used to call the crossbar stuck after 40 cycles, so the runs kept such
+stalls short. The model now judges the ready only while egress moves. In the
+new part of ``credits`` each port holds ``egr{p}_ready`` low for 1500 cycles,
+and the crossbar waited for 1496 to 1498 of them. A PORT_STATUS read in the
+middle of the stall showed 2 TLPs and 3 flits held where the model counted 3
+and 5, which is the ingress rule in *Where the bench reads the
+specification*. With the previous model the run stops 40 cycles into the
+stall on every port.
+
+Pipeline model and the abort walk
+---------------------------------
+
+Commit 5cd282d changed the timing of the abort walk. The cursor now moves past
+a non-posted TLP when its UR completion is loaded, while the head slot is
+released only when the crossbar takes the completion, and the TLP behind it is
+acted on only after that release. The pipeline model in ``murphi/`` walked the
+head slot directly and built the completion from the slot. It now has the
+cursor (its slot, the count of slots ahead, and the open flag that follows a
+TLP still arriving), the busy flag of the walk, and the read of the header
+through the replay read path on a read cycle. It checks that a dropped TLP is
+the head, that the completion is built from the head TLP's start flit, and
+that the completion taken by the crossbar answers the head. The constant
+``WALK_WAITS_FOR_RELEASE`` turns the wait for the release off, and ``make
+model`` expects that to fail. The timeout can no longer expire on the edge
+that loads the snapshot, since the unit registers the expiry from the state of
+the previous edge and the port enters FROZEN one edge before the load.
+
+``make model`` was run on 4 threads. It passed in 3 min 16 s in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``lfu_port``
+     - 2,248,428
+     - 8,756,494
+     - 13 s
+     - no error (unchanged model)
+   * - ``lfu_pipeline``
+     - 1,131,576
+     - 4,426,805
+     - 115 s
+     - no error
+   * - ``lfu_pipeline``, ``WALK_WAITS_FOR_RELEASE`` off
+     - 55,247 to the error
+     -
+     - 2 s
+     - walk drops a TLP behind the head
+   * - ``lfu_pipeline``, ``CLEAR_VALID_AT_FREEZE`` off
+     - 156,614 to the error
+     -
+     - 8 s
+     - unit mirrors the port
+   * - ``lfu_pipeline``, ``CHECK_NEXT_CONSUMED`` off
+     - 20,487 to the error
+     -
+     - under 1 s
+     - credits consumed beyond the limit
+   * - ``lfu_pipeline``, ``HOLD_INGRESS_AT_HANDOVER`` off
+     - 1,651 to the error
+     -
+     - under 1 s
+     - egress register holds the head TLP
+
+The states counted to an error depend on the order in which the threads find
+it. The pipeline model still leaves out the other change of 5cd282d: the
+consumed counts and the next transmit sequence number now follow a registered
+copy of the acceptance, and their snapshot bank loads one edge after the
+freeze edge. The model takes both on the acceptance edge. A resume on the edge
+after the load, where the unit keeps the live values, is covered by the
+``link_pulse`` and ``freeze_edge`` runs only.
+
 Known weaknesses
 ----------------
 
-These were seen while the stimulus for the survivors was written. None is in a
-run that sign-off executes, and none is fixed yet.
-
-* A link that comes up for a single cycle and drops again is not specified.
-  With a frozen port and an empty queue the model reported no replayed flit
-  nine cycles after the registered link-up; with a port in DOWN after an
-  abort the model expected SNAP_QUEUE 0 and the unit read 0x16. The runs
-  wait 40 cycles after a link-up before the next drop, to stay clear of it.
-* In RUN a port held not-ready stops the crossbar after about five flits,
-  since the queue is only read in REPLAY and ABORT. The interface allows
-  ``xbar{p}_ready`` to fall at any time, but the model's liveness check does
-  not allow for this, so the runs keep such stalls short.
+* The interface does not say whether the held counts of PORT_STATUS include
+  the flits in the ingress capture and skid registers. The unit leaves them
+  out, and the model allows either while egress is held.
+* The index proof starts from zeros, as the sign-off mutant check defines
+  equivalence. Slot storage has no reset, and a start where it holds other
+  values (the same in both copies) is not covered by a proof, although the
+  argument is the same.

@@ -178,6 +178,7 @@ module lfu_ref_model
   logic [135:0] egress_last [PORTS];
   int     egress_idle  [PORTS];
   int     ingress_block[PORTS];
+  longint egress_held  [PORTS];   // last edge where the port held egr_ready low on a flit
   longint last_resolve [PORTS];
   longint last_arrival [PORTS];
 
@@ -412,6 +413,7 @@ module lfu_ref_model
       ingress_block[p] = 0;
       last_resolve[p]  = 0;
       last_arrival[p]  = 0;
+      egress_held[p]   = -1000;
       link_rise[p]     = 0;
       replay_start[p]  = -1000;
       run_since[p]     = -1000;
@@ -542,9 +544,12 @@ module lfu_ref_model
     end
   endfunction
 
-  // ready may fall at any time, but never for good while the queue has room
+  // Ready may fall at any time, but never for good while the queue has room and
+  // egress moves. In RUN the stream waits for egress, so a port that holds
+  // egr_ready low stops the crossbar for as long as it likes.
   function automatic void ingress_liveness(int p);
     if (core_rst_n && synced[p] && xbar_valid[p] && !xbar_ready[p] &&
+        cyc - egress_held[p] > 8 &&
         queued_flits(p) < 400 && entries[p].size() < INDEX_SLOTS - 4 &&
         (entries[p].size() == 0 ||
          credit_fits(p, entries[p][0].tlp_class, entries[p][0].cost_header,
@@ -730,6 +735,8 @@ module lfu_ref_model
 
     egress_stall[p] = egr_valid[p] && !egr_ready[p];
     egress_last[p]  = now;
+    if (egress_stall[p])
+      egress_held[p] = cyc;
 
     // egress must not sit idle while it has a TLP it is allowed to send
     if (!egr_valid[p] && synced[p] && !reset_last[p] && core_rst_n &&
@@ -785,6 +792,39 @@ module lfu_ref_model
     stage2[p] = stage1[p];
     stage1[p] = link_pin[p];
 
+    // Registered link-up comes first: with a one-cycle link-up the pin has
+    // already fallen again at the first stage, and that fall must find the
+    // port in REPLAY or RUN to freeze it.
+    if (!was2 && stage2[p]) begin
+      link_rise[p] = cyc;
+      if (state[p] == FROZEN) begin
+        if (abort_mode[p]) begin
+          state[p] = ABORT;
+          foreach (entries[p][i])
+            entries[p][i].replay = 1;
+        end else begin
+          resume_edge[p]  = cyc;
+          resume_wait[p]  = entries[p].size() > 0;
+          resume_check[p] = entries[p].size() > 0 &&
+                            credit_fits(p, entries[p][0].tlp_class, entries[p][0].cost_header,
+                                        entries[p][0].cost_data);
+          resume_limit[p] = RESUME_LIMIT;
+          if (cyc <= freeze_edge1[p] + 3 ||
+              (entries[p].size() > 0 && cyc - entries[p][0].arrived < STAGING_EDGES))
+            resume_limit[p] = RESUME_LATE;
+          replay_start[p] = cyc + 1 > freeze_edge1[p] + 4 ? cyc + 1 : freeze_edge1[p] + 4;
+          state[p] = REPLAY;
+          foreach (entries[p][i])
+            entries[p][i].replay = 2;
+        end
+      end else if (state[p] == DOWN && synced[p] && entries[p].size() == 0 &&
+                   !ingress_open[p]) begin
+        state[p] = RUN;
+        run_since[p] = cyc;
+        end_abort(p);
+      end
+    end
+
     // pin fall seen by the first stage: edge 1 of a freeze
     if (was1 && !stage1[p] && (state[p] == RUN || state[p] == REPLAY) &&
         freeze_enable[p]) begin
@@ -813,32 +853,6 @@ module lfu_ref_model
       freeze_uncertain[p] = 0;
       abort_hinted[p] = 0;
       count(p, 0, 1);
-    end
-
-    // registered link up
-    if (!was2 && stage2[p]) begin
-      link_rise[p] = cyc;
-      if (state[p] == FROZEN) begin
-        if (abort_mode[p]) begin
-          state[p] = ABORT;
-          foreach (entries[p][i])
-            entries[p][i].replay = 1;
-        end else begin
-          resume_edge[p]  = cyc;
-          resume_wait[p]  = entries[p].size() > 0;
-          resume_check[p] = entries[p].size() > 0 &&
-                            credit_fits(p, entries[p][0].tlp_class, entries[p][0].cost_header,
-                                        entries[p][0].cost_data);
-          resume_limit[p] = RESUME_LIMIT;
-          if (cyc <= freeze_edge1[p] + 3 ||
-              (entries[p].size() > 0 && cyc - entries[p][0].arrived < STAGING_EDGES))
-            resume_limit[p] = RESUME_LATE;
-          replay_start[p] = cyc + 1 > freeze_edge1[p] + 4 ? cyc + 1 : freeze_edge1[p] + 4;
-          state[p] = REPLAY;
-          foreach (entries[p][i])
-            entries[p][i].replay = 2;
-        end
-      end
     end
 
     // timeout while frozen
@@ -1112,6 +1126,7 @@ module lfu_ref_model
       last_mask[p] = mask;
       hist_val[base][slot]  = status;
       hist_dc[base][slot]   = status_dc;
+      hist_hi[base][slot]   = stalled_status(p, status);
 
       // counters, with the drops an abort may have made out of sight
       for (int i = 0; i < 6; i++) begin
@@ -1135,6 +1150,28 @@ module lfu_ref_model
         hist_hi[base + 7 + i][slot]  = 0;
       end
     end
+  endfunction
+
+  // While egress is held, the last two flits accepted wait in the ingress
+  // capture and skid registers and are not yet counted as held.
+  function automatic logic [31:0] stalled_status(int p, logic [31:0] status);
+    int flits_left;
+    int tlps;
+    if (cyc - egress_held[p] > 12 || entries[p].size() == 0)
+      return status;
+    flits_left = 2;
+    tlps = entries[p].size();
+    for (int i = entries[p].size() - 1; i >= 0 && flits_left > 0; i--) begin
+      if (entries[p][i].flits > flits_left) begin
+        flits_left = 0;
+      end else begin
+        flits_left -= entries[p][i].flits;
+        tlps--;
+      end
+    end
+    status[13:8]  = 6'(tlps);
+    status[25:16] = 10'(queued_flits(p) - 2 + flits_left);
+    return status;
   endfunction
 
   // ------------------------------------------------------------------
@@ -1272,7 +1309,8 @@ module lfu_ref_model
         if (longint'(hist_val[id][slot]) < lo) lo = longint'(hist_val[id][slot]);
         if (longint'(hist_hi[id][slot]) > hi) hi = longint'(hist_hi[id][slot]);
       end else if (is_status(id)) begin
-        if (((data ^ hist_val[id][slot]) & ~hist_dc[id][slot] & 32'hFFFF_FFF8) == 0 &&
+        if ((((data ^ hist_val[id][slot]) & ~hist_dc[id][slot] & 32'hFFFF_FFF8) == 0 ||
+             ((data ^ hist_hi[id][slot]) & ~hist_dc[id][slot] & 32'hFFFF_FFF8) == 0) &&
             data[2:0] <= 3'd4 && hist_mask[(id - 1) / 16][slot][data[2:0]])
           ok = 1;
       end else if (((data ^ hist_val[id][slot]) & ~hist_dc[id][slot]) == 0)

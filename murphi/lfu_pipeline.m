@@ -25,6 +25,7 @@ const
   SYNC_BEFORE_RUN: true;
   CHECK_NEXT_CONSUMED: true;
   HOLD_INGRESS_AT_HANDOVER: true;
+  WALK_WAITS_FOR_RELEASE: true;
 
 type
   Id: 1..TLPS;
@@ -115,7 +116,17 @@ var
   snap_consumed: array [Class] of Credit;
   snap_seq: Count;
   cpl_valid: boolean;
+  cpl_id: Id;
   resets: 0..1;
+
+  -- abort walk: the cursor moves past a non-posted TLP once its completion is
+  -- loaded, and the head slot is released when the crossbar takes it
+  cursor_valid: boolean;
+  cursor_open: boolean;
+  cursor_id: Id;
+  fetch_slot: SlotIndex;
+  ahead: Fill;
+  walk_busy: boolean;
 
   -- timing checks
   freeze_timer: 0..FREEZE_EDGES+1;
@@ -209,6 +220,15 @@ begin
   buffer.valid := false;
 end;
 
+procedure stop_cursor();
+begin
+  cursor_valid := false;
+  cursor_open := false;
+  undefine cursor_id;
+  undefine fetch_slot;
+  undefine ahead;
+end;
+
 procedure stop_egress();
 begin
   egress_valid := false;
@@ -254,6 +274,9 @@ begin
   undefine snap_consumed;
   undefine snap_seq;
   cpl_valid := false;
+  undefine cpl_id;
+  stop_cursor();
+  walk_busy := false;
   xbar_ready := false;
   nonposted_room := false;
   freeze_timer := 0;
@@ -289,6 +312,8 @@ ruleset
   sync_update: boolean;
   timeout: boolean
 do
+-- The timeout never expires on the load edge, since the unit registers the
+-- expiry from the state of the edge before, which was not yet FROZEN.
 rule "core_clk edge"
   (next_pin = pin | pin_changes < PIN_CHANGES)
   & (!grant | (port_limit[grant_class] < CREDIT_MAX & port_limit[grant_class] <= port_consumed[grant_class]))
@@ -297,7 +322,7 @@ rule "core_clk edge"
   & (!send | xbar_index != 0 | xbar_next <= TLPS)
   & ((send & xbar_index = 0) | (start_class = POSTED & start_length = 1))
   & (!send | xbar_index != 0 | start_class = POSTED | nonposted_room)
-  & (!timeout | state = FROZEN)
+  & (!timeout | (state = FROZEN & !loading))
   & (!port_ready | egress_valid)
   & (!cpl_ready | cpl_valid)
 ==>
@@ -328,6 +353,20 @@ var
   old_consumed: array [Class] of Credit;
   old_seq: Count;
   walked: boolean;
+  walk_ready: boolean;
+  walk_drop: boolean;
+  walk_read: boolean;
+  ur_load: boolean;
+  cpl_done: boolean;
+  advance: boolean;
+  cursor_load: boolean;
+  load_newest: boolean;
+  restart: boolean;
+  alloc: boolean;
+  end_written: boolean;
+  fill_before: Fill;
+  head_before: SlotIndex;
+  loaded_id: Id;
   n: 0..2;
   id: Id;
   c: Class;
@@ -385,11 +424,37 @@ begin
      & !address.valid & !sram.valid & !buffer.valid then
     handover := true;
   end;
-  if current = ABORT & slot_fill = 0 & !write_mid & !cpl_valid then
+  if current = ABORT & slot_fill = 0 & !write_mid & !cpl_valid & !walk_busy then
     handover := true;
   end;
   if current = DOWN & sync2 & slot_fill = 0 & !write_mid & (synced | !SYNC_BEFORE_RUN) then
     handover := true;
+  end;
+
+  -- abort walk, decided on the registers of this cycle
+  walk_ready := false;
+  walk_drop := false;
+  walk_read := false;
+  cursor_load := false;
+  load_newest := false;
+  if current = ABORT & cursor_valid then
+    walk_ready := !cursor_open & (!walk_busy | !WALK_WAITS_FOR_RELEASE);
+    if walk_ready then
+      walk_drop := class[cursor_id] != NONPOSTED;
+      walk_read := !walk_busy & class[cursor_id] = NONPOSTED;
+    end;
+  end;
+  ur_load := current = ABORT & walk_busy & buffer.valid & !cpl_valid;
+  cpl_done := current = ABORT & cpl_valid & cpl_ready;
+  advance := walk_drop | ur_load;
+  if current = ABORT then
+    cursor_load := (!cursor_valid | advance) & ahead != 0;
+    load_newest := ahead = 1 & write_mid;
+  end;
+  fill_before := slot_fill;
+  head_before := slot_head;
+  if cursor_load then
+    loaded_id := slots[fetch_slot].id;
   end;
 
   -- staging write on write cycles, each macro with its own enable
@@ -408,6 +473,9 @@ begin
     else
       credit_wait := true;
     end;
+  end;
+  if ur_load then
+    buffer_free := true;
   end;
   sram_to_buffer := sram.valid & buffer_free;
   address_to_sram := address.valid & !write_cycle & (!sram.valid | sram_to_buffer);
@@ -487,6 +555,15 @@ begin
   end;
 
   -- apply: read path
+  if ur_load then
+    head_flit := buffer.data[buffer.first % 2];
+    assert slot_fill > 0 & head_flit.id = slots[slot_head].id & head_flit.index = 0
+      "UR completion built from a flit other than the head TLP's header";
+    cpl_valid := true;
+    cpl_id := head_flit.id;
+    undefine buffer;
+    buffer.valid := false;
+  end;
   if sram_to_buffer then
     buffer := sram;
     undefine sram;
@@ -503,6 +580,13 @@ begin
     address.valid := false;
   end;
   issued := false;
+  if walk_read & !address.valid & !sram.valid & !buffer.valid then
+    issued := true;
+    walk_busy := true;
+    address.valid := true;
+    address.first := head_ptr;
+    address.count := 1;
+  end;
   if current = REPLAY & !address.valid & read_ptr < written_ptr() then
     issued := true;
     n := 2 - read_ptr % 2;
@@ -527,6 +611,8 @@ begin
     undefine staging;
   end;
   arrival_in_down := false;
+  alloc := move & moved.index = 0;
+  end_written := move & is_end(moved);
   if move then
     staging[half] := moved;
     staged[half] := true;
@@ -564,25 +650,21 @@ begin
 
   -- abort walk and UR completions
   walked := false;
-  if current = ABORT & cpl_valid & cpl_ready then
-    id := slots[slot_head].id;
-    assert class[id] = NONPOSTED & fate[id] = HELD "bad UR completion";
-    fate[id] := ANSWERED;
+  if cpl_done then
+    assert slot_fill > 0 & slots[slot_head].id = cpl_id "UR completion taken for a TLP behind the head";
+    assert class[cpl_id] = NONPOSTED & fate[cpl_id] = HELD "bad UR completion";
+    fate[cpl_id] := ANSWERED;
+    undefine cpl_id;
     cpl_valid := false;
+    walk_busy := false;
     walked := true;
-  elsif current = ABORT & !cpl_valid & slot_fill > 0 then
-    if slots[slot_head].complete then
-      id := slots[slot_head].id;
-      assert fate[id] = HELD "walked TLP not held";
-      if class[id] = NONPOSTED then
-        cpl_valid := true;
-      else
-        fate[id] := DROPPED;
-        walked := true;
-      end;
-    end;
+    release_head();
   end;
-  if walked then
+  if walk_drop then
+    assert slot_fill > 0 & slots[slot_head].id = cursor_id "walk drops a TLP behind the head";
+    assert fate[cursor_id] = HELD "walked TLP not held";
+    fate[cursor_id] := DROPPED;
+    walked := true;
     release_head();
   end;
 
@@ -595,6 +677,7 @@ begin
   end;
 
   -- port state
+  restart := false;
   resume := current = FROZEN & sync2 & snap_valid;
   freeze := (current = RUN | current = REPLAY) & !sync2;
 
@@ -635,11 +718,9 @@ begin
     snap_valid := true;
     loading := false;
     stop_egress();
-    if timeout then
-      state := ABORT;
-    end;
   elsif current = FROZEN & timeout then
     state := ABORT;
+    restart := true;
   elsif handover then
     if current = REPLAY then
       clear_read_path();
@@ -651,6 +732,34 @@ begin
     end;
   elsif arrival_in_down then
     state := ABORT;
+    restart := true;
+  end;
+
+  -- cursor
+  if restart then
+    cursor_valid := false;
+    cursor_open := false;
+    undefine cursor_id;
+    fetch_slot := head_before;
+    ahead := fill_before + (alloc ? 1 : 0);
+  elsif current != ABORT then
+    stop_cursor();
+  elsif cursor_load then
+    cursor_valid := true;
+    cursor_id := loaded_id;
+    cursor_open := load_newest & !end_written;
+    fetch_slot := (fetch_slot + 1) % SLOTS;
+    ahead := ahead + (alloc ? 1 : 0) - 1;
+  else
+    ahead := ahead + (alloc ? 1 : 0);
+    if advance then
+      cursor_valid := false;
+      cursor_open := false;
+      undefine cursor_id;
+    end;
+    if cursor_open & end_written then
+      cursor_open := false;
+    end;
   end;
 
   -- resume timing, from registered link-up to the first replayed flit
@@ -695,7 +804,7 @@ begin
 
   -- no progress while work is pending and the port, crossbar and link cooperate
   progress := accept | move | transfer | write_now | sram_to_buffer | address_to_sram | issued
-              | walked | cpl_valid != offered | state != current | settling;
+              | walked | cpl_valid != offered | state != current | settling | cursor_load;
   cooperative := (!egress_valid | port_ready) & (!cpl_valid | cpl_ready) & next_pin = pin
                  & (send | (xbar_index = 0 & xbar_next > TLPS))
                  & (synced | sync_update) & !(state = FROZEN & !sync2) & !credit_wait;

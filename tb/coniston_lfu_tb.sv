@@ -420,6 +420,14 @@ module coniston_lfu_tb;
     link_up[p] = 1;
   endtask
 
+  task automatic up_pulse(int p, int width, real phase);
+    @(posedge core_clk);
+    #(phase * period);
+    link_up[p] = 1;
+    #(width * period);
+    link_up[p] = 0;
+  endtask
+
   task automatic ahb_issue(bit write, logic [31:0] addr, logic [31:0] data,
                            logic [2:0] size = 3'b010, logic [1:0] trans = 2'b10);
     ahb_request_t request;
@@ -1003,6 +1011,44 @@ module coniston_lfu_tb;
       xbar_decoy_pct[p] = 0;
       xbar_tlp_gap[p]   = 0;
     end
+
+    running = PORTS;
+    for (int p = 0; p < PORTS; p++)
+      fork
+        automatic int q = p;
+        begin
+          full_queue(q);
+          running--;
+        end
+      join_none
+    while (running > 0)
+      cycles(1);
+  endtask
+
+  // Fill the hold queue of a frozen port to all 512 flits, then replay it. A
+  // one-flit TLP sent before every other round moves the queue by one address,
+  // so the last flit lands on the odd macro in half the rounds, with the head
+  // TLP's start flit at the even address right behind it.
+  task automatic full_queue(int p);
+    for (int round = 0; round < 4; round++) begin
+      wait_resolved(p);
+      if (round % 2 == 1) begin
+        send(p, posted(p, 1));
+        wait_resolved(p);
+      end
+      set_link(p, 0, 0.2 + 0.1 * p);
+      cycles(10);
+      xbar_gap_pct[p] = round < 2 ? 0 : 30;
+      for (int i = 0; i < 9; i++)
+        send(p, posted(p, 252));
+      for (int guard = 0; guard < 3000 && model_queued[p] < 512; guard++)
+        @(posedge core_clk);
+      cycles(20);
+      $display("port %0d, round %0d: %0d flits queued", p, round, model_queued[p]);
+      set_link(p, 1, 0.5);
+      wait_resolved(p);
+    end
+    xbar_gap_pct[p] = 0;
   endtask
 
   task automatic tail_drops(int p, int count);
@@ -1218,6 +1264,88 @@ module coniston_lfu_tb;
       read_snapshot(p);
     end
     cycles(200);
+
+    up_pulse_sweep();
+  endtask
+
+  // Link-up pulses of 1 to 10 cycles, up to and past the resume time, while
+  // frozen and while in DOWN. Port 0 is frozen with an empty queue, the others
+  // hold a backlog and may have a replayed TLP cut by the next drop.
+  localparam int UP_PULSE_MAX = 10;
+
+  int unsigned flits_before [PORTS];
+  int unsigned cut_before   [PORTS];
+
+  task automatic up_pulse_sweep();
+    xbar_auto[0] = 0;
+    wait_resolved(0);
+    for (int width = 1; width <= UP_PULSE_MAX; width++) begin
+      running = PORTS;
+      for (int p = 0; p < PORTS; p++)
+        fork
+          automatic int q = p;
+          automatic int w = width;
+          begin
+            set_link(q, 0, 0.15 + 0.2 * q);
+            cycles(60 + 3 * q);
+            flits_before[q] = port_flits[q];
+            cut_before[q]   = port_discarded[q];
+            up_pulse(q, w, 0.1 + 0.25 * ((w + q) % 4));
+            running--;
+          end
+        join_none
+      while (running > 0)
+        cycles(1);
+      cycles(30);
+      $display("link-up pulse of %0d cycles: flits out %0d %0d %0d %0d, TLPs cut %0d %0d %0d %0d",
+               width, port_flits[0] - flits_before[0], port_flits[1] - flits_before[1],
+               port_flits[2] - flits_before[2], port_flits[3] - flits_before[3],
+               port_discarded[0] - cut_before[0], port_discarded[1] - cut_before[1],
+               port_discarded[2] - cut_before[2], port_discarded[3] - cut_before[3]);
+      for (int p = 0; p < PORTS; p++)
+        expect_state(p, 1);
+      read_snapshot(width % PORTS);
+      all_links(1);
+      cycles(100);
+    end
+
+    // from DOWN: an abort empties the queue first
+    traffic(0);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_resolved(p);
+      reg_write(port_addr(p, TIMEOUT_REG), 2);
+    end
+    all_links(0);
+    for (int p = 0; p < PORTS; p++)
+      wait_state(p, 4, 400);
+    for (int width = 1; width <= UP_PULSE_MAX; width++) begin
+      running = PORTS;
+      for (int p = 0; p < PORTS; p++)
+        fork
+          automatic int q = p;
+          automatic int w = width;
+          begin
+            up_pulse(q, w, 0.1 + 0.25 * ((w + q) % 4));
+            running--;
+          end
+        join_none
+      while (running > 0)
+        cycles(1);
+      // the port times out 128 cycles after the drop, so states are read first
+      cycles(20);
+      for (int p = 0; p < PORTS; p++)
+        expect_state(p, 1);
+      read_snapshot(width % PORTS);
+      for (int p = 0; p < PORTS; p++)
+        wait_state(p, 4, 400);
+    end
+    for (int p = 0; p < PORTS; p++)
+      reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
+    all_links(1);
+    for (int p = 0; p < PORTS; p++)
+      wait_state(p, 0, 400);
+    traffic(1);
+    cycles(300);
   endtask
 
   // Timeouts and aborts: UR fields, round robin, the 4 KB write cut twice,
@@ -1484,6 +1612,59 @@ module coniston_lfu_tb;
     cycles(300);
     for (int p = 0; p < PORTS; p++)
       read_port(p);
+
+    long_stall();
+  endtask
+
+  // Every port in RUN holds egr_ready low for a long stall while its crossbar
+  // keeps sending. The ports start their stalls a little apart.
+  localparam int LONG_STALL = 1500;
+
+  int unsigned delivered_before [PORTS];
+  int unsigned xbar_held        [PORTS];
+
+  always @(posedge core_clk)
+    for (int p = 0; p < PORTS; p++)
+      if (port_ready_force_low[p] && xbar_valid[p] && !xbar_ready[p])
+        xbar_held[p]++;
+
+  task automatic long_stall();
+    traffic(0);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_resolved(p);
+      wait_state(p, 0);
+      xbar_gap_pct[p]   = 0;
+      port_ready_pct[p] = 100;
+    end
+    traffic(1);
+    cycles(200);
+    running = PORTS;
+    for (int p = 0; p < PORTS; p++)
+      fork
+        automatic int q = p;
+        begin
+          cycles(37 * q);
+          port_ready_force_low[q] = 1;
+          cycles(LONG_STALL);
+          delivered_before[q] = model_delivered[q];
+          port_ready_force_low[q] = 0;
+          running--;
+        end
+      join_none
+    cycles(LONG_STALL / 2);
+    for (int p = 0; p < PORTS; p++)
+      read_port(p);
+    while (running > 0)
+      cycles(1);
+    cycles(300);
+    $display("long stall of %0d cycles: crossbar held for %0d %0d %0d %0d cycles", LONG_STALL,
+             xbar_held[0], xbar_held[1], xbar_held[2], xbar_held[3]);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_state(p, 0);
+      if (model_delivered[p] - delivered_before[p] < 4)
+        fail($sformatf("port %0d passed only %0d TLPs after its long stall", p,
+                       model_delivered[p] - delivered_before[p]));
+    end
   endtask
 
   // R4, S5 and S6: each reset alone in the middle of traffic, with every
