@@ -137,3 +137,20 @@ Second review
      - A pending-transfer flag not cleared by ``hrst_n``; a pending data
        phase is answered with ERROR after the reset.
      - bench ``ahb``
+   * - S7
+     - A link that comes up for one cycle and drops again: the reference
+       model needed two edges of link-up and missed the second freeze, so it
+       and the unit disagreed on what such a pulse does.
+     - medium
+     - The unit acts on every change of the registered link-up. From FROZEN
+       a pulse starts REPLAY and its drop is an ordinary freeze; from DOWN
+       it moves the port to RUN and then freezes it. The interface and the
+       reference model say so; the RTL needed no change.
+     - bench ``link_pulse`` (pulses of 1 to 10 cycles, four phases)
+   * - S8
+     - An egress port that holds ready low for a long time in RUN: the
+       model's liveness check flagged it, so the runs kept stalls short and
+       never showed what the interface allows.
+     - low
+     - The model checks crossbar progress only while egress moves.
+     - bench ``credits`` (1,500-cycle stall on every port)
