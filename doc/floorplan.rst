@@ -168,24 +168,47 @@ The platform estimates clock wires at about 51 ohm/um, while the tree is routed
 on M5 at 19 ohm/um. The builder sizes the tree from that estimate, so we set the
 clock wire model to M5 before it runs, and it then builds a shorter tree.
 
+The builder lays each tree out as an H-tree over the bounding box of its sinks,
+and a branch point that falls on an SRAM pair is pushed to the nearer edge of the
+pair, often the side away from its loads. In run ``route-2`` that left branch
+buffers at the pair edges (x = 95.1, 159.0, 186.1 and 222.8 um) driving leaves 50
+to 70 um away across a pair, and 19 leaf inputs were over the 60 ps clock slew
+at SS. The hook therefore walks each tree from its port once it is built and
+moves a tree buffer to the point outside the macros, between its parent and the
+middle of its loads, that gives the shortest longest wire on either side of it.
+Only buffers whose loads see more than 56 ps on the placement estimate, or whose
+longest wire is over 70 um, are moved, and not where the parent's net would get
+longer. Nets over 90 um and the buffers on them are left to the cut described
+below. The trials behind these limits are in run ``cts-moves``; moving every
+buffer with a long wire cost 22 ps of core_clk skew.
+
+The ports' own drivers would carry the wire to the roots, which stand in the
+middle of their sinks about 85 um from the north pins, so a ``BUFx16f`` is placed
+beside the core_clk and ft_clk pins. Clock wires still over 90 um are then cut
+by ``repair_clock_nets``. A cut at 60 um mended the same pins but put buffers on
+20 branches and raised core_clk's skew at SS from 72 to 93 ps.
+
 The eight SRAM clock pins are taken off core_clk before the tree is built.
 Otherwise the builder gives them a macro tree of their own, which arrives well
 ahead of the registers and would take most of the 80 ps skew budget. Once the
-register tree stands, each pin is connected to the nearest leaf net whose
-registers arrive between 20 ps before and 5 ps after the domain's mean. Only
-leaves whose path back to the ``core_clk`` port has nothing but buffers on it are
-taken, so the SRAMs never hang behind a clock gate. Their 50 ps input hold is
-then met by repair like any other hold path.
+register tree stands, each pin is connected to the nearest leaf net within 15 um
+whose registers arrive between 20 ps before and 5 ps after the domain's mean,
+then between 30 ps before and 10 ps after, and only then to a farther leaf. A
+pin 32 um from its leaf saw 64 ps in one of the trials. Only leaves whose path
+back to the ``core_clk`` port has nothing but buffers on it are taken, so the
+SRAMs never hang behind a clock gate. Their 50 ps input hold is then met by
+repair like any other hold path.
 
 The hclk tree clocks about 200 flops and comes out much shorter than core_clk's,
 but paths between the two clocks are timed on the same edge. Its root therefore
 gets a chain of ``BUFx4`` (SLVT, like the tree, so that the chain tracks
 core_clk over the corners), one at a time, until its mean arrival is within half
-a stage of core_clk's at SS. Nine buffers were needed.
+a stage of core_clk's at SS. The release run needed eight, which left hclk's
+mean 7.5 ps ahead of core_clk's on the placement estimate.
 
 The ft_clk tree is left to the builder, which reaches the west and east columns
 through two branches off one trunk. We measure the mean arrival of each column
-after the tree is built (259 and 273 ps at SS).
+after the tree is built (268 and 294 ps at SS in the release run).
 
 The flow's own timing repair after the tree is skipped. The port budgets count
 from the registers' mean clock arrival, which is only known once the tree
@@ -194,31 +217,18 @@ then repairs setup and hold at SS and FF with a hold margin of 10 ps. The
 platform's dont-use list bars the HB delay cells along with every other ``*xp*``
 cell. Hold repair with ``BUFx2`` alone put over 14,000 buffers on the SRAM inputs
 and the scan paths, so the delay cells are allowed for this repair only, which
-took it to 5,460.
+took it to 5,366 in the release run.
 
-``scripts/clock_tree.tcl`` gave these figures on the database after the tree and
-its repair, with parasitics estimated from placement:
+The tree stage's own report in the release run, on the placement estimate:
 
-======== ====== ========= ============== =========== ===============
-clock    corner skew (ps) insertion (ps) mean (ps)   offset to core
-======== ====== ========= ============== =========== ===============
-core_clk SS     68.1      326.6          275.7
-core_clk TT     51.1      245.3          209.6
-core_clk FF     45.0      206.2          174.4
-hclk     SS     11.2      310.1          283.9       8.2
-hclk     TT     9.9       238.4          217.8       8.2
-hclk     FF     9.3       198.5          181.0       6.6
-ft_clk   SS     29.6      285.9          248.6
-ft_clk   TT     26.0      219.2          188.8
-ft_clk   FF     24.5      183.9          157.0
-======== ====== ========= ============== =========== ===============
+======== ========= ========= ========= =========
+clock    SS mean   SS skew   FF mean   FF skew
+======== ========= ========= ========= =========
+core_clk 284.5     74.0      164.0     41.8
+hclk     278.9     12.0      157.3     8.6
+ft_clk   281.2     44.7      159.8     28.3
+======== ========= ========= ========= =========
 
-The tree as built does not yet meet the 60 ps clock slew that sign-off allows on
-ASAP7. At SS, 35 pins of the trees are over it (112 ps at worst), all on the
-nets from the clock ports to the roots, on one branch of the core_clk tree that
-feeds clock gates, and on the ft_clk leaf that clocks the control flops of each
-column. These nets are long and lightly loaded, and the builder puts no buffer
-on them. In a trial on the placed database, ``repair_clock_nets -max_wire_length
-80`` after the tree took every pin under 57 ps at SS and left the core_clk mean
-where it was, but moved its latest register to 350 ps, on the limit. It is not
-yet part of the flow.
+The worst clock-tree pin read 58.9 ps at SS on the same estimate, where the tree
+of ``route-2`` read 71.9 ps with 12 pins over 60. The figures of the routed
+block are those of the release run in the README and ``runs/release-1.0.rst``.

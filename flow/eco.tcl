@@ -166,15 +166,51 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 
-# The detailed router starts from track assignment on every net that has guides,
-# whether or not it is routed, and then works over the whole die. Held nets lose
-# their guides for the run, so that only the open nets are routed, and get them
-# back afterwards for the next round.
+# shapes of a routed wire, as dbSBox_create takes them: {via x y} or
+# {layer xMin yMin xMax yMax}
+proc wire_shapes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  $paths -delete
+  $path -delete
+  $path_shape -delete
+  return $shapes
+}
+
+# held nets
+# The router works on every regular net, routed or not. With all of them in, pin
+# access alone took 12 minutes and the first pass ran at the pace of a whole-block
+# route. Each net that keeps its wire is therefore made special for the run, with
+# its shapes copied into special wires, so that the router treats them as fixed and
+# routes only the open nets. Its own wire is detached meanwhile and attached again
+# afterwards, and its guides are put back for the next round. Special wires carry
+# no non-default rule, so a new wire may pass a held clock net at the default
+# spacing rather than the tree's double spacing.
 set reroute {}
+set held {}
 set held_guides {}
-set held_wires {}
+set held_shapes 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
@@ -184,24 +220,62 @@ foreach net [$block getNets] {
     }
     continue
   }
-  dict set held_wires $net "[$wire getLength] [$wire count]"
   foreach guide [$net getGuides] {
     lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
       [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
   }
   $net clearGuides
+  set shapes [wire_shapes $wire]
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    odb::dbSBox_create $special {*}$shape NONE
+  }
+  incr held_shapes [llength $shapes]
+  dict set held $net [list $wire $shapes]
+  $wire detach
+  $net setSpecial
 }
 set names {}
 foreach net $reroute {
   lappend names [$net getName]
 }
-puts "ECO reroute: [llength $reroute] nets ([join $names {, }]), [dict size $held_wires] held"
+puts "ECO reroute: [llength $reroute] nets ([join $names {, }]), [dict size $held] held with $held_shapes shapes"
+
+# With the stored access points in place, the router crashed while writing its own
+# back (signal 11 in dbITerm::setAccessPoint), so they are dropped first. The router
+# writes new ones for the pins that it reaches, and a later route computes the rest.
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
 
 # detailed route
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
+# held wires back
+set moved {}
+dict for {net saved} $held {
+  lassign $saved wire shapes
+  $net destroySWires
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    lappend moved [$net getName]
+    continue
+  }
+  $wire attach $net
+  if {[wire_shapes $wire] ne $shapes} {
+    lappend moved [$net getName]
+  }
+}
+foreach saved $held_guides {
+  lassign $saved net layer via_layer box congested jumper connected
+  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $connected
+}
+
+# route checks
 if {![file exists $drc_report]} {
   error "detailed_route wrote no violation report"
 }
@@ -216,24 +290,10 @@ foreach net $reroute {
     error "ECO net [$net getName] is still open"
   }
 }
-set moved {}
-dict for {net before} $held_wires {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || "[$wire getLength] [$wire count]" ne $before} {
-    lappend moved [$net getName]
-  }
-}
 if {[llength $moved] > 0} {
   error "detailed_route changed [llength $moved] held nets: [lrange $moved 0 9]"
 }
 puts "ECO route: [llength $reroute] nets, 0 violations, held nets unchanged, [expr {[clock seconds] - $start}] s"
-
-foreach saved $held_guides {
-  lassign $saved net layer via_layer box congested jumper connected
-  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-  $guide setIsJumper $jumper
-  $guide setIsConnectedToTerm $connected
-}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

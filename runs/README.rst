@@ -114,3 +114,33 @@ compares later runs against.
      - 0
      - 0 (router and deck)
      - 53.92%
+   * - `cts-moves <cts-moves.rst>`_
+     - 3bce5d1 (trial 10)
+     - clock tree, ten trials
+     - 51,795
+     - -0.6 (tree stage, SS)
+     - -0.6
+     - +9.6 (FF, tree stage)
+     - -
+     - -
+     - -
+   * - `eco-1 <eco-1.rst>`_
+     - 0c04c66
+     - routed ECO on a copy of ``route-2``, stopped
+     - 51,795
+     - -
+     - -
+     - -
+     - -
+     - 20% of pass 1 in 9:51, none yet
+     - -
+   * - `eco-2 <eco-2.rst>`_
+     - the ECO stage of the commit after 80a8f54
+     - routed ECO on a copy of ``route-2`` (buffer, size, swap)
+     - 51,795
+     - +10.8 (flow's own timing)
+     - -
+     - -1.5 (flow's own timing)
+     - -
+     - 8 after pass 1, 0 after pass 2, 7 min 37 s
+     - -
