@@ -135,7 +135,7 @@ compares later runs against.
      - 20% of pass 1 in 9:51, none yet
      - -
    * - `eco-2 <eco-2.rst>`_
-     - the ECO stage of the commit after 80a8f54
+     - 534badf (ECO stage)
      - routed ECO on a copy of ``route-2`` (buffer, size, swap)
      - 51,795
      - +10.8 (flow's own timing)
