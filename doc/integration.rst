@@ -8,12 +8,13 @@ M8 and M9 are free over the whole block for the switch's power grid. The
 crossbar is to the north, the four egress ports to the south, and the
 neighbouring cluster's bus crosses from west to east.
 
-Unless a figure says otherwise, it comes from run ``route-2`` with its ECO
-(flow at commit 047bc94, ECO and sign-off configuration at 3a880cd), either
-from ``signoff run`` or from ``make checks`` on that database. Figures marked
-*measured for this note* were read from the same routed database with
-OpenROAD and OpenSTA, using the parasitics that ``make checks`` extracted
-from it.
+Unless a figure says otherwise, it comes from run ``release-1.0``: the flow
+from a clean checkout of commit 3bce5d1, with the ECO stage of commit ccbd633
+(four threshold-voltage swaps listed in ``flow/eco_changes.txt``), then
+``signoff run``, ``make checks`` and ``make views`` on that final database. Figures
+marked *measured for this note* were read from the same routed database with
+OpenROAD and OpenSTA, using the parasitics that the flow extracted from it at
+the end of the ECO stage.
 
 Outline and orientation
 -----------------------
@@ -198,9 +199,9 @@ with its figures and the analysis run again.
    * - Figure
      - Value
    * - Static IR drop, VDD
-     - 0.82% (5.72 mV of 0.70 V)
+     - 0.78% (5.43 mV of 0.70 V)
    * - Static IR drop, VSS
-     - 1.25% (8.75 mV)
+     - 1.25% (8.76 mV)
    * - Power in the analysis
      - 74.9 mW, the bench's workload at TT in func
    * - of which the eight SRAMs
@@ -234,40 +235,43 @@ late derates, and the latest arrival takes the late one (``make checks``,
      - Skew (ps)
    * - core_clk
      - SS / TT / FF
-     - 253.4 / 198.1 / 168.4
-     - 309.6 / 238.2 / 200.6
-     - 67.5 / 50.3 / 42.0
+     - 250.7 / 195.7 / 166.2
+     - 307.1 / 237.4 / 200.4
+     - 72.7 / 55.7 / 47.2
    * - hclk
      - SS / TT / FF
-     - 257.8 / 198.4 / 165.4
-     - 284.3 / 219.1 / 182.8
-     - 14.8 / 12.7 / 11.7
+     - 257.3 / 197.9 / 165.0
+     - 283.3 / 218.3 / 182.1
+     - 13.9 / 11.8 / 10.8
    * - ft_clk
      - SS / TT / FF
-     - 239.4 / 186.2 / 157.8
-     - 281.9 / 220.1 / 187.2
-     - 42.6 / 35.3 / 31.9
+     - 239.8 / 186.3 / 157.7
+     - 284.0 / 221.4 / 188.1
+     - 45.6 / 37.6 / 33.7
    * - scan_clk (shift)
      - SS / TT / FF
-     - 252.2 / 197.0 / 167.4
+     - 249.9 / 194.9 / 165.4
      -
      -
 
 The specification's limits are 80 ps of skew and 350 ps of insertion delay per
-domain. The scan_clk means are sign-off's own figures for the shift mode.
+domain. The figures come from ``make checks`` on ``release-1.0``. The
+scan_clk means are sign-off's own figures for the shift mode. Figures at FF
+rest on the SRAM's typical view where an SRAM clock pin is among the sinks,
+and are estimates there.
 
 hclk is core_clk divided by 4 at the top, with each rising edge of hclk on a
 rising edge of core_clk. Paths between the two clocks are timed single cycle
 on the 1 ns edge pair, with no multicycle path, so the block assumes no offset
 between the two pins: both clocks are created without source latency. Inside,
 hclk's root carries a chain of eight ``BUFx4`` so that its mean arrival matches
-core_clk's, to within 4.5, 0.3 and -3.1 ps at SS, TT and FF (limit 30 ps).
+core_clk's, to within 6.5, 2.2 and -1.2 ps at SS, TT and FF (limit 30 ps).
 Whatever offset the switch leaves between the two pins comes out of the hold
-slack of the paths between them, which on this layout is at least +17.1 ps
-from hclk to core_clk and +26.6 ps from core_clk to hclk, both at FF and after
+slack of the paths between them, which on this layout is at least +17.7 ps
+from hclk to core_clk and +24.1 ps from core_clk to hclk, both at FF and after
 the 8 ps hold uncertainty (measured for this note). The hclk edge at its pin
-may therefore be at most 17 ps early or 26 ps late against the core_clk edge.
-Setup on these paths has at least +109.7 ps at SS.
+may therefore be at most 17 ps early or 24 ps late against the core_clk edge.
+Setup on these paths has at least +111.9 ps at SS.
 
 ft_clk comes from the same PLL on the neighbour's branch, at any fixed phase
 to core_clk. No functional path joins it to the other two clocks, so only its
@@ -290,7 +294,7 @@ below were measured for this note, rise and fall taken together.
    * - ``core_clk``
      - ``BUFx16f_ASAP7_75t_SL``
      - 2.0 to 3.1
-     - 19.9 / 13.5 / 10.2
+     - 19.9 / 13.4 / 10.2
    * - ``hclk``
      - ``BUFx4_ASAP7_75t_SL``
      - 0.9 to 1.1
@@ -463,9 +467,9 @@ start at ``scan_in[k]`` and end at ``scan_out[k]``, each through its own port
 buffer, and both ends of every chain are near the scan pins on the north
 edge. Lengths and domains were measured for this note by following each chain
 in the database. The polarity comes from ``scripts/scan_shift.py`` in ``make
-checks``, which traces each chain in the netlist and then shifted 862 cycles
-through every chain with no error. An inverting chain gives at ``scan_out``
-the complement of the bit shifted in.
+checks`` on ``release-1.0``, which traced each chain in the netlist and then
+shifted 862 cycles through every chain with no error. An inverting chain gives at
+``scan_out`` the complement of the bit shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +511,9 @@ A scan load therefore takes 798 test clock cycles, about 8 us at 100 MHz.
 through a buffer tree. Sign-off holds it constant in each mode, so its
 changes are timed only by the flow, which treats it as a core_clk input
 arriving up to 300 ps after the edge at the registers' mean arrival. On this
-layout the tree takes at most 469, 372 and 321 ps from the pin to the last of
-its 11,662 enables at SS, TT and FF, and that budget is met with +54.8 ps to
-spare at SS. Its shortest path has +20.7 ps of hold slack at FF (measured for
+layout the tree takes at most 468, 371 and 318 ps from the pin to the last of
+its 11,662 enables at SS, TT and FF, and that budget is met with +57.5 ps to
+spare at SS. Its shortest path has +29.1 ps of hold slack at FF (measured for
 this note). The switch may therefore change ``scan_en`` in any cycle, as long as the
 change reaches the pin between 0 and 300 ps after the edge, counted as for the
 port budgets. With the 100 MHz test clock, a ``scan_en`` launched from a
@@ -542,40 +546,54 @@ block must be laid out again.
 Hand-off views
 --------------
 
-``make views`` writes the views for the switch into ``build/views/``.
+``make views`` writes the views for the switch into ``build/views/`` from the
+final database, and then reads each of them back against the ports of the
+RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 12 34 54
 
    * - View
-     - Contents
      - File
+     - Contents
    * - GDS
-     - The routed block, with ``fakeram_256x128`` as an empty cell
-       that the switch fills from its own memory layout.
-     - ``build/views/...``
+     - ``coniston_lfu.gds``
+     - The routed block as the flow streamed it, with ``coniston_lfu`` as its
+       only top cell. The platform has no layout for the SRAM, so the cell
+       ``fakeram_256x128`` that the eight macro instances refer to is empty.
+       The switch must merge its own memory layout under that name (see
+       `SRAM`_).
    * - LEF
+     - ``coniston_lfu.lef``
      - Abstract of the block: the outline, the signal pins as in `Pins`_,
-       VDD and VSS as M7 pins on the 26 straps of each net, and obstructions
-       on M1 to M7 over the whole block. Nothing on M8 or M9.
-     - ``build/views/...``
-   * - Liberty
-     - Timing models of the block's ports at SS and at FF, one for each mode
-       (func and shift), from the routed block and its parasitics.
-     - ``build/views/...``
+       VDD and VSS as M7 pins on the 26 straps of each net, and one
+       obstruction over the whole outline on each of M1 to M7. Nothing on M8
+       or M9.
    * - Netlist
-     - Verilog of the routed block, one without supply pins and one with
-       VDD and VSS connected.
-     - ``build/views/...``
+     - ``coniston_lfu.v``, ``coniston_lfu_pwr.v``
+     - Verilog of the routed block. The first leaves out the taps, fill and
+       decap cells, which have no signal pin. The second keeps every
+       instance and connects VDD and VSS.
    * - SPEF
-     - Extracted parasitics of the routed block.
-     - ``build/views/...``
+     - ``coniston_lfu.spef``
+     - The flow's extraction of the routed block. The platform has one set
+       of extraction rules, so it serves SS and FF alike.
    * - SDC
-     - The constraints of each mode, func and shift, standing alone. They
-       are written for SS and for FF, because the port budgets of `Port
-       budgets`_ count from a mean clock arrival that differs by corner.
-     - ``build/views/...``
+     - ``coniston_lfu_func_ss.sdc``, ``coniston_lfu_func_ff.sdc``,
+       ``coniston_lfu_shift_ss.sdc``, ``coniston_lfu_shift_ff.sdc``
+     - The constraints of each mode at SS and at FF, standing alone. Every
+       port budget is counted from the edge at the block's clock pin. The
+       clock arrival inside the block at that corner is added to each input
+       delay and taken from each output delay, so the SS and FF files
+       differ. Each file lists the arrivals it used in its header.
+   * - Liberty
+     - ``coniston_lfu_func_ss.lib``, ``coniston_lfu_func_ff.lib``,
+       ``coniston_lfu_shift_ss.lib``, ``coniston_lfu_shift_ff.lib``
+     - Timing models of the block's ports, one for each mode and corner,
+       written from the matching SDC with the block's parasitics and the OCV
+       derates. The clock pins carry no driving cell, because the switch
+       times its own clock drivers into the block's pins.
 
 Hold buffers
 ------------
@@ -596,13 +614,13 @@ delay chain.
    * - Figure
      - Value
    * - Hold buffers
-     - 5,516 (5,318 ``HB4xp67`` delay cells and 198 ``BUFx2``)
+     - 5,568 (5,366 ``HB4xp67`` delay cells and 202 ``BUFx2``)
    * - Their area
-     - 557.19 um2
+     - 562.38 um2
    * - Standard-cell area
-     - 9,037.78 um2
+     - 9,043.04 um2
    * - Share, SS / TT / FF
-     - 6.17% / 6.17% / 6.17% (limit under 8%)
+     - 6.22% / 6.22% / 6.22% (limit under 8%)
 
 The share is the same at every corner because ASAP7 gives a cell the same
 area in every corner's Liberty. The split between delay cells and ``BUFx2``
@@ -611,11 +629,11 @@ was counted for this note.
 Open items and what was not checked
 -----------------------------------
 
-* The project's own check of clock-tree pin transitions misses its 60 ps
-  limit at SS (19 pins, worst 65.3 ps) and at TT (1 pin, 60.6 ps), at the
-  inputs of leaf buffers on three long core_clk branch nets. Sign-off's own
-  clock check, which reads register clock pins only, passes (38.9 ps at TT).
-  ``make signoff`` therefore fails, and the block is not signed off.
+* ``release-1.0`` gives SIGNOFF PASS, and every own check passes, the
+  clock-tree pin transitions included (worst 56.7 ps at SS against 60). The
+  clean-checkout run of commit 3bce5d1 alone missed setup at SS in func by
+  17.3 ps at one endpoint, which the ECO stage of ccbd633 mended by swapping
+  three cells to faster flavours (``runs/release-1.0.rst``).
 * DRC ran on 87 of the die's 435 windows, which the sign-off command draws at
   random. LVS traced the layout's connectivity, since the kit has no device
   extraction.
@@ -628,7 +646,10 @@ Open items and what was not checked
   ``scan_en`` tree delay and slack, the pin positions and the chain lengths
   were measured for this note on the routed database and are not part of any
   check that ``make signoff`` runs.
-* The views are described here by what they are to contain, and have not
-  been compared with the layout in this note.
-* ``make signoff`` has not been run from a clean checkout in one go. The
-  figures come from its parts, run one after the other on one build.
+* The views of `Hand-off views`_ were written from ``release-1.0`` and read
+  back: every one has the RTL's 2,572 ports, and each standalone SDC gives the
+  same port slacks as the project's own to within 0.005 ps. The Liberty
+  models' timing has not been compared with flat timing of the block, no view
+  has been used at a top level, and the GDS has not been compared with the LEF.
+  In shift, scan_clk is one clock on all three pins, so the shift models give
+  each of the three clock pins the same arcs and insertion.

@@ -465,9 +465,10 @@ were in the reference model, and the timing misses are the layout's. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 and is recorded in the run table with that reason.
 
-The outline stays at 280.8 by 140.4 um. On the first routed layout (run
-``route-2``) cells, taps and macros take 20,446 um2 (9,037.8 of cells, 172.8
-of taps and 11,235.8 of macros), 53.92% of the 37,922.6 um2 core. Exactly 54%
-would need a core of 37,864 um2 and, with the same margins and a 2:1 core, a
-die of about 280.6 by 140.3 um (39,364 um2). That is less than one row lower
-and four sites narrower than the present outline, so the outline was kept.
+The outline stays at 280.8 by 140.4 um. On the release layout (run
+``release-1.0``) cells, taps and macros take 20,451.6 um2 (9,043.0 of cells,
+172.8 of taps and 11,235.8 of macros), 53.93% of the 37,922.6 um2 core. Exactly
+54% would need a core of 37,873 um2 and, with the same margins and a 2:1 core,
+a die of about 280.6 by 140.3 um. That is less than one row lower and four
+sites narrower than the present outline, so the outline was kept, and it is
+the specification's goal for the die area (at most 39,425 um2).

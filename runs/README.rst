@@ -7,7 +7,7 @@ the clocks are ideal. WNS and TNS are for core_clk unless stated. A dash means
 the stage did not produce the figure. ``cts-cut60`` (clock wires cut at 60 um,
 core_clk skew 72 to 93 ps at SS, so the cut went to 90 um) and ``eco-routed``
 (the routed ECO that did not converge) are described in the ``route-2``
-record. ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, written by ``signoff run --record``
+record. ``runs/signoff.csv`` holds the main figures of run ``release-1.0``, written by ``signoff run --record``
 (``make signoff-run SIGNOFF_FLAGS=--record``), which its ``record`` check
 compares later runs against.
 
@@ -144,3 +144,13 @@ compares later runs against.
      - -
      - 8 after pass 1, 0 after pass 2, 7 min 37 s
      - -
+   * - `release-1.0 <release-1.0.rst>`_
+     - 3bce5d1 flow, clean checkout; ccbd633 ECO, sign-off and views
+     - GDS, whole sign-off run, own checks, views
+     - 51,795
+     - +14.6 (extracted, SS, func); -17.3 before the ECO of ccbd633
+     - 0
+     - +1.5 (func SS); SIGNOFF PASS
+     - 0
+     - 0 (router and deck)
+     - 53.93%

@@ -13,107 +13,141 @@ flat ASAP7 block at 1.0 GHz with eight fakeram_256x128 macros, three clocks
 
 ![Floorplan of the routed block: cells coloured by unit (ports 0 and 2 cyan, 1 and 3 magenta, pass-through columns green, AHB slave and completion arbiter blue, hold buffers red), each macro pair in its port colour, the first three clock-tree levels yellow](doc/img/floorplan.png)
 
-The routed block of run `route-2` (flow at commit 047bc94), drawn by `make layout-image`.
+The routed block of run `release-1.0` (flow at 3bce5d1), drawn by `make
+layout-image`: cells coloured by unit (ports 0 and 2 cyan, 1 and 3 magenta,
+pass-through columns green, AHB slave and completion arbiter blue, hold buffers
+red), each macro pair in its port's colour, the first three clock-tree levels
+yellow.
 
 ## Status
 
-**`signoff run` gives SIGNOFF PASS** on the routed block of run `route-2` with
-its ECO (flow at 047bc94, ECO and sign-off configuration at 3a880cd): 28
-checks pass in both modes and at every corner, none of them is pending, and the rest
-have nothing to judge (antenna rules, frozen or rebuilt views, hardened
-blocks, faults; `record` was written by this run). RTL freeze is declared at
-commit a6f7884 (the plan, section RTL freeze).
+**SIGNOFF PASS, with every own check passing and every view written and read
+back**, on run `release-1.0`. That run is the flow from a clean checkout of
+commit 3bce5d1 in one go with the ECO stage of commit ccbd633: the one-go run
+alone missed setup at SS in func by 17.3 ps at one endpoint, and ccbd633 adds
+three faster-flavour swaps on that path to the ECO list. `make signoff` at
+ccbd633 then redid only the ECO stage on the same build (every earlier stage
+was up to date by the content of its inputs), the whole `signoff run`, the own
+checks and `make views` (`runs/release-1.0.rst`). `signoff/pending` is empty.
+RTL freeze is declared at commit a6f7884 (the plan, section RTL freeze).
 
-**Not closed:** the project's own clock-tree pin slew check misses its 60 ps
-limit at SS (19 pins, 65.3 ps) and at TT (1 pin, 60.6 ps), so `make signoff`
-fails on it. Sign-off's own clock check reads register clock pins only (38.9
-ps at TT); the misses are at the inputs of leaf buffers on three branch nets
-whose driver stands 50 to 70 um from its loads (`runs/route-2.rst`).
+Open:
 
-Also open:
-
-- ECOs that need routing leave hundreds of detailed-route violations on this
-  database (cause not found), so the ECO stage is limited to swaps between
-  threshold-voltage flavours.
-- `make signoff` has been run in its parts on one build, not end to end from a
-  clean checkout in one go.
+- The release was not one `make signoff` from a clean checkout that passed in
+  one go; its flow ran in one go at 3bce5d1 and its ECO and sign-off at
+  ccbd633, on the same build.
 - DRC ran on 87 of the die's 435 windows, as the command samples them.
-- Two control mutants survive, and two behaviours are unspecified or unchecked
-  by the model (`doc/verification.rst`, Known weaknesses).
-- The cycle-level Murphi model has not been updated for the abort cursor
-  timing of commit 5cd282d.
+- Routed ECOs that insert or resize cells route in minutes on a copy of the
+  database (run `eco-2`), but no such ECO has gone through `signoff run`, and
+  the new wires do not see the double spacing of the clock nets while they
+  are routed.
+- Mutant 93 survives in the command's count; a proof that it changes no output
+  is in `make formal`, outside CI. The Murphi pipeline model leaves out one
+  timing change of commit 5cd282d (`doc/protocol_model.rst`).
+- No analysis has been made with the block placed in the switch
+  (`doc/integration.rst`, Open items).
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Bypass throughput, four ports | 512 Gb/s | 512 Gb/s | `route-2` ECO sign-off, 3a880cd |
-| Replay throughput with arrivals | 512 Gb/s | 512 Gb/s | `route-2` ECO sign-off, 3a880cd |
-| Freeze from the link pin | 5 cycles | 4 | `route-2` ECO sign-off, 3a880cd |
-| Resume from registered link-up | 7 cycles | 6 | `route-2` ECO sign-off, 3a880cd |
-| Bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 gate-level items | `route-2` ECO sign-off, 3a880cd |
-| Line and branch coverage | 90% | 99.7% and 99.7% | `route-2` ECO sign-off, 3a880cd |
-| Mutants, all and control | 85% and 70% | 100% and 90% | `route-2` ECO sign-off, 3a880cd |
-| Instances (synthesis) | about 52,000 | 51,795 | `route-2`, 047bc94 |
-| Setup, extracted, func SS / TT / FF | 0 ps | +10.0 / +147.3 / +180.0 ps, TNS 0 | `route-2` ECO sign-off, 3a880cd |
-| Setup, extracted, shift SS / TT / FF | 0 ps | +111.7 / +156.4 / +180.0 ps, TNS 0 | `route-2` ECO sign-off, 3a880cd |
-| Hold, extracted, func SS / TT / FF | 0 ps | +4.2 / +9.0 / +1.5 ps, TNS 0 | `route-2` ECO sign-off, 3a880cd |
-| Hold, extracted, shift SS / TT / FF | 0 ps | +13.1 / +8.2 / +0.6 ps, TNS 0 | `route-2` ECO sign-off, 3a880cd |
-| Skew per domain, SS | 80 ps | core_clk 67.5, hclk 14.8, ft_clk 42.6 ps | `route-2` ECO, `make checks` |
-| Insertion per domain, SS | 350 ps | core_clk 309.6, hclk 284.3, ft_clk 281.9 ps | `route-2` ECO, `make checks` |
-| hclk to core_clk offset | 30 ps | 4.5 / 0.3 / -3.1 ps at SS / TT / FF | `route-2` ECO, `make checks` |
-| Clock-tree pin slew | 60 ps | SS 65.3 (19 pins), TT 60.6 (1 pin), FF 59.8 ps: **missed** | `route-2` ECO, `make checks` |
-| Port registers from the mean arrival | 50 ps | 32.8 ps | `route-2` ECO sign-off, 3a880cd |
-| Hold buffers | under 8% of cell area | 6.17% | `route-2` ECO, `make checks` |
-| SLVT share | at most 35% | 8.86% | `route-2` ECO, `make checks` |
-| Utilisation | 54% | 53.92% | `route-2` ECO sign-off, 3a880cd |
-| Static IR drop, VDD / VSS | 3% | 0.82% / 1.25% | `route-2` ECO sign-off, 3a880cd |
-| Power, workload at TT | none | 74.9 mW (macros 46.8 mW) | `route-2` ECO sign-off, 3a880cd |
-| Router and DRC deck violations | 0 | 0 and 0 | `route-2` ECO sign-off, 3a880cd |
-| LVS (traced, no device extraction in the kit) | clean | clean | `route-2` ECO sign-off, 3a880cd |
-| Scan shift, 16 chains | no bit wrong | 0 errors | `route-2` ECO, `make checks` |
-| Four-state reset simulation | no unknown control output | none | `route-2` ECO, `make checks` |
+Every figure below comes from run `release-1.0` (flow at 3bce5d1, ECO stage,
+sign-off, own checks and views at ccbd633, on 8 threads; record in
+`runs/release-1.0.rst`). Figures at FF rest partly on the SRAM's typical view,
+the only one the platform has, so they are estimates where an SRAM path is involved.
 
-The run table and records are in `runs/`. `signoff/pending` holds one row,
-the project's own clock-tree pin slew check (`clock_pin_slew`), while it misses.
+| Target | Limit | Measured |
+|---|---|---|
+| Bypass throughput, four ports | 512 Gb/s | 512 Gb/s |
+| Replay throughput with arrivals | 512 Gb/s | 512 Gb/s |
+| Freeze from the link pin | 5 cycles | 4 |
+| Resume from registered link-up | 7 cycles | 6 |
+| Bench runs, RTL and gate level | all pass | 12 of 12; gate level every item from four starts |
+| Line and branch coverage | 90% | 99.74% and 99.72% |
+| Mutants, all and control | 85% and 70% | 100% and 95% (one survivor, proved to change no output) |
+| Instances (synthesis) | about 52,000 | 51,795 (61,207 placed) |
+| Setup, extracted, func SS / TT / FF | 0 ps | +14.6 / +148.4 / +179.2 ps, TNS 0 |
+| Setup, extracted, shift SS / TT / FF | 0 ps | +110.2 / +155.3 / +179.2 ps, TNS 0 |
+| Hold, extracted, func SS / TT / FF | 0 ps | +1.5 / +10.4 / +3.4 ps, TNS 0 |
+| Hold, extracted, shift SS / TT / FF | 0 ps | +21.6 / +10.4 / +3.4 ps, TNS 0 |
+| Skew per domain, SS | 80 ps | core_clk 72.7, hclk 13.9, ft_clk 45.6 ps |
+| Insertion per domain, SS | 350 ps | core_clk 307.1, hclk 283.3, ft_clk 284.0 ps |
+| hclk to core_clk offset, SS / TT / FF | 30 ps | 6.5 / 2.2 / -1.2 ps |
+| Clock-tree pin slew, SS / TT / FF | 60 ps | 56.7 / 52.9 / 53.2 ps, no pin over |
+| Port registers from the mean arrival | 50 ps | 31.0 ps |
+| Hold buffers, SS / TT / FF | under 8% of cell area | 6.22% each (5,568 buffers) |
+| TT hold, func and shift | no negative slack | +10.4 ps, 0 endpoints |
+| SLVT share | at most 35% | 8.86% |
+| Utilisation | 54% | 53.93% |
+| Die area | at most 39,425 um2 | 39,424 um2 (280.8 by 140.4 um) |
+| Static IR drop, VDD / VSS | 3% | 0.78% / 1.25% |
+| Power, workload at TT | none | 74.9 mW (SRAMs 46.8 mW) |
+| Router and DRC deck violations | 0 | 0 and 0 (deck on 87 of 435 windows) |
+| LVS (traced, no device extraction in the kit) | clean | clean |
+| Scan shift, 16 chains | no bit wrong | 862 cycles, 0 errors |
+| Four-state reset simulation | no unknown control output | 928 checks, none unknown |
+| Views read back against the RTL ports | every view | LEF, netlists, 4 Liberty models: 2,572 ports as the RTL; 4 SDCs: no message, port slacks within 0.005 ps |
+
+## Release 1.0
+
+Release 1.0 is the layout of run `release-1.0` and the repository at the
+commit that records it. `make signoff` rebuilds it from a clean checkout and
+writes the hand-off views into `build/views` (`make views` alone on a built
+block):
+
+| View | File | Built by |
+|---|---|---|
+| GDS, SRAM cells empty (the switch merges its own `fakeram_256x128` layout) | `coniston_lfu.gds` | the flow's merge, `scripts/views/gds_cells.py` lists the empty cells |
+| LEF abstract: outline, pins on their edges, M7 straps as VDD and VSS, obstructions on M1 to M7 | `coniston_lfu.lef` | `scripts/views/physical.tcl` |
+| Netlist without and with supply pins | `coniston_lfu.v`, `coniston_lfu_pwr.v` | `scripts/views/physical.tcl` |
+| SPEF of the final extraction | `coniston_lfu.spef` | the flow's final report |
+| Standalone SDC per mode and corner, every budget a number | `coniston_lfu_{func,shift}_{ss,ff}.sdc` | `scripts/views/sdc.tcl` |
+| Liberty per mode at SS and FF, a session each, SRAM arcs marked as estimates | `coniston_lfu_{func,shift}_{ss,ff}.lib` | `scripts/views/liberty.tcl` |
+
+`make views` reads every view back (LEF and netlists into OpenROAD, each
+Liberty and SDC into OpenSTA against the netlist) and fails if one cannot be
+read or its pins differ from the RTL's ports. `make hold-buffers` prints the
+hold-buffer share per corner on the final database. `doc/integration.rst`
+tells the switch how to place, power, clock and time the block. What stays
+open is listed under Status.
 
 ## Using it
 
 The project needs the `signoff` command installed on the machine, which is the
-project's sign-off, together with OpenROAD-flow-scripts, OpenROAD, Yosys (with
-`read_slang`), Verilator and the ASAP7 platform under `$FLOW_HOME`. `make model`
-also needs Debian's `rumur`.
+project's sign-off, together with OpenROAD-flow-scripts, OpenROAD, OpenSTA,
+Yosys (with `read_slang`), Verilator, KLayout's Python module and the ASAP7
+platform under `$FLOW_HOME`. `make model` also needs Debian's `rumur`, and
+`make formal` SymbiYosys.
 
-The test command is `bash .ci/run`, which runs `make ci`:
+The test command is `bash .ci/run`, which runs `make ci`: `make bench` (sign-off's
+lock, design, bench, coverage and mutant checks on the RTL) beside `make ci-flow`
+(synthesis, floorplan and global placement, then the constraints of each mode
+against the placed netlist, the macros, the supplies and the floorplan and scan
+targets), then `make early` (`signoff run --early` on the globally placed block).
+It took 15.6 and 15.7 minutes on clean clones of 80a8f54 and ccbd633 with an
+empty HOME, against 18.5 to 25 minutes while the bench ran after the flow.
 
-- `make bench`: sign-off's lock, design, bench, coverage and mutant checks on
-  the RTL.
-- `make ci-flow`: synthesis, floorplan and global placement, then the
-  constraints of each mode against the placed netlist, the macros, the
-  supplies and the floorplan and scan targets.
-- `make early`: `signoff run --early` on the globally placed block.
-
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the
-whole `signoff run` and then the project's own checks
-(`scripts/README.rst`), and fails if any of them fails. It takes about three
-hours on 8 threads and 26 GB. Its parts: `make flow-results` (the flow to GDS,
-copied to `build/coniston_lfu`), `make signoff-run` (the command alone) and
-`make checks` (the own checks alone). The figures above come from those parts
-run one after the other on one build; `make signoff` itself has not yet been
-run from a clean checkout in one go. `make flow-results` copies the layout after
-the ECO stage (`make eco`, `flow/eco.tcl`), which swaps one flop to its RVT
-flavour.
+`make signoff` builds everything from a clean checkout to GDS, applies the ECO
+stage, runs the whole `signoff run`, the project's own checks
+(`scripts/README.rst`) and `make views`, and fails if any of them fails. From
+an empty build it takes about 3 h 20 min on 8 threads (2 h 19 min to the ECO
+stage, 40 min for `signoff run`, 25 min of own checks, a few minutes of views),
+with 25.5 GB at its peak in detailed routing. Its
+parts: `make flow-results` (the flow to GDS and the ECO stage, copied to
+`build/coniston_lfu`), `make signoff-run` (the command alone), `make checks`
+(the own checks alone, `ONLY=` picks some) and `make views`.
 
 Other targets: `make place`, `make cts`, `make global-route`, `make route`,
 `make final` and `make eco` (the flow's stages, each redone only when its
-inputs' content changes), `make model` (the Murphi protocol models, outside
-CI), `make floorplan-check`, `make power-sources` (the IR-drop feed points) and
-`make layout-image`. The build goes to `build/`, which may be a link to a cache
-folder.
+inputs' content changes), `make hold-buffers` (the hold-buffer share per corner
+on the final database), `make model` (the Murphi protocol models), `make formal`
+(the proof behind the one surviving control mutant), `make floorplan-check`,
+`make power-sources` (the IR-drop feed points) and `make layout-image`. The
+build goes to `build/`, which may be a link to a cache folder.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with units, states, timelines,
   floorplan, clocks and the derived budgets.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
+- `doc/integration.rst`: what the switch needs to place, power, clock and time
+  the block, and the hand-off views.
 - `doc/design_review.rst`: review findings and the test or run for each.
 - `doc/protocol_model.rst`, `doc/verification.rst`, `doc/constraints.rst`,
-  `doc/floorplan.rst`, `scripts/README.rst`.
+  `doc/floorplan.rst`, `scripts/README.rst`, `runs/README.rst`.
