@@ -231,4 +231,4 @@ ft_clk   281.2     44.7      159.8     28.3
 
 The worst clock-tree pin read 58.9 ps at SS on the same estimate, where the tree
 of ``route-2`` read 71.9 ps with 12 pins over 60. The figures of the routed
-block are those of the release run in the README and ``runs/release-1.0.rst``.
+block are those of run ``release-1.0`` in the README and its run record.

@@ -633,7 +633,7 @@ Open items and what was not checked
   clock-tree pin transitions included (worst 56.7 ps at SS against 60). The
   clean-checkout run of commit 3bce5d1 alone missed setup at SS in func by
   17.3 ps at one endpoint, which the ECO stage of ccbd633 mended by swapping
-  three cells to faster flavours (``runs/release-1.0.rst``).
+  three cells to faster flavours (the record of run ``release-1.0``).
 * DRC ran on 87 of the die's 435 windows, which the sign-off command draws at
   random. LVS traced the layout's connectivity, since the kit has no device
   extraction.

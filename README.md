@@ -28,7 +28,7 @@ alone missed setup at SS in func by 17.3 ps at one endpoint, and ccbd633 adds
 three faster-flavour swaps on that path to the ECO list. `make signoff` at
 ccbd633 then redid only the ECO stage on the same build (every earlier stage
 was up to date by the content of its inputs), the whole `signoff run`, the own
-checks and `make views` (`runs/release-1.0.rst`). `signoff/pending` is empty.
+checks and `make views` (run record `release-1.0`). `signoff/pending` is empty.
 RTL freeze is declared at commit a6f7884 (the plan, section RTL freeze).
 
 Open:
@@ -43,13 +43,14 @@ Open:
   are routed.
 - Mutant 93 survives in the command's count; a proof that it changes no output
   is in `make formal`, outside CI. The Murphi pipeline model leaves out one
-  timing change of commit 5cd282d (`doc/protocol_model.rst`).
+  timing change of commit 5cd282d (*Protocol models of the port controller*,
+  Results).
 - No analysis has been made with the block placed in the switch
-  (`doc/integration.rst`, Open items).
+  (*Coniston-LFU integration*, Open items and what was not checked).
 
 Every figure below comes from run `release-1.0` (flow at 3bce5d1, ECO stage,
-sign-off, own checks and views at ccbd633, on 8 threads; record in
-`runs/release-1.0.rst`). Figures at FF rest partly on the SRAM's typical view,
+sign-off, own checks and views at ccbd633, on 8 threads; its record is in
+`runs/`). Figures at FF rest partly on the SRAM's typical view,
 the only one the platform has, so they are estimates where an SRAM path is involved.
 
 | Target | Limit | Measured |
@@ -103,8 +104,8 @@ block):
 `make views` reads every view back (LEF and netlists into OpenROAD, each
 Liberty and SDC into OpenSTA against the netlist) and fails if one cannot be
 read or its pins differ from the RTL's ports. `make hold-buffers` prints the
-hold-buffer share per corner on the final database. `doc/integration.rst`
-tells the switch how to place, power, clock and time the block. What stays
+hold-buffer share per corner on the final database. *Coniston-LFU
+integration* tells the switch how to place, power, clock and time the block. What stays
 open is listed under Status.
 
 ## Using it
