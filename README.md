@@ -121,8 +121,9 @@ lock, design, bench, coverage and mutant checks on the RTL) beside `make ci-flow
 (synthesis, floorplan and global placement, then the constraints of each mode
 against the placed netlist, the macros, the supplies and the floorplan and scan
 targets), then `make early` (`signoff run --early` on the globally placed block).
-It took 15.6 and 15.7 minutes on clean clones of 80a8f54 and ccbd633 with an
-empty HOME, against 18.5 to 25 minutes while the bench ran after the flow.
+It took 13.3 minutes on a clean clone of 5539d23 with an empty HOME and the
+machine otherwise idle (15.6 and 15.7 minutes on 80a8f54 and ccbd633 beside
+flow runs), against 18.5 to 25 minutes while the bench ran after the flow.
 
 `make signoff` builds everything from a clean checkout to GDS, applies the ECO
 stage, runs the whole `signoff run`, the project's own checks
