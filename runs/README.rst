@@ -144,11 +144,21 @@ compares later runs against.
      - -
      - 8 after pass 1, 0 after pass 2, 7 min 37 s
      - -
+   * - `release-1.0, one go <release-1.0.rst>`_
+     - 3bce5d1, clean checkout, ``make signoff`` stopped in the own checks
+     - GDS, whole sign-off run
+     - 51,795
+     - -17.3 (extracted, SS, func, 1 endpoint); SIGNOFF FAIL
+     - -17.3
+     - +1.5 (func SS)
+     - 0
+     - 0 (router and deck)
+     - 53.93%
    * - `release-1.0 <release-1.0.rst>`_
      - 3bce5d1 flow, clean checkout; ccbd633 ECO, sign-off and views
      - GDS, whole sign-off run, own checks, views
      - 51,795
-     - +14.6 (extracted, SS, func); -17.3 before the ECO of ccbd633
+     - +14.6 (extracted, SS, func)
      - 0
      - +1.5 (func SS); SIGNOFF PASS
      - 0

@@ -28,7 +28,9 @@ alone missed setup at SS in func by 17.3 ps at one endpoint, and ccbd633 adds
 three faster-flavour swaps on that path to the ECO list. `make signoff` at
 ccbd633 then redid only the ECO stage on the same build (every earlier stage
 was up to date by the content of its inputs), the whole `signoff run`, the own
-checks and `make views` (run record `release-1.0`). `signoff/pending` is empty.
+checks and `make views` (run record `release-1.0`). `signoff/pending` holds one
+row of the project's own, `clean_checkout_signoff`, for the open item below; no
+check of the command or of the project fails.
 RTL freeze is declared at commit a6f7884 (the plan, section RTL freeze).
 
 Open:
