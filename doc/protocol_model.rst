@@ -76,6 +76,14 @@ a TLP at an even address, alone with only the even macro enabled. The replay rea
 double word only up to the last flit already written, so a half that has not been
 written yet is read again later. There are no other stalls and bypasses than these.
 
+The consumed counts and the next transmit sequence number take an accepted end
+flit one edge late, from a registered copy of the acceptance, as in the unit.
+Every reader of them (the credit check, the exported non-posted credits, the
+resume and the checks below) adds the pending acceptance back. Their snapshot
+bank loads on the edge after the snapshot load, when that acceptance has reached
+them, and a resume or a read of the snapshot in that one cycle takes the live
+values.
+
 .. list-table:: Pipeline model sizes
    :header-rows: 1
 
@@ -94,14 +102,22 @@ written yet is read again later. There are no other stalls and bypasses than the
    * - Header credit limit per class
      - 1 at sync, up to 2
 
-Besides the properties of the message model, the pipeline model checks three timing
-bounds. Egress stops within 4 edges after the pin changes, which is 5 cycles once the
-asynchronous phase of the pin is counted. The first replayed flit is in the egress
-register within 7 edges of registered link-up when the queue holds a TLP and its
-credits are available (see finding 5 for the two cases where it takes longer). And no
-work stalls for 3 edges in a row while the port, the crossbar and the link cooperate,
-which stands in for the deadlock check because rumur's liveness check did not finish
-on this model within ten minutes.
+Besides the properties of the message model, the pipeline model checks the snapshot
+itself. Whenever the port is FROZEN with snapshot-valid set, the snapshot as the unit
+reads it back (the bank, or the live values in the cycle the bank loads) must equal
+the port's consumed counts and transmit sequence number, and a resume must never
+restore a bank that the current freeze has not loaded. Together with the check that
+the unit mirrors the port after the resume, this catches a credit or sequence number
+counted twice or lost across the freeze, the snapshot and the resume.
+
+The pipeline model also checks three timing bounds. Egress stops within 4 edges
+after the pin changes, which is 5 cycles once the asynchronous phase of the pin is
+counted. The first replayed flit is in the egress register within 7 edges of
+registered link-up when the queue holds a TLP and its credits are available (see
+finding 5 for the two cases where it takes longer). And no work stalls for 3 edges in
+a row while the port, the crossbar and the link cooperate, which stands in for the
+deadlock check because rumur's liveness check did not finish on this model within
+ten minutes.
 
 What the models leave out
 -------------------------
@@ -119,6 +135,17 @@ What the models leave out
   the macros in ABORT is not modelled.
 * The freeze enable of the port is always set, and the timeout is an input that can
   expire on any edge in FROZEN after the snapshot load.
+* The credit check works on the consumed counts, with an end flit taken on the same
+  edge added. The unit's issued counts and its registered plenty flag are not
+  modelled.
+* The exported non-posted credits are formed from the live consumed count and the
+  held slots. The unit's registered held cost, which drops one edge late together
+  with the consumed count, is not modelled.
+* Limit and sync updates act on the edge they arrive. The unit first captures
+  ``upd{p}_*`` in a register, but its readers see the new values from the same edge.
+* Only the consumed and sequence bank of the snapshot is modelled. The limit, the
+  acknowledged sequence number and the queue pointers are never restored, and the
+  event counters are left out.
 * One port only. The four ports share nothing but the completion port, whose round
   robin is not modelled.
 
@@ -139,47 +166,88 @@ Results
      - 13 s
      - no error, every TLP resolved from every state (liveness)
    * - ``lfu_pipeline``
-     - 1,131,576
-     - 4,426,805
-     - 115 s
+     - 1,292,942
+     - 5,375,508
+     - 140 s
      - no error
 
 With one fix turned off at a time, each model stops on the counterexample below
-within seconds.
+within seconds. The states counted to an error depend on the order in which the
+threads reach it, so they change from run to run. The figures are from one run of
+``make model``, which took 4 min 22 s in all.
 
 .. list-table:: Runs with one fix turned off
    :header-rows: 1
 
    * - Model and fix turned off
      - States to the error
+     - Rules fired
+     - Time
      - Failed check
    * - ``lfu_port``, snapshot-valid cleared at freeze
-     - 19,894
+     - 209,422
+     - 513,729
+     - 1 s
      - unit mirrors the port
    * - ``lfu_port``, sync before RUN
-     - 33,612
+     - 114,054
+     - 256,705
+     - under 1 s
      - unit mirrors the port
    * - ``lfu_pipeline``, snapshot-valid cleared at freeze
-     - 175,404
-     - unit mirrors the port
+     - 107,185
+     - 289,741
+     - 6 s
+     - frozen snapshot holds the port's counts
    * - ``lfu_pipeline``, credit check on next-state counts
-     - 23,812
+     - 11,282
+     - 19,261
+     - under 1 s
      - credits consumed beyond the limit
    * - ``lfu_pipeline``, ingress held at handover
-     - 2,445
+     - 181
+     - 255
+     - under 1 s
      - egress register holds the head TLP
    * - ``lfu_pipeline``, abort walk waits for the release
-     - 55,247
+     - 52,134
+     - 112,512
+     - 3 s
      - walk drops a TLP behind the head
+   * - ``lfu_pipeline``, consumed bank loaded one edge late
+     - 1,976
+     - 3,756
+     - under 1 s
+     - frozen snapshot holds the port's counts
+   * - ``lfu_pipeline``, live values while the consumed bank loads
+     - 229
+     - 375
+     - under 1 s
+     - frozen snapshot holds the port's counts
 
-The pipeline model follows the abort cursor timing of commit 5cd282d: the walk
-waits for the release of the TLP ahead of it, and the timeout cannot expire on
-the edge that loads the snapshot, because the unit registers the expiry one
-edge later. The other timing change of that commit, consumed counts and the
-sequence number that update one edge late with their snapshot bank loaded one
-edge after the freeze, is not modelled. The states to the error of the first
-four rows were counted before the model was brought up to that commit; with
-each of those fixes turned off the present model still fails on the same check.
+The pipeline model follows the timing of commit 5cd282d. The abort walk waits for
+the release of the TLP ahead of it, and the timeout cannot expire on the edge that
+loads the snapshot, because the unit registers the expiry one edge later. The
+consumed counts and the sequence number update one edge after the acceptance, and
+their bank loads one edge after the snapshot load. The last two rows turn the rules
+of that bank off:
+
+* With ``CONSUMED_BANK_LATE`` off, the bank loads on the snapshot load edge and
+  takes the registers before the acceptance of that edge has reached them. A 1-flit
+  posted TLP is in the egress register when the link drops, and the port takes its
+  end flit on the load edge. The port then has consumed 1 and sequence 1, and the
+  snapshot holds 0 and 0. Without the snapshot check the run stops at the resume,
+  where the unit no longer mirrors the port (8,122 states).
+* With ``LIVE_WHILE_LOADING`` off, the snapshot that the unit shows in the bank's
+  load cycle is the bank from before this freeze, and a resume on the next edge,
+  after a link pulse of one cycle, restores it. The read check stops the run first.
+  With only the resume turned back to the bank, the run stops on the assertion that
+  a resume restores only a bank loaded by this freeze (3,072 states).
+
+With snapshot-valid cleared only at REPLAY, the pipeline model now stops on the
+snapshot check, which sees the old snapshot as valid from the next freeze on. With
+that check removed it still fails on the unit mirroring the port (571,659 states,
+54 s).
 
 Findings
 --------
@@ -272,6 +340,9 @@ Writing the models needed these choices, which the specification should give as 
 * The freeze vector bit edge enters FROZEN, and egress stops and the snapshot loads on
   the next edge. Snapshot-valid is cleared on the first of these edges and set on the
   second (finding 1), and cleared by core reset.
+* The consumed counts and the next transmit sequence number enter the snapshot one
+  edge after the load, from their live values. In that one cycle a resume keeps the
+  live values and a read of the snapshot shows them.
 * When timeout expiry and registered link-up with snapshot-valid meet on one edge,
   REPLAY wins. The models allow either order and both are safe.
 * The abort walk drops or answers a TLP only after its end flit is in the queue, so a
@@ -337,6 +408,13 @@ Each case starts from a synced port in RUN with the link up, unless it says othe
        egress.
      - The TLP counts as finished, its slot is released, and it is not replayed.
        Credits and sequence number include it.
+   * - End flit on the load edge, then a one-cycle pulse
+     - Drop the link for one cycle so that the port takes the end flit of a
+       posted TLP on the edge that stops egress, and REPLAY starts on the next
+       edge. In a second run keep the link down and read ``SNAP_CONSUMED_P`` and
+       ``SNAP_SEQ`` from the load on.
+     - The restored counts and every read include the TLP, which is not replayed.
+       Consumed counts and the next transmit sequence number equal the port's own.
    * - Second drop during REPLAY
      - Freeze with two TLPs queued, raise the link, and drop it again while the first
        replayed TLP is half sent. Raise the link again.

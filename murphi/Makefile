@@ -7,7 +7,8 @@ LIMIT   ?= 300
 MODELS   = lfu_port lfu_pipeline
 REVERSED = lfu_port.CLEAR_VALID_AT_FREEZE lfu_port.SYNC_BEFORE_RUN \
            lfu_pipeline.CLEAR_VALID_AT_FREEZE lfu_pipeline.CHECK_NEXT_CONSUMED \
-           lfu_pipeline.HOLD_INGRESS_AT_HANDOVER lfu_pipeline.WALK_WAITS_FOR_RELEASE
+           lfu_pipeline.HOLD_INGRESS_AT_HANDOVER lfu_pipeline.WALK_WAITS_FOR_RELEASE \
+           lfu_pipeline.CONSUMED_BANK_LATE lfu_pipeline.LIVE_WHILE_LOADING
 
 RUMUR = rumur --deadlock-detection stuck --threads $(THREADS)
 CC_MODEL = cc -O2 -mcx16

@@ -27,6 +27,12 @@ const
   HOLD_INGRESS_AT_HANDOVER: true;
   WALK_WAITS_FOR_RELEASE: true;
 
+  -- Consumed counts and the sequence number take an acceptance one edge late.
+  -- Their snapshot bank therefore loads one edge after the load edge, and a
+  -- resume or read of the snapshot in that cycle takes the live values.
+  CONSUMED_BANK_LATE: true;
+  LIVE_WHILE_LOADING: true;
+
 type
   Id: 1..TLPS;
   Count: 0..TLPS;
@@ -103,6 +109,8 @@ var
   limit: array [Class] of Credit;
   consumed: array [Class] of Credit;
   next_seq: Count;
+  accept_pending: boolean;
+  pending_class: Class;
 
   -- port controller
   pin: boolean;
@@ -113,6 +121,7 @@ var
   synced: boolean;
   loading: boolean;
   snap_valid: boolean;
+  consumed_loading: boolean;
   snap_consumed: array [Class] of Credit;
   snap_seq: Count;
   cpl_valid: boolean;
@@ -168,12 +177,26 @@ begin
   return (forall i: Id do fate[i] != UNSENT & fate[i] != HELD end) & xbar_index = 0;
 end;
 
+-- Live values, with the acceptance of the last edge added back
+function consumed_now(c: Class): Credit;
+begin
+  if accept_pending & pending_class = c then
+    return consumed[c] + 1;
+  end;
+  return consumed[c];
+end;
+
+function seq_now(): Count;
+begin
+  return next_seq + (accept_pending ? 1 : 0);
+end;
+
 function credit_ok(c: Class; freed: boolean): boolean;
 begin
   if CHECK_NEXT_CONSUMED & freed then
-    return consumed[c] + 2 <= limit[c];
+    return consumed_now(c) + 2 <= limit[c];
   end;
-  return consumed[c] + 1 <= limit[c];
+  return consumed_now(c) + 1 <= limit[c];
 end;
 
 function held_nonposted(): 0..TLPS;
@@ -265,12 +288,15 @@ begin
     consumed[c] := 0;
   end;
   next_seq := 0;
+  accept_pending := false;
+  undefine pending_class;
   sync1 := false;
   sync2 := false;
   state := DOWN;
   synced := false;
   loading := false;
   snap_valid := false;
+  consumed_loading := false;
   undefine snap_consumed;
   undefine snap_seq;
   cpl_valid := false;
@@ -332,8 +358,8 @@ var
   accepted: Flit;
   end_accepted: boolean;
   end_class: Class;
-  next_consumed: array [Class] of Credit;
-  next_seq_value: Count;
+  live_consumed: array [Class] of Credit;
+  live_seq: Count;
   transfer: boolean;
   in_flit: Flit;
   write_now: boolean;
@@ -350,8 +376,7 @@ var
   arrival_in_down: boolean;
   resume: boolean;
   freeze: boolean;
-  old_consumed: array [Class] of Credit;
-  old_seq: Count;
+  keep_live: boolean;
   walked: boolean;
   walk_ready: boolean;
   walk_drop: boolean;
@@ -386,8 +411,10 @@ begin
   -- port side of the egress register
   accept := egress_valid & port_ready;
   end_accepted := false;
-  next_consumed := consumed;
-  next_seq_value := next_seq;
+  for k: Class do
+    live_consumed[k] := consumed_now(k);
+  end;
+  live_seq := seq_now();
   if accept then
     accepted := egress;
     if accepted.index = 0 then
@@ -409,9 +436,7 @@ begin
       last_delivered := id;
       port_consumed[c] := port_consumed[c] + 1;
       port_seq := port_seq + 1;
-      next_consumed[c] := consumed[c] + 1;
-      next_seq_value := next_seq + 1;
-      assert next_consumed[c] <= limit[c] "credits consumed beyond the limit";
+      assert live_consumed[c] + 1 <= limit[c] "credits consumed beyond the limit";
       port_flit := 0;
       undefine port_id;
     end;
@@ -645,8 +670,16 @@ begin
   if end_accepted then
     release_head();
   end;
-  consumed := next_consumed;
-  next_seq := next_seq_value;
+
+  -- consumed counts and sequence from the registered acceptance
+  consumed := live_consumed;
+  next_seq := live_seq;
+  accept_pending := end_accepted;
+  if end_accepted then
+    pending_class := end_class;
+  else
+    undefine pending_class;
+  end;
 
   -- abort walk and UR completions
   walked := false;
@@ -680,6 +713,14 @@ begin
   restart := false;
   resume := current = FROZEN & sync2 & snap_valid;
   freeze := (current = RUN | current = REPLAY) & !sync2;
+  keep_live := resume & consumed_loading & LIVE_WHILE_LOADING;
+
+  -- consumed bank, from the live values that now hold the load edge's acceptance
+  if consumed_loading & !resume then
+    snap_consumed := live_consumed;
+    snap_seq := live_seq;
+  end;
+  consumed_loading := false;
 
   if resume_timed & resume_timer <= RESUME_EDGES then
     resume_timer := resume_timer + 1;
@@ -694,17 +735,15 @@ begin
       undefine snap_seq;
     end;
   elsif resume then
-    old_consumed := snap_consumed;
-    old_seq := snap_seq;
+    if !keep_live then
+      assert !isundefined(snap_seq) "resume restores a bank that this freeze has not loaded";
+      consumed := snap_consumed;
+      next_seq := snap_seq;
+    end;
     if loading then
-      -- the load of this edge still happens, but the restore takes the older copy
-      snap_consumed := consumed;
-      snap_seq := next_seq;
       loading := false;
       stop_egress();
     end;
-    consumed := old_consumed;
-    next_seq := old_seq;
     snap_valid := false;
     undefine snap_consumed;
     undefine snap_seq;
@@ -712,9 +751,14 @@ begin
     clear_read_path();
     read_ptr := head_ptr;
   elsif loading then
-    -- snapshot from the next-state values, so an end flit accepted now counts
-    snap_consumed := consumed;
-    snap_seq := next_seq;
+    -- An end flit accepted on this edge reaches the consumed registers one edge
+    -- later, so only that edge's live values hold it.
+    if CONSUMED_BANK_LATE then
+      consumed_loading := true;
+    else
+      snap_consumed := live_consumed;
+      snap_seq := live_seq;
+    end;
     snap_valid := true;
     loading := false;
     stop_egress();
@@ -773,7 +817,7 @@ begin
     resume_timer := 0;
   end;
   if resume_timed then
-    if consumed[head_slot_class()] + 1 > limit[head_slot_class()] then
+    if consumed_now(head_slot_class()) + 1 > limit[head_slot_class()] then
       resume_timed := false;
       resume_timer := 0;
     end;
@@ -791,6 +835,8 @@ begin
     limit := port_limit;
     consumed := port_consumed;
     next_seq := port_seq;
+    accept_pending := false;
+    undefine pending_class;
     synced := true;
   end;
 
@@ -816,7 +862,7 @@ begin
 
   -- registered ready and exported non-posted room, from the values after this edge
   xbar_ready := synced & ingress_count < INGRESS_DEPTH;
-  nonposted_room := synced & consumed[NONPOSTED] + held_nonposted() + 1 <= limit[NONPOSTED];
+  nonposted_room := synced & consumed_now(NONPOSTED) + held_nonposted() + 1 <= limit[NONPOSTED];
 end;
 end;
 
@@ -845,10 +891,19 @@ end;
 -- Properties
 
 invariant "credits within limits"
-  synced -> forall c: Class do consumed[c] <= limit[c] end;
+  synced -> forall c: Class do consumed_now(c) <= limit[c] end;
 
 invariant "unit mirrors the port"
-  synced -> (consumed = port_consumed & next_seq = port_seq & limit = port_limit);
+  synced -> ((forall c: Class do consumed_now(c) = port_consumed[c] end)
+             & seq_now() = port_seq & limit = port_limit);
+
+-- While the consumed bank loads, the snapshot is read from the live values.
+invariant "frozen snapshot holds the port's counts"
+  (state = FROZEN & snap_valid)
+  -> (consumed_loading & LIVE_WHILE_LOADING
+      ? ((forall c: Class do consumed_now(c) = port_consumed[c] end) & seq_now() = port_seq)
+      : (!isundefined(snap_seq) & snap_seq = port_seq
+         & forall c: Class do !isundefined(snap_consumed[c]) & snap_consumed[c] = port_consumed[c] end));
 
 invariant "queue holds exactly the held TLPs"
   forall i: Id do
@@ -866,7 +921,7 @@ invariant "port holds the egress TLP"
   (port_flit > 0 & egress_valid) -> (egress.id = port_id & egress.index = port_flit);
 
 invariant "held non-posted TLPs have their credits"
-  synced -> consumed[NONPOSTED] + held_nonposted() <= limit[NONPOSTED];
+  synced -> consumed_now(NONPOSTED) + held_nonposted() <= limit[NONPOSTED];
 
 invariant "freeze within five cycles of the pin"
   freeze_timer < FREEZE_EDGES;
