@@ -122,6 +122,20 @@ Runs
        three pin phases; snapshot read back. On every port, the end flit taken
        on edge 3 or 4 with one or two TLPs held and no arrival near the load.
        TLPs taken after the pin falls and before the stop belong to the port.
+   * - ``snap_read``
+     - Snapshot read-back on the load edge. On every port a posted end flit
+       waits at egress with another TLP queued behind it, and the port takes
+       it on edge 4 of a freeze, which the bench confirms from the pins. Four
+       back-to-back reads of one register are timed around each freeze, and
+       the freeze moves across eight core_clk phases against hclk, so that the
+       reads cover every distance from -11 to +20 edges between the load edge
+       and a read's address phase. Eight freezes per port read PORT_STATUS to
+       find the first distance that shows snapshot-valid, which is the read
+       that samples the cycle right after the load edge. Thirty-two more read
+       SNAP_CONSUMED_P, NP, CPL and SNAP_SEQ. From that distance on they must
+       equal the port's own consumed counts and next transmit sequence number,
+       the TLP taken on the load edge included, and before it the previous
+       freeze's copy, which TLPs of every class in between make different.
    * - ``link_phase``
      - R2: the pin falls and rises at five phases of the clock on every port,
        with traffic.
@@ -522,7 +536,22 @@ model`` expects that to fail. The timeout can no longer expire on the edge
 that loads the snapshot, since the unit registers the expiry from the state of
 the previous edge and the port enters FROZEN one edge before the load.
 
-``make model`` was run on 4 threads. It passed in 3 min 16 s in all:
+The other change of 5cd282d is in the model too. The consumed counts and the
+next transmit sequence number follow a registered copy of the acceptance, so
+they take an accepted end flit one edge late, and every reader adds the pending
+acceptance back. Their snapshot bank loads one edge after the snapshot load
+edge, and a resume or a read-back in that cycle takes the live values. A new
+invariant checks that a frozen port's snapshot, as read back, equals its own
+consumed counts and sequence number, and an assertion checks that a resume
+never restores a bank that the present freeze has not loaded. The constants
+``CONSUMED_BANK_LATE`` and ``LIVE_WHILE_LOADING`` turn the two timings off.
+With the first off and the new invariant removed, the model still fails on
+"unit mirrors the port": a one-flit posted TLP sits in the egress register as
+the link drops, the port takes its end flit on the load edge, and the bank
+holds consumed 0 and sequence 0 while the port has 1 and 1.
+
+``make model`` was run on 4 threads (``make -C murphi THREADS=4``). It passed
+in 4 min 22 s in all, with about 135 MB at its peak:
 
 .. list-table::
    :header-rows: 1
@@ -538,41 +567,69 @@ the previous edge and the port enters FROZEN one edge before the load.
      - 13 s
      - no error (unchanged model)
    * - ``lfu_pipeline``
-     - 1,131,576
-     - 4,426,805
-     - 115 s
+     - 1,292,942
+     - 5,375,508
+     - 140 s
      - no error
    * - ``lfu_pipeline``, ``WALK_WAITS_FOR_RELEASE`` off
-     - 55,247 to the error
-     -
-     - 2 s
+     - 52,134 to the error
+     - 112,512
+     - 3 s
      - walk drops a TLP behind the head
    * - ``lfu_pipeline``, ``CLEAR_VALID_AT_FREEZE`` off
-     - 156,614 to the error
-     -
-     - 8 s
-     - unit mirrors the port
+     - 107,185 to the error
+     - 289,741
+     - 6 s
+     - frozen snapshot holds the port's counts
    * - ``lfu_pipeline``, ``CHECK_NEXT_CONSUMED`` off
-     - 20,487 to the error
-     -
+     - 11,282 to the error
+     - 19,261
      - under 1 s
      - credits consumed beyond the limit
    * - ``lfu_pipeline``, ``HOLD_INGRESS_AT_HANDOVER`` off
-     - 1,651 to the error
-     -
+     - 181 to the error
+     - 255
      - under 1 s
      - egress register holds the head TLP
+   * - ``lfu_pipeline``, ``CONSUMED_BANK_LATE`` off
+     - 1,976 to the error
+     - 3,756
+     - under 1 s
+     - frozen snapshot holds the port's counts
+   * - ``lfu_pipeline``, ``LIVE_WHILE_LOADING`` off
+     - 229 to the error
+     - 375
+     - under 1 s
+     - frozen snapshot holds the port's counts
 
 The states counted to an error depend on the order in which the threads find
-it. The pipeline model still leaves out the other change of 5cd282d: the
-consumed counts and the next transmit sequence number now follow a registered
-copy of the acceptance, and their snapshot bank loads one edge after the
-freeze edge. The model takes both on the acceptance edge. A resume on the edge
-after the load, where the unit keeps the live values, is covered by the
-``link_pulse`` and ``freeze_edge`` runs only.
+it. What the pipeline model still leaves out (the issued counts and the
+registered credit flag, the registered held cost behind the exported
+non-posted credits, the other snapshot banks) is listed in *Protocol models of
+the port controller*, What the models leave out.
+
+Each of the three rules of the late bank was then turned off in a copy of the
+RTL and the bench was run on it. With the bank loaded on the snapshot load
+edge, ``freeze_edge``, ``link_phase``, ``link_pulse``, ``resets``,
+``reset_min`` and ``random`` seed 2 fail. With a resume in the load cycle
+restoring the bank, ``workload``, ``link_pulse``, ``resets``, ``reset_min``,
+``ahb`` and both ``random`` runs fail. With the read-back showing the bank in
+the load cycle, every run passed, so ``snap_read`` was added. On that copy it
+fails on 16 reads, the four snapshot registers of each port read in the cycle
+right after the load edge, and only there::
+
+   TB ERROR: port 0: read of 0x14c with its address phase -2 edges from the
+   load edge returned 0046001b, expected 0056001d (after the load), previous
+   snapshot 0046001b, new 0056001d
 
 Known weaknesses
 ----------------
+
+* ``snap_read`` finds the read that samples the cycle after the load edge from
+  PORT_STATUS and applies it to the snapshot registers. That every core-side
+  register is sampled at the same point of an AHB read is an assumption of the
+  bench, not a sentence of the interface. The acknowledged field of SNAP_SEQ is
+  left to the reference model there, and the end flit is always taken on edge 4.
 
 * The interface does not say whether the held counts of PORT_STATUS include
   the flits in the ingress capture and skid registers. The unit leaves them

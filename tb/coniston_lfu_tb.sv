@@ -1171,6 +1171,226 @@ module coniston_lfu_tb;
     read_counters(3);
   endtask
 
+  // Snapshot read-back around the load edge. A run of reads of one register
+  // is laid over a freeze whose load edge takes a posted end flit, and the
+  // freeze is moved across eight core_clk phases against hclk, so that every
+  // distance from the load edge to a read's address phase in -11 to 20 edges
+  // is read once per register.
+  localparam int SNAP_CONSUMED_P = 'h4C;
+  localparam int SNAP_READS      = 4;
+  localparam int SNAP_SPAN       = 64;
+  localparam int SNAP_BIAS       = 24;
+
+  bit          snap_watch;
+  int          address_edges [$];
+  logic [31:0] snap_old      [PORTS][4];
+  logic [31:0] snap_new      [PORTS][4];
+  int          valid_seen    [PORTS][SNAP_SPAN];
+  int          first_valid   [PORTS];
+
+  initial snap_watch = 0;
+
+  // core_clk edge count from the time, so that hclk and core_clk processes
+  // agree on it whatever order they run in at a shared edge
+  function automatic int edge_now();
+    return $rtoi($realtime / period - 0.25);
+  endfunction
+
+  always @(posedge hclk)
+    if (snap_watch && ahb_hsel && ahb_htrans[1] && ahb_hready)
+      address_edges.push_back(edge_now());
+
+  // the acknowledged number in SNAP_SEQ is left to the model
+  function automatic logic [31:0] snap_mask(int which);
+    return which == 3 ? 32'h0000_0FFF : 32'h0FFF_00FF;
+  endfunction
+
+  function automatic void take_partner_counts(int p);
+    for (int k = 0; k < 3; k++)
+      snap_new[p][k] = {4'b0, 12'(port_consumed_view[p][2 * k + 1]), 8'b0,
+                        8'(port_consumed_view[p][2 * k])};
+    snap_new[p][3] = {20'b0, 12'(port_seq_view[p])};
+  endfunction
+
+  // Takes every flit of the TLP at egress but its end flit, which stays in
+  // the egress register with ready low. One flit per request, because the
+  // port's ready is registered and egress may idle inside a TLP.
+  task automatic hold_end_flit(int p);
+    for (int guard = 0; guard < 2000; guard++) begin
+      @(negedge core_clk);
+      if (egr_valid[p] && !egr_ready[p] && port_ready_script[p].size() == 0) begin
+        if (egr_eop[p])
+          return;
+        port_ready_script[p].push_back(1);
+      end
+    end
+    fail($sformatf("port %0d: end flit never reached the egress register", p));
+  endtask
+
+  // One freeze with a run of reads of register `which` (0 to 2 SNAP_CONSUMED_P,
+  // NP, CPL, 3 SNAP_SEQ, 4 PORT_STATUS), the pin falling `offset` edges later
+  // in the hclk period.
+  task automatic snap_trial(int p, int which, int offset, int length_dw);
+    logic [31:0] address;
+    logic [31:0] values [$];
+    int          base;
+    int          stop_edge;
+    int          taken_edge;
+    bit          taken_end;
+
+    // every consumed count and the sequence number move between two freezes
+    send(p, make_tlp(STREAM_TEST, p, 2'd1, 3, 1, 0, 0, 0));
+    send(p, completion(p, 1 + offset));
+    wait_resolved(p);
+    cycles(20);
+
+    // the posted end flit waits at egress with another TLP queued behind it,
+    // so that the pins show the edge where egress stops
+    port_ready_force_low[p] = 1;
+    cycles(4);
+    send(p, posted(p, length_dw));
+    send(p, posted(p, 2));
+    hold_end_flit(p);
+    wait_sent(p);
+    cycles(12);
+
+    // The reads' address phases are taken on hclk edges base + 8, 16, 24 and
+    // 32, one wait state each; the recorded edges are used, not these.
+    address = which == 4 ? port_addr(p, PORT_STATUS) : port_addr(p, SNAP_CONSUMED_P + 4 * which);
+    @(posedge hclk);
+    base = edge_now();
+    #(0.05 * period);
+    address_edges.delete();
+    snap_watch = 1;
+    for (int k = 0; k < SNAP_READS; k++)
+      ahb_issue(0, address, 0);
+
+    // Edge 1 of the freeze is the first edge after the pin falls and edge 4
+    // stops egress and loads the snapshot (*Link status*), so ready is high
+    // for edge 4 only and the port takes the end flit there.
+    cycles(8 + offset);
+    #(0.05 * period);
+    port_ready_script[p].push_back(0);
+    port_ready_script[p].push_back(0);
+    port_ready_script[p].push_back(1);
+    for (int i = 0; i < 4; i++)
+      port_ready_script[p].push_back(0);
+    #(0.4 * period);
+    link_up[p] = 0;
+
+    // the load edge as the pins show it: the first edge after which
+    // egr_valid is low, with the end flit taken on it
+    stop_edge  = -1;
+    taken_edge = -1;
+    taken_end  = 0;
+    for (int i = 0; i < 8 && stop_edge < 0; i++) begin
+      @(negedge core_clk);
+      if (!egr_valid[p])
+        stop_edge = edge_now();
+      else if (egr_ready[p]) begin
+        taken_edge = edge_now() + 1;
+        taken_end  = egr_eop[p];
+      end
+    end
+    if (stop_edge != base + 8 + offset + 4 || taken_edge != stop_edge || !taken_end)
+      fail($sformatf("port %0d: egress stopped after edge %0d of the freeze, end flit taken on %0d",
+                     p, stop_edge - (base + 8 + offset), taken_edge - (base + 8 + offset)));
+
+    for (int k = 0; k < SNAP_READS; k++) begin
+      ahb_result_t result;
+      ahb_wait(result);
+      if (result.error)
+        fail($sformatf("read of 0x%03h ended with ERROR", address));
+      values.push_back(result.data);
+    end
+    snap_watch = 0;
+    if (address_edges.size() != SNAP_READS)
+      fail($sformatf("%0d address phases seen for %0d reads", address_edges.size(), SNAP_READS));
+    take_partner_counts(p);
+
+    foreach (values[k]) begin
+      int distance;
+      distance = address_edges[k] - stop_edge;
+      if (distance + SNAP_BIAS < 0 || distance + SNAP_BIAS >= SNAP_SPAN)
+        fail($sformatf("read %0d edges from the load edge is out of the table", distance));
+      else if (which == 4)
+        valid_seen[p][distance + SNAP_BIAS] = int'(values[k][4]);
+      else begin
+        logic [31:0] want;
+        bit          after;
+        string       side;
+        // The load at the freeze edge sets snapshot-valid and the snapshot
+        // registers show the copy of the last freeze (*Register map*). So a
+        // read at or past the first distance where PORT_STATUS showed valid
+        // must show this freeze's copy, and an earlier one the previous copy.
+        after = distance >= first_valid[p];
+        want  = after ? snap_new[p][which] : snap_old[p][which];
+        side  = after ? "after the load" : "before the load";
+        if (((values[k] ^ want) & snap_mask(which)) != 0)
+          fail($sformatf("port %0d: read of 0x%03h with its address phase %0d edges from the load edge returned %h, expected %h (%s), previous snapshot %h, new %h",
+                         p, address, distance, values[k] & snap_mask(which),
+                         want & snap_mask(which), side,
+                         snap_old[p][which] & snap_mask(which),
+                         snap_new[p][which] & snap_mask(which)));
+      end
+    end
+    for (int k = 0; k < 4; k++)
+      snap_old[p][k] = snap_new[p][k];
+
+    port_ready_force_low[p] = 0;
+    set_link(p, 1, 0.5);
+    wait_resolved(p);
+    cycles(10);
+  endtask
+
+  // Snapshot-valid is 0 after a resume and set by the load (*Register map*),
+  // so the first distance whose PORT_STATUS read shows it is the read that
+  // samples the cycle right after the load edge. Every core-side register is
+  // taken to be sampled at the same point of its read.
+  task automatic find_first_valid(int p);
+    int lowest;
+    int highest;
+    first_valid[p] = SNAP_SPAN;
+    lowest  = SNAP_SPAN;
+    highest = -1;
+    for (int i = 0; i < SNAP_SPAN; i++)
+      if (valid_seen[p][i] >= 0) begin
+        if (i < lowest) lowest = i;
+        highest = i;
+        if (valid_seen[p][i] == 1 && first_valid[p] == SNAP_SPAN)
+          first_valid[p] = i;
+      end
+    for (int i = lowest; i <= highest; i++)
+      if (valid_seen[p][i] < 0)
+        fail($sformatf("port %0d: no PORT_STATUS read %0d edges from the load edge", p, i - SNAP_BIAS));
+      else if (valid_seen[p][i] != int'(i >= first_valid[p]))
+        fail($sformatf("port %0d: snapshot-valid is %0d %0d edges from the load edge, but first seen at %0d",
+                       p, valid_seen[p][i], i - SNAP_BIAS, first_valid[p] - SNAP_BIAS));
+    if (first_valid[p] <= lowest || first_valid[p] > highest)
+      fail($sformatf("port %0d: the reads do not straddle the snapshot load", p));
+    first_valid[p] -= SNAP_BIAS;
+    $display("port %0d: reads with their address phase %0d or more edges from the load edge see it",
+             p, first_valid[p]);
+  endtask
+
+  task automatic test_snap_read();
+    int lengths [8] = '{1, 12, 5, 30, 2, 17, 60, 8};
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 4; k++)
+        snap_old[p][k] = 0;
+      for (int i = 0; i < SNAP_SPAN; i++)
+        valid_seen[p][i] = -1;
+      for (int offset = 0; offset < 8; offset++)
+        snap_trial(p, 4, offset, lengths[(offset + p) % 8]);
+      find_first_valid(p);
+      for (int which = 0; which < 4; which++)
+        for (int offset = 0; offset < 8; offset++)
+          snap_trial(p, which, offset, lengths[(offset + which + p) % 8]);
+      read_counters(p);
+    end
+  endtask
+
   // R2: the pin changes at several phases of the clock, on every port
   task automatic test_link_phase();
     real phases [5] = '{0.02, 0.25, 0.5, 0.75, 0.98};
@@ -2180,6 +2400,7 @@ module coniston_lfu_tb;
       "workload":    test_workload();
       "freeze_long": test_freeze_long();
       "freeze_edge": test_freeze_edge();
+      "snap_read":   test_snap_read();
       "link_phase":  test_link_phase();
       "link_pulse":  test_link_pulse();
       "abort":       test_abort();

@@ -160,6 +160,9 @@ module lfu_egress_port
         entry.seq         = next_seq;
         releases.push_back(entry);
         next_seq = (next_seq + 1) & 12'hFFF;
+        for (int i = 0; i < 6; i++)
+          port_consumed_view[PORT][i] = consumed[i];
+        port_seq_view[PORT] = next_seq;
         port_taken[PORT]++;
         partial = 0;
       end

@@ -49,6 +49,8 @@ package lfu_tb_pkg;
   int          port_noise_pct      [PORTS];
   int          port_grant          [PORTS][6];
   int unsigned port_flits          [PORTS];
+  int          port_consumed_view  [PORTS][6];  // the partner's own totals
+  int          port_seq_view       [PORTS];
   bit          port_ready_script   [PORTS][$];
 
   // AHB-Lite master

@@ -44,9 +44,10 @@ Open:
   the new wires do not see the double spacing of the clock nets while they
   are routed.
 - Mutant 93 survives in the command's count; a proof that it changes no output
-  is in `make formal`, outside CI. The Murphi pipeline model leaves out one
-  timing change of commit 5cd282d (*Protocol models of the port controller*,
-  Results).
+  is in `make formal`, outside CI. The Murphi pipeline model leaves out the
+  unit's issued counts, its registered held cost and the snapshot banks other
+  than consumed counts and sequence number (*Protocol models of the port
+  controller*, What the models leave out).
 - No analysis has been made with the block placed in the switch
   (*Coniston-LFU integration*, Open items and what was not checked).
 
