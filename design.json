@@ -38,9 +38,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=freeze_long", "+test=freeze_edge", "+test=snap_read",
-                 "+test=link_phase", "+test=link_pulse", "+test=abort", "+test=credits",
-                 "+test=resets", "+test=reset_min +seed=1", "+test=ahb", "+test=random +seed=1",
+    "plusargs": ["+test=workload", "+test=freeze_long", "+test=freeze_edge", "+test=link_phase",
+                 "+test=link_pulse", "+test=abort", "+test=credits", "+test=resets",
+                 "+test=reset_min +seed=1", "+test=ahb", "+test=random +seed=1",
                  "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",

@@ -122,8 +122,10 @@ Runs
        three pin phases; snapshot read back. On every port, the end flit taken
        on edge 3 or 4 with one or two TLPs held and no arrival near the load.
        TLPs taken after the pin falls and before the stop belong to the port.
-   * - ``snap_read``
-     - Snapshot read-back on the load edge. On every port a posted end flit
+   * - ``freeze_edge``, second part
+     - Snapshot read-back on the load edge (``snap_read``, which can also run
+       alone). After the first part settles, every reset is applied again on
+       its own clock edge and the links come up. On every port a posted end flit
        waits at egress with another TLP queued behind it, and the port takes
        it on edge 4 of a freeze, which the bench confirms from the pins. Four
        back-to-back reads of one register are timed around each freeze, and
@@ -614,13 +616,16 @@ edge, ``freeze_edge``, ``link_phase``, ``link_pulse``, ``resets``,
 ``reset_min`` and ``random`` seed 2 fail. With a resume in the load cycle
 restoring the bank, ``workload``, ``link_pulse``, ``resets``, ``reset_min``,
 ``ahb`` and both ``random`` runs fail. With the read-back showing the bank in
-the load cycle, every run passed, so ``snap_read`` was added. On that copy it
+the load cycle, every run passed, so ``snap_read`` was added to the
+``freeze_edge`` run (the command takes at most 12 runs). On that copy it
 fails on 16 reads, the four snapshot registers of each port read in the cycle
-right after the load edge, and only there::
+right after the load edge, and only there (run alone)::
 
    TB ERROR: port 0: read of 0x14c with its address phase -2 edges from the
    load edge returned 0046001b, expected 0056001d (after the load), previous
    snapshot 0046001b, new 0056001d
+
+In the ``freeze_edge`` run it stops at the first such read, at 9,696 ns.
 
 Known weaknesses
 ----------------

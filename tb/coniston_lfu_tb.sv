@@ -627,6 +627,16 @@ module coniston_lfu_tb;
     links_up();
   endtask
 
+  // Another power-on inside a run, with every reset taken on its own clock edge
+  task automatic restart();
+    fork
+      core_reset(12);
+      h_reset(3);
+      ft_reset(12);
+    join
+    links_up();
+  endtask
+
   task automatic core_reset(int length);
     @(posedge core_clk);
     set_core_reset(0);
@@ -664,7 +674,7 @@ module coniston_lfu_tb;
   endtask
 
   // Stop traffic, let everything resolve and read every counter exactly
-  task automatic finish_run();
+  task automatic settle();
     traffic(0);
     cpl_ready_pct = 100;
     for (int p = 0; p < PORTS; p++) begin
@@ -696,6 +706,10 @@ module coniston_lfu_tb;
     reg_touch(ADDR_LINK_STATUS);
     for (int p = 0; p < PORTS; p++)
       read_port(p);
+  endtask
+
+  task automatic finish_run();
+    settle();
     if (freezes_seen > 0)
       $display("FIGURE freeze_cycles %0d", worst_freeze);
     if (resumes_seen > 0)
@@ -1373,9 +1387,12 @@ module coniston_lfu_tb;
              p, first_valid[p]);
   endtask
 
-  task automatic test_snap_read();
+  task automatic test_snap_read(bit fresh = 1);
     int lengths [8] = '{1, 12, 5, 30, 2, 17, 60, 8};
-    bring_up();
+    if (fresh)
+      bring_up();
+    else
+      restart();
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < 4; k++)
         snap_old[p][k] = 0;
@@ -2399,7 +2416,12 @@ module coniston_lfu_tb;
     case (test)
       "workload":    test_workload();
       "freeze_long": test_freeze_long();
-      "freeze_edge": test_freeze_edge();
+      "freeze_edge": begin
+        test_freeze_edge();
+        settle();
+        defaults();
+        test_snap_read(0);
+      end
       "snap_read":   test_snap_read();
       "link_phase":  test_link_phase();
       "link_pulse":  test_link_pulse();
