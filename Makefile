@@ -248,3 +248,4 @@ ci:
 	[ $$failed -eq 0 ] && echo "ci: 4 passed, 0 failed (bench with coverage and mutants, flow to global placement, early sign-off, floorplan check)"
 
 include mk/views.mk
+include mk/views-compare.mk
