@@ -588,12 +588,39 @@ RTL.
        delay and taken from each output delay, so the SS and FF files
        differ. Each file lists the arrivals it used in its header.
    * - Liberty
-     - ``coniston_lfu_func_ss.lib``, ``coniston_lfu_func_ff.lib``,
-       ``coniston_lfu_shift_ss.lib``, ``coniston_lfu_shift_ff.lib``
-     - Timing models of the block's ports, one for each mode and corner,
-       written from the matching SDC with the block's parasitics and the OCV
-       derates. The clock pins carry no driving cell, because the switch
-       times its own clock drivers into the block's pins.
+     - ``coniston_lfu_<mode>_<corner>_max.lib`` and ``_min.lib`` for
+       ``func_ss``, ``func_ff``, ``shift_ss`` and ``shift_ff``
+     - A late and an early timing model of the block's ports for each mode
+       and corner, to be read together with ``read_liberty -max`` and
+       ``read_liberty -min``. The clock pins carry no driving cell, because
+       the switch times its own clock drivers into the block's pins.
+
+OpenSTA writes a block model from nominal delays, since its model writer
+ignores ``set_timing_derate``, and gives each output one clock-to-output table
+taken from the late path. Timed against the routed block, such models were
+optimistic by up to 42 ps in setup and 32 ps in hold at SS. We therefore start
+from the nominal model and move its arcs port by port until the model, timed
+in a wrapper with the same SDC, gives the same setup and hold slack, rise and
+fall, as flat timing of the routed block with its parasitics and the SDC's
+derates (0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the
+SRAM). Input setup and hold constraints move in both files. Output delays move
+later in the max file and earlier in the min file. Each move shifts a whole
+table, so the slew and load dependence is the writer's. Because the block's
+OCV is already in its arcs, the switch must keep its own derates off the block
+instance (here ``u_lfu0``):
+
+.. code-block:: tcl
+
+   read_liberty -max coniston_lfu_func_ss_max.lib
+   read_liberty -min coniston_lfu_func_ss_min.lib
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_lfu0]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_lfu0]
+   set_timing_derate -cell_check -early 1.0 [get_cells u_lfu0]
+   set_timing_derate -cell_check -late 1.0 [get_cells u_lfu0]
+
+The switch's derates on its own cells and nets, up to the block's pins, still
+apply. ``make views-compare`` times each pair in this way against flat timing
+and fails if any port differs by more than 1 ps.
 
 Hold buffers
 ------------
@@ -648,8 +675,15 @@ Open items and what was not checked
   check that ``make signoff`` runs.
 * The views of `Hand-off views`_ were written from ``release-1.0`` and read
   back: every one has the RTL's 2,572 ports, and each standalone SDC gives the
-  same port slacks as the project's own to within 0.005 ps. The Liberty
-  models' timing has not been compared with flat timing of the block, no view
-  has been used at a top level, and the GDS has not been compared with the LEF.
+  same port slacks as the project's own to within 0.005 ps. No view has been
+  used at a top level, and the GDS has not been compared with the LEF.
+* The Liberty pairs are calibrated at the SDC's 10 fF output loads and with
+  ideal input edges only. At other loads the tables keep the nominal late
+  slope, the early table included, and the input constraints are scalars
+  with no slew dependence. Output transitions and the clock pins' insertion
+  figures are the writer's nominal values. A port with arcs to more than one
+  clock pin (``core_rst_n`` in func, every timed pin in shift) gets one offset
+  per check and edge, fitted to its worst arc. The ``link{p}_up`` inputs,
+  bounded only by a path delay, are left nominal and are not compared.
   In shift, scan_clk is one clock on all three pins, so the shift models give
   each of the three clock pins the same arcs and insertion.

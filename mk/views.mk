@@ -26,7 +26,8 @@ VIEWS_FIGURES := grep -E "^[A-Za-z_0-9]+: |^MISS|^FAIL"
 VIEWS_SETS := func_ss func_ff shift_ss shift_ff
 VIEWS_FILES := $(VIEWS)/coniston_lfu.gds $(VIEWS)/coniston_lfu.lef $(VIEWS)/coniston_lfu.v \
 	$(VIEWS)/coniston_lfu_pwr.v $(VIEWS)/coniston_lfu.spef \
-	$(foreach set,$(VIEWS_SETS),$(VIEWS)/coniston_lfu_$(set).sdc $(VIEWS)/coniston_lfu_$(set).lib)
+	$(foreach set,$(VIEWS_SETS),$(VIEWS)/coniston_lfu_$(set).sdc $(VIEWS)/coniston_lfu_$(set)_max.lib \
+		$(VIEWS)/coniston_lfu_$(set)_min.lib)
 
 VIEWS_ENV := ODB=$(abspath $(VIEWS_ODB)) SPEF=$(abspath $(VIEWS_SPEF_IN)) \
 	FUNC_SDC=$(CURDIR)/constraints/coniston_lfu_func.sdc SHIFT_SDC=$(CURDIR)/constraints/coniston_lfu_shift.sdc \
@@ -75,13 +76,31 @@ $(VIEWS)/coniston_lfu_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF_IN) $(VIEWS_SCRIPTS)/sdc.
 		|| { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
 	@$(VIEWS_FIGURES) $(VIEWS_WORK)/sdc_$*.log
 
-# Liberty model from that SDC
-$(VIEWS)/coniston_lfu_%.lib: $(VIEWS)/coniston_lfu_%.sdc $(VIEWS_SCRIPTS)/liberty.tcl
+# Nominal Liberty model from that SDC, with the flat port slacks of the same session
+$(VIEWS_WORK)/coniston_lfu_%.nominal.lib $(VIEWS_WORK)/coniston_lfu_%.flat.slack: $(VIEWS)/coniston_lfu_%.sdc \
+		$(VIEWS_SCRIPTS)/liberty.tcl
 	env $(VIEWS_ENV) VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
-		VIEWS_SDC=$(abspath $<) VIEWS_LIB_OUT=$(abspath $@) \
+		VIEWS_SDC=$(abspath $<) VIEWS_NOMINAL_OUT=$(abspath $(VIEWS_WORK))/coniston_lfu_$*.nominal.lib \
+		VIEWS_FLAT_SLACK=$(abspath $(VIEWS_WORK))/coniston_lfu_$*.flat.slack \
 		$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
 	@$(VIEWS_FIGURES) $(VIEWS_WORK)/liberty_$*.log
+
+.SECONDARY: $(foreach set,$(VIEWS_SETS),$(VIEWS_WORK)/coniston_lfu_$(set).nominal.lib $(VIEWS_WORK)/coniston_lfu_$(set).flat.slack)
+
+# Late and early models, calibrated to the flat slacks with the SDC's derates. Every
+# port must land within half the tolerance of views-compare.
+VIEWS_CALIBRATE_TOLERANCE ?= 0.5
+
+$(VIEWS)/coniston_lfu_%_max.lib $(VIEWS)/coniston_lfu_%_min.lib: $(VIEWS_WORK)/coniston_lfu_%.nominal.lib \
+		$(VIEWS_WORK)/coniston_lfu_%.flat.slack $(VIEWS)/coniston_lfu_%.sdc $(VIEWS_SCRIPTS)/calibrate.tcl
+	env VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
+		VIEWS_NOMINAL=$(abspath $<) VIEWS_FLAT_SLACK=$(abspath $(word 2,$^)) VIEWS_SDC=$(abspath $(word 3,$^)) \
+		VIEWS_LIB_MAX=$(abspath $(VIEWS))/coniston_lfu_$*_max.lib VIEWS_LIB_MIN=$(abspath $(VIEWS))/coniston_lfu_$*_min.lib \
+		VIEWS_CALIBRATE_WORK=$(abspath $(VIEWS_WORK))/calibrate_$* VIEWS_CALIBRATE_TOLERANCE=$(VIEWS_CALIBRATE_TOLERANCE) \
+		$(VIEWS_STA) $(VIEWS_SCRIPTS)/calibrate.tcl > $(VIEWS_WORK)/calibrate_$*.log 2>&1 \
+		|| { grep -E "^MISS|^FAIL|^Error" $(VIEWS_WORK)/calibrate_$*.log | head -30; exit 1; }
+	@$(VIEWS_FIGURES) $(VIEWS_WORK)/calibrate_$*.log
 
 # RTL ports: the top as a black box, with the SRAM and clock-gate cells it
 # instantiates read from their Liberty
@@ -127,7 +146,8 @@ views-check-netlist:
 $(addprefix views-check-,$(VIEWS_SETS)): views-check-%:
 	env $(VIEWS_CHECK_ENV) VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
 		VIEWS_NETLIST=$(abspath $(VIEWS_NETLIST)) VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) \
-		VIEWS_SDC=$(abspath $(VIEWS_SDC_DIR))/coniston_lfu_$*.sdc VIEWS_LIB=$(abspath $(VIEWS_LIB_DIR))/coniston_lfu_$*.lib \
+		VIEWS_SDC=$(abspath $(VIEWS_SDC_DIR))/coniston_lfu_$*.sdc \
+		VIEWS_LIB_MAX=$(abspath $(VIEWS_LIB_DIR))/coniston_lfu_$*_max.lib VIEWS_LIB_MIN=$(abspath $(VIEWS_LIB_DIR))/coniston_lfu_$*_min.lib \
 		VIEWS_SLACK=$(abspath $(VIEWS_WORK))/coniston_lfu_$*.slack \
 		$(VIEWS_STA) $(VIEWS_SCRIPTS)/check_timing.tcl 2>&1 | tee $(VIEWS_WORK)/check_$*.log | $(VIEWS_FIGURES)
 

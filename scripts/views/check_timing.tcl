@@ -99,108 +99,111 @@ if {$different || $compared == 0} {
   set failed 1
 }
 
-# Liberty model
-set model [check_file [check_env VIEWS_LIB]]
-if {[complaints "liberty $model" {read_liberty $model}]} {
-  set failed 1
-}
-set library [sta::find_liberty coniston_lfu_$view]
-if {$library eq "NULL" || $library eq ""} {
-  check_fail "$model has no library coniston_lfu_$view"
-}
-set cell [$library find_liberty_cell coniston_lfu]
-if {$cell eq "NULL" || $cell eq ""} {
-  check_fail "$model has no cell coniston_lfu"
-}
-set pins {}
-set supplies {}
-set iterator [$cell liberty_port_iterator]
-while {[$iterator has_next]} {
-  set port [$iterator next]
-  set members [list $port]
-  if {[$port is_bus]} {
-    set members {}
-    set bits [$port member_iterator]
-    while {[$bits has_next]} {
-      lappend members [$bits next]
-    }
-    $bits finish
+# Liberty models, the late and the early one of the pair
+foreach side {max min} {
+  set model [check_file [check_env VIEWS_LIB_[string toupper $side]]]
+  set name ${view}_$side
+  if {[complaints "liberty $model" {read_liberty -$side $model}]} {
+    set failed 1
   }
-  foreach member $members {
-    if {[$member is_pwr_gnd]} {
-      lappend supplies [get_name $member]
-    } else {
-      dict set pins [get_name $member] [sta::liberty_port_direction $member]
+  set library [sta::find_liberty coniston_lfu_$name]
+  if {$library eq "NULL" || $library eq ""} {
+    check_fail "$model has no library coniston_lfu_$name"
+  }
+  set cell [$library find_liberty_cell coniston_lfu]
+  if {$cell eq "NULL" || $cell eq ""} {
+    check_fail "$model has no cell coniston_lfu"
+  }
+  set pins {}
+  set supplies {}
+  set iterator [$cell liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    set members [list $port]
+    if {[$port is_bus]} {
+      set members {}
+      set bits [$port member_iterator]
+      while {[$bits has_next]} {
+        lappend members [$bits next]
+      }
+      $bits finish
+    }
+    foreach member $members {
+      if {[$member is_pwr_gnd]} {
+        lappend supplies [get_name $member]
+      } else {
+        dict set pins [get_name $member] [sta::liberty_port_direction $member]
+      }
     }
   }
-}
-$iterator finish
-if {[llength $supplies]} {
-  puts "liberty_${view}_supply_pins: [lsort $supplies]"
-}
-if {[compare_ports liberty_$view $expected $pins]} {
-  set failed 1
-}
+  $iterator finish
+  if {[llength $supplies]} {
+    puts "liberty_${name}_supply_pins: [lsort $supplies]"
+  }
+  if {[compare_ports liberty_$name $expected $pins]} {
+    set failed 1
+  }
 
-# Arcs per clock pin and the clock pins' insertion, from the text of the model
-set stream [open $model]
-set text [read $stream]
-close $stream
-set arcs {}
-set insertion {}
-set pin ""
-set related ""
-set type ""
-set values {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    continue
-  }
-  if {[regexp {^\s*timing\(\)} $line]} {
-    set related ""
-    set type ""
-    set values {}
-    continue
-  }
-  regexp {related_pin\s*:\s*"([^"]+)"} $line -> related
-  regexp {timing_type\s*:\s*(\S+)\s*;} $line -> type
-  if {[regexp {values\("([^"]+)"\)} $line -> value]} {
-    lappend values [string trim $value]
-  }
-  if {[regexp {^\s*\}\s*$} $line] && $type ne ""} {
-    if {[string match *clock_tree_path $type]} {
-      if {[llength $values] == 2} {
-        dict set insertion $pin $type $values
+  # Arcs per clock pin and the clock pins' insertion, from the text of the model
+  set stream [open $model]
+  set text [read $stream]
+  close $stream
+  set arcs {}
+  set insertion {}
+  set pin ""
+  set related ""
+  set type ""
+  set values {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+      set values {}
+      continue
+    }
+    regexp {related_pin\s*:\s*"([^"]+)"} $line -> related
+    regexp {timing_type\s*:\s*(\S+)\s*;} $line -> type
+    if {[regexp {values\("([^"]+)"\)} $line -> value]} {
+      lappend values [string trim $value]
+    }
+    if {[regexp {^\s*\}\s*$} $line] && $type ne ""} {
+      if {[string match *clock_tree_path $type]} {
+        if {[llength $values] == 2} {
+          dict set insertion $pin $type $values
+          set type ""
+        }
+      } elseif {$related ne ""} {
+        dict incr arcs "$related $type"
         set type ""
       }
-    } elseif {$related ne ""} {
-      dict incr arcs "$related $type"
-      set type ""
     }
   }
-}
-foreach clock_pin {core_clk hclk ft_clk} {
-  foreach type {setup_rising hold_rising rising_edge} {
-    set count [expr {[dict exists $arcs "$clock_pin $type"] ? [dict get $arcs "$clock_pin $type"] : 0}]
-    puts "liberty_${view}_${clock_pin}_$type: $count"
-    if {$count == 0} {
-      puts "MISS: liberty_$view has no $type arc on $clock_pin"
+  foreach clock_pin {core_clk hclk ft_clk} {
+    foreach type {setup_rising hold_rising rising_edge} {
+      set count [expr {[dict exists $arcs "$clock_pin $type"] ? [dict get $arcs "$clock_pin $type"] : 0}]
+      puts "liberty_${name}_${clock_pin}_$type: $count"
+      if {$count == 0} {
+        puts "MISS: liberty_$name has no $type arc on $clock_pin"
+        set failed 1
+      }
+    }
+    if {![dict exists $insertion $clock_pin]} {
+      puts "MISS: liberty_$name gives $clock_pin no insertion delay"
       set failed 1
+      continue
     }
+    set min_rise [lindex [dict get $insertion $clock_pin min_clock_tree_path] 0]
+    set max_rise [lindex [dict get $insertion $clock_pin max_clock_tree_path] 0]
+    puts "liberty_${name}_${clock_pin}_insertion_ps: [format %.1f $min_rise] min, [format %.1f $max_rise] max (rise)"
   }
-  if {![dict exists $insertion $clock_pin]} {
-    puts "MISS: liberty_$view gives $clock_pin no insertion delay"
-    set failed 1
-    continue
-  }
-  set min_rise [lindex [dict get $insertion $clock_pin min_clock_tree_path] 0]
-  set max_rise [lindex [dict get $insertion $clock_pin max_clock_tree_path] 0]
-  puts "liberty_${view}_${clock_pin}_insertion_ps: [format %.1f $min_rise] min, [format %.1f $max_rise] max (rise)"
-}
-dict for {key count} $arcs {
-  lassign $key related type
-  if {$related ni {core_clk hclk ft_clk}} {
-    puts "liberty_${view}_${related}_$type: $count"
+  dict for {key count} $arcs {
+    lassign $key related type
+    if {$related ni {core_clk hclk ft_clk}} {
+      puts "liberty_${name}_${related}_$type: $count"
+    }
   }
 }
 

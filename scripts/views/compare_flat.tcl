@@ -1,4 +1,4 @@
-# Port slacks of the Liberty model against flat timing of the routed block, one mode and corner
+# Port slacks of the Liberty model pair against flat timing of the routed block, one mode and corner
 
 source [file join [file dirname [info script]] .. check_session.tcl]
 
@@ -33,10 +33,10 @@ proc complaints {label script} {
   return $found
 }
 
-# Constraints as the model was written
-# liberty.tcl writes the model without set_driving_cell, so its checks are scalar and
-# its output tables depend on the load only. Both sides drop the driving cells and
-# see ideal edges at every input and clock pin. The model side also drops
+# Constraints as the models were written
+# liberty.tcl writes the models without set_driving_cell, so their checks are scalar
+# and their output tables depend on the load only. Both sides drop the driving cells
+# and see ideal edges at every input and clock pin. The model side also drops
 # current_design and the derates on library cells that are inside the block.
 set constraints [check_file [check_env VIEWS_SDC]]
 set stream [open $constraints]
@@ -77,11 +77,15 @@ if {$side eq "flat"} {
   read_spef $spef
 }
 
-# Model: the cell in a wrapper with one port per model pin
+# Model: the late and early pair, the cell in a wrapper with one port per model pin
 if {$side eq "model"} {
-  set model [check_file [check_env VIEWS_LIB]]
-  if {[complaints "liberty $model" {read_liberty $model}]} {
+  set model [check_file [check_env VIEWS_LIB_MAX]]
+  set early_model [check_file [check_env VIEWS_LIB_MIN]]
+  if {[complaints "liberty $model" {read_liberty -max $model}]} {
     check_fail "the model $model cannot be read cleanly"
+  }
+  if {[complaints "liberty $early_model" {read_liberty -min $early_model}]} {
+    check_fail "the model $early_model cannot be read cleanly"
   }
   set cell [sta::find_liberty_cell coniston_lfu]
   if {$cell eq "NULL" || $cell eq ""} {
@@ -128,6 +132,12 @@ if {$side eq "model"} {
   }
   if {[complaints "sdc $constraints" {read_sdc $compare_sdc}]} {
     check_fail "the constraints $constraints cannot be read on the model"
+  }
+
+  # The models carry the block's own OCV, so the top keeps its derates off the instance.
+  foreach type {-cell_delay -cell_check} {
+    set_timing_derate $type -early 1.0 [get_cells block]
+    set_timing_derate $type -late 1.0 [get_cells block]
   }
 }
 
@@ -183,17 +193,12 @@ proc slack_text {port type} {
   return $slack
 }
 
-# Port slacks, with the derates of the SDC and without
+# Port slacks with the derates of the SDC
 set ports {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   dict set ports $name [list [get_property $port direction] [port_class $port] \
     [slack_text $port max] [slack_text $port min]]
-}
-unset_timing_derate
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  dict lappend ports $name [slack_text $port max] [slack_text $port min]
 }
 set slacks [file join $work coniston_lfu_${view}_$side.slack]
 set stream [open $slacks.part w]
@@ -221,11 +226,11 @@ set number 0
 foreach line [split [string trimright [read $stream] "\n"] "\n"] {
   incr number
   set value {(-?[0-9.]+(?:e[-+]?[0-9]+)?|INF)}
-  if {![regexp "^(\\S+) (input|output|inout) (data|clock|constant|unused) $value $value $value $value\$" \
-          $line -> name direction class setup hold nominal_setup nominal_hold]} {
+  if {![regexp "^(\\S+) (input|output|inout) (data|clock|constant|unused) $value $value\$" \
+          $line -> name direction class setup hold]} {
     check_fail "cannot parse line $number of $flat_file: $line"
   }
-  dict set flat $name [list $direction $class $setup $hold $nominal_setup $nominal_hold]
+  dict set flat $name [list $direction $class $setup $hold]
 }
 close $stream
 if {[dict size $flat] == 0} {
@@ -245,7 +250,7 @@ dict for {name values} $flat {
     miss "$name is a port of the block but not of the model"
   }
 }
-foreach group {all input output inout nominal_input nominal_output nominal_inout} {
+foreach group {all input output inout} {
   foreach check {setup hold} {
     set largest($group,$check) {0.0 -}
   }
@@ -259,8 +264,8 @@ dict for {name values} $ports {
     miss "$name is a port of the model but not of the block"
     continue
   }
-  lassign $values direction class setup hold nominal_setup nominal_hold
-  lassign [dict get $flat $name] flat_direction flat_class flat_setup flat_hold flat_nominal_setup flat_nominal_hold
+  lassign $values direction class setup hold
+  lassign [dict get $flat $name] flat_direction flat_class flat_setup flat_hold
   if {$direction ne $flat_direction} {
     miss "$name is an $direction of the model and an $flat_direction of the block"
     continue
@@ -274,11 +279,10 @@ dict for {name values} $ports {
     continue
   }
   if {$flat_class eq "unused"} {
-    lassign {INF INF INF INF} flat_setup flat_hold flat_nominal_setup flat_nominal_hold
+    lassign {INF INF} flat_setup flat_hold
   }
   set constrained 0
-  foreach check {setup hold} model_slack [list $setup $hold] flat_slack [list $flat_setup $flat_hold] \
-      model_nominal [list $nominal_setup $nominal_hold] flat_nominal [list $flat_nominal_setup $flat_nominal_hold] {
+  foreach check {setup hold} model_slack [list $setup $hold] flat_slack [list $flat_setup $flat_hold] {
     if {($model_slack eq "INF") != ($flat_slack eq "INF")} {
       miss "$name $check is [expr {$flat_slack eq "INF" ? "unconstrained" : "constrained"}] in the block and [expr {$model_slack eq "INF" ? "unconstrained" : "constrained"}] in the model"
       continue
@@ -291,12 +295,6 @@ dict for {name values} $ports {
     foreach group [list all $direction] {
       if {abs($difference) > abs([lindex $largest($group,$check) 0])} {
         set largest($group,$check) [list $difference $name]
-      }
-    }
-    if {$model_nominal ne "INF" && $flat_nominal ne "INF"} {
-      set nominal_difference [expr {$model_nominal - $flat_nominal}]
-      if {abs($nominal_difference) > abs([lindex $largest(nominal_$direction,$check) 0])} {
-        set largest(nominal_$direction,$check) [list $nominal_difference $name]
       }
     }
     if {abs($difference) > $tolerance} {
@@ -322,12 +320,11 @@ puts "views_compare_${view}_skipped: clock pins [lsort $skipped(clock)], held co
   bounded only from an unclocked pin [lsort $skipped(path_delay)]"
 puts "views_compare_${view}_unconstrained: [llength $unconstrained] ports in both (first [join [lrange [lsort -dictionary $unconstrained] 0 3] {, }])"
 foreach group {input output} {
-  puts "views_compare_${view}_${group}s: $count($group) compared, [largest_text $group setup], [largest_text $group hold];\
-    without derates [largest_text nominal_$group setup], [largest_text nominal_$group hold]"
+  puts "views_compare_${view}_${group}s: $count($group) compared, [largest_text $group setup], [largest_text $group hold]"
 }
 set verdict [expr {$misses || $compared == 0 ? "FAIL, $misses misses" : "PASS"}]
 puts "views_compare_$view: $compared ports compared, [largest_text all setup], [largest_text all hold],\
   tolerance [format %.2f $tolerance] ps: $verdict"
 if {$misses || $compared == 0} {
-  check_fail "the $view model does not match flat timing of the block"
+  check_fail "the $view models do not match flat timing of the block"
 }

@@ -1,11 +1,12 @@
-# Timing model of the block for one mode at one corner
+# Nominal timing model of one mode and corner, with the flat port slacks it is calibrated to
 
 source [file join [file dirname [info script]] .. check_session.tcl]
 
 set mode [check_env VIEWS_MODE]
 set corner [check_env VIEWS_CORNER]
 set constraints [check_file [check_env VIEWS_SDC]]
-set output [check_env VIEWS_LIB_OUT]
+set output [check_env VIEWS_NOMINAL_OUT]
+set flat_slacks [check_env VIEWS_FLAT_SLACK]
 set work [check_env VIEWS_WORK]
 file mkdir $work
 
@@ -22,7 +23,7 @@ foreach line [split $text "\n"] {
     lappend kept $line
   }
 }
-set model_sdc [file join $work [file rootname [file tail $output]].sdc]
+set model_sdc [file join $work coniston_lfu_${mode}_$corner.model.sdc]
 set stream [open $model_sdc w]
 puts $stream [join $kept "\n"]
 close $stream
@@ -32,6 +33,54 @@ close $stream
 # the platform's rules. ASAP7 has one rule set, so SS and FF share it.
 set ::env([string toupper $mode]_SDC) $model_sdc
 check_load_timing [string toupper $corner] $mode
+
+# Flat port slacks for the calibration
+# Taken before the writer runs, in the same session, so from the same design,
+# parasitics, constraints and derates. Clock and constant ports are marked, and so
+# is an input with nothing behind it, which OpenSTA times from its input delay alone.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set stream [open $flat_slacks.part w]
+set count 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {$direction in {power ground}} {
+    continue
+  }
+  set pin [sta::get_port_pin $port]
+  set class data
+  if {$name in $clock_ports} {
+    set class clock
+  } elseif {[sta::pin_case_logic_value $pin] in {0 1}} {
+    set class constant
+  } elseif {$direction eq "input"} {
+    set connected 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      if {[$iterator next] ne $pin} {
+        incr connected
+      }
+    }
+    $iterator finish
+    if {$connected == 0} {
+      set class unused
+    }
+  }
+  set slacks {}
+  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    lappend slacks [get_property $port $property]
+  }
+  puts $stream "$name $direction $class $slacks"
+  incr count
+}
+close $stream
+file rename -force $flat_slacks.part $flat_slacks
+puts "liberty_${mode}_${corner}_flat_ports: $count"
 
 # Model
 set library coniston_lfu_${mode}_$corner
@@ -65,10 +114,9 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
   }
 }
 
+# The calibration step prepends the header of each model of the pair.
 set stream [open $output.part w]
-puts $stream "/* coniston_lfu, $mode mode, [string toupper $corner] corner, from the routed block with extracted parasitics and OCV derates."
-puts $stream "   $note */"
 puts -nonewline $stream $text
 close $stream
 file rename -force $output.part $output
-puts "liberty_${mode}_$corner: [file tail $output]"
+puts "liberty_${mode}_${corner}_nominal: [file tail $output]"

@@ -1,5 +1,5 @@
-# Moves the clock-to-output delays of egr0_valid in a copy of one Liberty model 30 ps later
-# tclsh tests/cases/views_compare_arc_shift.tcl <model .lib> <edited copy>
+# Moves the clock-to-output delays of egr0_valid 30 ps later in a copy of one late (max) Liberty model
+# tclsh tests/cases/views_compare_arc_shift.tcl <max model .lib> <edited copy>
 
 lassign $argv source target
 set stream [open $source]
