@@ -8,10 +8,12 @@ M8 and M9 are free over the whole block for the switch's power grid. The
 crossbar is to the north, the four egress ports to the south, and the
 neighbouring cluster's bus crosses from west to east.
 
-Unless a figure says otherwise, it comes from run ``release-1.0``: the flow
-from a clean checkout of commit 3bce5d1, with the ECO stage of commit ccbd633
-(four threshold-voltage swaps listed in ``flow/eco_changes.txt``), then
-``signoff run``, ``make checks`` and ``make views`` on that final database. Figures
+Unless a figure says otherwise, it comes from run ``release-1.0``: ``make
+signoff`` from a clean checkout of commit 0178788 in one go, which is the flow,
+the ECO stage (four threshold-voltage swaps listed in ``flow/eco_changes.txt``),
+``signoff run``, ``make checks`` and ``make views``. The Liberty pairs and the
+figures of ``make views-compare`` come from the same database at commit 959fa07
+and later. Figures
 marked *measured for this note* were read from the same routed database with
 OpenROAD and OpenSTA, using the parasitics that the flow extracted from it at
 the end of the ECO stage.
@@ -597,7 +599,7 @@ RTL.
 
 OpenSTA writes a block model from nominal delays, since its model writer
 ignores ``set_timing_derate``, and gives each output one clock-to-output table
-taken from the late path. Timed against the routed block, such models were
+taken from the late path. Timed against the routed block of run ``route-2``, such models were
 optimistic by up to 42 ps in setup and 32 ps in hold at SS. We therefore start
 from the nominal model and move its arcs port by port until the model, timed
 in a wrapper with the same SDC, gives the same setup and hold slack, rise and
@@ -657,10 +659,7 @@ Open items and what was not checked
 -----------------------------------
 
 * ``release-1.0`` gives SIGNOFF PASS, and every own check passes, the
-  clock-tree pin transitions included (worst 56.7 ps at SS against 60). The
-  clean-checkout run of commit 3bce5d1 alone missed setup at SS in func by
-  17.3 ps at one endpoint, which the ECO stage of ccbd633 mended by swapping
-  three cells to faster flavours (the record of run ``release-1.0``).
+  clock-tree pin transitions included (worst 56.7 ps at SS against 60).
 * DRC ran on 87 of the die's 435 windows, which the sign-off command draws at
   random. LVS traced the layout's connectivity, since the kit has no device
   extraction.

@@ -144,8 +144,9 @@ compares later runs against.
      - -
      - 8 after pass 1, 0 after pass 2, 7 min 37 s
      - -
-   * - `release-1.0, one go <release-1.0.rst>`_
-     - 3bce5d1, clean checkout, ``make signoff`` stopped in the own checks
+   * - `release-1.0, first attempt <release-1.0.rst>`_
+     - 3bce5d1, clean checkout, ``make signoff`` stopped in the own checks;
+       ccbd633 then passed on its database with three swaps in the ECO stage
      - GDS, whole sign-off run
      - 51,795
      - -17.3 (extracted, SS, func, 1 endpoint); SIGNOFF FAIL
@@ -155,7 +156,7 @@ compares later runs against.
      - 0 (router and deck)
      - 53.93%
    * - `release-1.0 <release-1.0.rst>`_
-     - 3bce5d1 flow, clean checkout; ccbd633 ECO, sign-off and views
+     - 0178788, clean checkout, ``make signoff`` in one go
      - GDS, whole sign-off run, own checks, views
      - 51,795
      - +14.6 (extracted, SS, func)

@@ -1,43 +1,32 @@
 release-1.0: the whole flow and sign-off from a clean checkout
 =============================================================
 
-Commit 3bce5d1 was cloned into an empty checkout with ``build/`` an empty link
-under ``/var/cache``, and ``make signoff SIGNOFF_JOBS=8`` ran in one go on 8
-threads, from synthesis to GDS, the ECO stage and ``signoff run``. It started
-at 19:03 UTC. The flow and the ECO stage took 2 h 19 min. The detailed router
-converged in five passes (14,956, 1,302, 642, 13 and 0 violations) in 87 min,
-with 25.5 GB at its peak.
+Commit 0178788 was cloned into an empty checkout with ``build/`` an empty link
+under ``/var/cache``, and ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+ran in one go on 8 threads: synthesis to GDS, the ECO stage, ``signoff run``,
+the project's own checks and ``make views``. It started at 23:54 UTC. The flow
+and the ECO stage took 2 h 20 min (GDS of the ECO stage at 02:13). The detailed
+router converged in five passes (14,956, 1,302, 642, 13 and 0 violations) in
+85 min, with 25.5 GB at its peak. ``signoff run`` then took 33 min::
 
-The sign-off command then gave SIGNOFF FAIL on one endpoint::
-
-   FAIL  slack        35 of 36 items passed, 263 s
-           fail setup/func/SS: -0.017271 ns (at least 0), u_cpl_arb.xbar_cpl_port[0]$_SDFFE_PN1P_/QN to u_cpl_arb.xbar_cpl_data[89]$_DFF_P_/D; 1 of 24381 endpoints miss, by 0.01727 ns in all
-   FAIL  record       18 of 19 items passed, 0 s
-           fail setup_slack_ns: -0.017271, recorded as 0.009962 (within 0.02)
-   SIGNOFF FAIL coniston_lfu (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
-
-Every other check passed, hold included (worst +1.5 ps, func SS). The path
-runs from the completion arbiter's port register through the header mux to
-bit 89 of the completion data register, and one gate on it, ``_78588_``
-(``OA222x2`` in RVT), drove 13 fF of wire in 225 ps. The run was stopped in
-the project's own checks, after the hold-buffer, TT hold, SLVT and
-utilisation checks had passed, so that the ECO stage could take the fix.
-
-Commit ccbd633 adds three swaps to the ECO list (``flow/eco_changes.txt``):
-``_78588_`` to SLVT, and ``_78589_`` and ``_48058_`` to LVT. On the failing
-run's own parasitics they took the path from -17.3 to +94.4 ps and the worst
-setup slack at SS in func to +14.6 ps. ``make signoff SIGNOFF_JOBS=8
-SIGNOFF_FLAGS=--record`` then ran in the same checkout and build at ccbd633.
-Every flow stage up to the final report was up to date by the content of its
-inputs, so only the ECO stage ran again, followed by the whole ``signoff
-run``, the own checks and ``make views``. It started at 22:04 UTC and took
-67 min (4,006 s). The figures below are from that second part, the release::
-
-   PASS  slack        36 of 36 items passed, 295 s
+   PASS  slack        36 of 36 items passed, 351 s
+   PASS  mutants      2 of 2 items passed, 1990 s
    SIGNOFF PASS coniston_lfu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``record`` is not applicable because this run wrote ``runs/signoff.csv``
-afresh.
+``record`` is not applicable because the run wrote ``runs/signoff.csv`` afresh.
+It wrote the same figures as before, so the file is unchanged. The own checks
+took 17 min and ``make views`` 6 min, and ``make signoff`` ended with exit
+status 0 after 11,804 s (3 h 17 min) at 03:10 UTC.
+
+An earlier clean-checkout run, of commit 3bce5d1, missed setup at SS in func by
+17.3 ps at one of 24,381 endpoints (``u_cpl_arb.xbar_cpl_port[0]`` to
+``u_cpl_arb.xbar_cpl_data[89]``, where ``_78588_``, an ``OA222x2`` in RVT,
+drove 13 fF of wire in 225 ps). Commit ccbd633 added three swaps to the ECO list
+(``flow/eco_changes.txt``): ``_78588_`` to SLVT, and ``_78589_`` and ``_48058_``
+to LVT, which took that path to +94.4 ps. The flow is repeatable at a fixed
+thread count: this run's router passes, cell counts and every figure of
+``signoff run`` equal those of the 3bce5d1 run with the ECO stage of ccbd633
+redone on its database.
 
 Sign-off
 --------
@@ -93,8 +82,7 @@ and macro input with ``scan_en`` at 0; 12 of 12 bench runs pass, coverage
 Own checks
 ----------
 
-``make checks`` at ccbd633 on the release database: ``checks: 8 passed,
-failed: none``.
+``make checks`` in the same run: ``checks: 8 passed, failed: none``.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +138,7 @@ figures of the clock tree include the SRAM clock pins on the typical view.
 Views
 -----
 
-``make views`` wrote every view into ``build/views`` and read it back in 444 s
+``make views`` wrote every view into ``build/views`` and read it back in 385 s
 (``views-check: lef netlist func_ss func_ff shift_ss shift_ff read back
 cleanly``). The LEF abstract, both netlists and every Liberty model have the
 RTL's 2,572 ports. The LEF's obstructions are on M1 to M7 only, and its supply
@@ -186,6 +174,74 @@ models (rise, shortest and longest, ps):
 
 The FF models rest on the SRAM's typical view for every arc through an SRAM,
 as their headers say.
+
+Release bars
+------------
+
+``signoff run --release -j 8`` then ran with the checkout at ff7480b (the
+snapshot read-back check in the bench, the empty pending list) on this run's
+database, with its own output folder. It took 28 min::
+
+   PASS  bench        17 of 17 items passed, 749 s
+   PASS  gatesim      24 of 24 items passed, 1323 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS coniston_lfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars nothing may be open. ``record`` passed, so every recorded figure of ``runs/signoff.csv`` was
+met again.
+
+Liberty pairs after the release
+-------------------------------
+
+``make views-compare`` (commit fc13ee3) times each Liberty model in a wrapper
+against flat timing of the routed block. On the views of ``route-2`` with its
+ECO it found the single models optimistic by up to 42.4 ps in setup and
+32.2 ps in hold at SS, because OpenSTA's model writer ignores the SDC's
+derates and gives each output one late table. Commit 959fa07 writes each set
+as a calibrated max and min pair instead. With the checkout at ff7480b, the
+pairs were written from this run's database into ``views-head`` (``make views
+VIEWS_ODB=.../eco/6_final.odb``), read back (``views-check: lef netlist func_ss
+func_ff shift_ss shift_ff read back cleanly``, 462 s) and compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Largest move, setup
+     - Largest move, hold
+     - Ports compared
+     - Largest remaining difference
+     - Verdict
+   * - func SS
+     - +41.9 ps (``core_rst_n`` fall)
+     - +85.1 ps (``xbar_cpl_port[0]`` rise)
+     - 2,443
+     - under 0.005 ps
+     - PASS
+   * - func FF
+     - +21.0 ps (``ahb_haddr[3]`` fall)
+     - +44.8 ps (``xbar_cpl_port[0]`` rise)
+     - 2,443
+     - under 0.005 ps
+     - PASS
+   * - shift SS
+     - +38.9 ps (``ahb_haddr[3]`` fall)
+     - +85.1 ps (``xbar_cpl_port[0]`` rise)
+     - 382
+     - under 0.005 ps
+     - PASS
+   * - shift FF
+     - +21.0 ps (``ahb_haddr[3]`` fall)
+     - +44.8 ps (``xbar_cpl_port[0]`` rise)
+     - 382
+     - under 0.005 ps
+     - PASS
+
+The hold move of an output includes the step from the late table to the early
+one. Each calibration closed in its second pass. Clock pins, ``scan_en`` and
+``link{p}_up`` are not compared, and 121 ports in func and 2,182 in shift are
+unconstrained on both sides. The release's own views in ``build/views`` are
+the single models of commit 0178788.
 
 Clock tree
 ----------
@@ -227,8 +283,8 @@ below the route-2 figure.
 What did not run or is not judged
 ---------------------------------
 
-* The one-go run at 3bce5d1 did not reach its clock-tree, clock-slew, four-state
-  and scan checks, nor ``make views``; they ran at ccbd633 on the same flow
-  database with the three swaps.
 * The DRC deck ran on 87 of 435 windows, as the command samples them.
-* ``signoff run --release`` was not run.
+* The bench of this run has no check of the snapshot read in the cycle after
+  the load; commit dd2a701 adds it to the ``freeze_edge`` run. ``make bench``
+  at that commit passed (coverage 99.74% and 99.72%, mutants 30 of 30 and 19
+  of 20), and the ``--release`` run below ran it at gate level too.

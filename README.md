@@ -13,7 +13,7 @@ flat ASAP7 block at 1.0 GHz with eight fakeram_256x128 macros, three clocks
 
 ![Floorplan of the routed block: cells coloured by unit (ports 0 and 2 cyan, 1 and 3 magenta, pass-through columns green, AHB slave and completion arbiter blue, hold buffers red), each macro pair in its port colour, the first three clock-tree levels yellow](doc/img/floorplan.png)
 
-The routed block of run `release-1.0` (flow at 3bce5d1), drawn by `make
+The routed block of run `release-1.0` (commit 0178788), drawn by `make
 layout-image`: cells coloured by unit (ports 0 and 2 cyan, 1 and 3 magenta,
 pass-through columns green, AHB slave and completion arbiter blue, hold buffers
 red), each macro pair in its port's colour, the first three clock-tree levels
@@ -22,22 +22,21 @@ yellow.
 ## Status
 
 **SIGNOFF PASS, with every own check passing and every view written and read
-back**, on run `release-1.0`. That run is the flow from a clean checkout of
-commit 3bce5d1 in one go with the ECO stage of commit ccbd633: the one-go run
-alone missed setup at SS in func by 17.3 ps at one endpoint, and ccbd633 adds
-three faster-flavour swaps on that path to the ECO list. `make signoff` at
-ccbd633 then redid only the ECO stage on the same build (every earlier stage
-was up to date by the content of its inputs), the whole `signoff run`, the own
-checks and `make views` (run record `release-1.0`). `signoff/pending` holds one
-row of the project's own, `clean_checkout_signoff`, for the open item below; no
-check of the command or of the project fails.
-RTL freeze is declared at commit a6f7884 (the plan, section RTL freeze).
+back**, on run `release-1.0`: `make signoff` from a clean checkout of commit
+0178788 in one go, on 8 threads, in 3 h 17 min (run record `release-1.0`).
+`signoff/pending` is empty. RTL freeze is declared at commit a6f7884 (the plan,
+section RTL freeze).
+
+Later commits change no input of the flow. They add a bench check of the
+snapshot read in the cycle after the load, bring the Murphi pipeline model up
+to the late consumed counts, and write the Liberty views as calibrated max and
+min pairs, checked against flat timing by `make views-compare`. On the
+release database with the checkout at ff7480b, `make views` and `make
+views-compare` pass, and `signoff run --release` gives SIGNOFF PASS (29
+passed, the record check included).
 
 Open:
 
-- The release was not one `make signoff` from a clean checkout that passed in
-  one go; its flow ran in one go at 3bce5d1 and its ECO and sign-off at
-  ccbd633, on the same build.
 - DRC ran on 87 of the die's 435 windows, as the command samples them.
 - Routed ECOs that insert or resize cells route in minutes on a copy of the
   database (run `eco-2`), but no such ECO has gone through `signoff run`, and
@@ -48,13 +47,15 @@ Open:
   unit's issued counts, its registered held cost and the snapshot banks other
   than consumed counts and sequence number (*Protocol models of the port
   controller*, What the models leave out).
-- No analysis has been made with the block placed in the switch
-  (*Coniston-LFU integration*, Open items and what was not checked).
+- The Liberty pairs are calibrated at the SDC's output loads with ideal input
+  edges, and no view has been used at a top level; no analysis has been made
+  with the block placed in the switch (*Coniston-LFU integration*, Open items
+  and what was not checked).
 
-Every figure below comes from run `release-1.0` (flow at 3bce5d1, ECO stage,
-sign-off, own checks and views at ccbd633, on 8 threads; its record is in
-`runs/`). Figures at FF rest partly on the SRAM's typical view,
-the only one the platform has, so they are estimates where an SRAM path is involved.
+Every figure below comes from run `release-1.0` (commit 0178788: flow, ECO
+stage, sign-off, own checks and views on 8 threads; its record is in `runs/`).
+Figures at FF rest partly on the SRAM's typical view, the only one the
+platform has, so they are estimates where an SRAM path is involved.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -87,13 +88,15 @@ the only one the platform has, so they are estimates where an SRAM path is invol
 | Scan shift, 16 chains | no bit wrong | 862 cycles, 0 errors |
 | Four-state reset simulation | no unknown control output | 928 checks, none unknown |
 | Views read back against the RTL ports | every view | LEF, netlists, 4 Liberty models: 2,572 ports as the RTL; 4 SDCs: no message, port slacks within 0.005 ps |
+| Liberty pairs against flat derated timing, every port | within 1 ps | under 0.005 ps in all four sets (written at ff7480b from the release database) |
 
 ## Release 1.0
 
 Release 1.0 is the layout of run `release-1.0` and the repository at the
 commit that records it. `make signoff` rebuilds it from a clean checkout and
 writes the hand-off views into `build/views` (`make views` alone on a built
-block):
+block). The Liberty views are the calibrated pairs of commit 959fa07, written
+from the release database:
 
 | View | File | Built by |
 |---|---|---|
@@ -102,11 +105,15 @@ block):
 | Netlist without and with supply pins | `coniston_lfu.v`, `coniston_lfu_pwr.v` | `scripts/views/physical.tcl` |
 | SPEF of the final extraction | `coniston_lfu.spef` | the flow's final report |
 | Standalone SDC per mode and corner, every budget a number | `coniston_lfu_{func,shift}_{ss,ff}.sdc` | `scripts/views/sdc.tcl` |
-| Liberty per mode at SS and FF, a session each, SRAM arcs marked as estimates | `coniston_lfu_{func,shift}_{ss,ff}.lib` | `scripts/views/liberty.tcl` |
+| Liberty per mode at SS and FF, a late and an early model calibrated to flat derated timing, a session each, SRAM arcs marked as estimates | `coniston_lfu_{func,shift}_{ss,ff}_{max,min}.lib` | `scripts/views/liberty.tcl`, `scripts/views/calibrate.tcl` |
 
 `make views` reads every view back (LEF and netlists into OpenROAD, each
 Liberty and SDC into OpenSTA against the netlist) and fails if one cannot be
-read or its pins differ from the RTL's ports. `make hold-buffers` prints the
+read or its pins differ from the RTL's ports. `make views-compare` times each
+Liberty pair in a wrapper against flat timing of the routed block and fails if
+any port's setup or hold slack differs by more than 1 ps; *Coniston-LFU
+integration*, Hand-off views, says how the switch reads the pairs and treats
+its derates. `make hold-buffers` prints the
 hold-buffer share per corner on the final database. *Coniston-LFU
 integration* tells the switch how to place, power, clock and time the block. What stays
 open is listed under Status.
@@ -131,9 +138,9 @@ flow runs), against 18.5 to 25 minutes while the bench ran after the flow.
 `make signoff` builds everything from a clean checkout to GDS, applies the ECO
 stage, runs the whole `signoff run`, the project's own checks
 (`scripts/README.rst`) and `make views`, and fails if any of them fails. From
-an empty build it takes about 3 h 20 min on 8 threads (2 h 19 min to the ECO
-stage, 40 min for `signoff run`, 25 min of own checks, a few minutes of views),
-with 25.5 GB at its peak in detailed routing. Its
+an empty build it took 3 h 17 min on 8 threads in run `release-1.0` (2 h 20 min
+to the ECO stage, 33 min for `signoff run`, 17 min of own checks and 6 min of
+views), with 25.5 GB at its peak in detailed routing. Its
 parts: `make flow-results` (the flow to GDS and the ECO stage, copied to
 `build/coniston_lfu`), `make signoff-run` (the command alone), `make checks`
 (the own checks alone, `ONLY=` picks some) and `make views`.
@@ -142,7 +149,7 @@ Other targets: `make place`, `make cts`, `make global-route`, `make route`,
 `make final` and `make eco` (the flow's stages, each redone only when its
 inputs' content changes), `make hold-buffers` (the hold-buffer share per corner
 on the final database), `make model` (the Murphi protocol models), `make formal`
-(the proof behind the one surviving control mutant), `make floorplan-check`,
+(the proof behind the one surviving control mutant), `make views-compare`, `make floorplan-check`,
 `make power-sources` (the IR-drop feed points) and `make layout-image`. The
 build goes to `build/`, which may be a link to a cache folder.
 
