@@ -83,7 +83,10 @@ final: route
 FLOW_ECO := flow/eco.tcl
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/coniston_lfu/eco
 ECO_CHANGES := flow/eco_changes.txt
-ECO_ENV := ECO_CHANGES=$(CURDIR)/$(ECO_CHANGES)
+# ECO_CHANGES may be given on make's command line, relative or absolute. It is passed
+# to the ORFS make as an absolute path, because a command-line value reaches that make
+# through MAKEFLAGS and would otherwise override the environment with a relative path.
+ECO_ENV := ECO_CHANGES=$(abspath $(ECO_CHANGES))
 
 eco: final
 	@mkdir -p $(ECO_RESULTS)
@@ -95,7 +98,7 @@ eco: final
 		cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb && \
 		cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc && \
 		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-		$(ECO_ENV) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(FLOW_ECO) RUN_LOG_NAME_STEM=6_0_eco && \
+		$(ECO_ENV) $(ORFS) FLOW_VARIANT=eco $(ECO_ENV) run RUN_SCRIPT=$(CURDIR)/$(FLOW_ECO) RUN_LOG_NAME_STEM=6_0_eco && \
 		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
 		echo "$$sum" > $(FLOW_STAMPS)/eco; \
 	fi

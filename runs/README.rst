@@ -165,3 +165,13 @@ compares later runs against.
      - 0
      - 0 (router and deck)
      - 53.93%
+   * - `eco-3 <eco-3.rst>`_
+     - 92325d2 with two hold buffers added to the ECO list (not committed)
+     - routed ECO on the ``release-1.0`` database, whole sign-off run
+     - 51,795
+     - +14.6 (extracted, SS, func)
+     - 0
+     - +21.6 (func SS); SIGNOFF FAIL on 1 routing marker
+     - 0
+     - router 8 then 0; sign-off's routing check 1 (M3 corner spacing)
+     - 53.93%

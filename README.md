@@ -38,10 +38,13 @@ passed, the record check included).
 Open:
 
 - DRC ran on 87 of the die's 435 windows, as the command samples them.
-- Routed ECOs that insert or resize cells route in minutes on a copy of the
-  database (run `eco-2`), but no such ECO has gone through `signoff run`, and
-  the new wires do not see the double spacing of the clock nets while they
-  are routed.
+- A routed ECO that inserts cells is not yet clean at sign-off. Two hold
+  buffers on the release database routed in 165 s with 0 router violations
+  and took hold at SS from +1.5 to +21.6 ps, but `signoff run` found one M3
+  corner-spacing marker between a rerouted net and a held one (run `eco-3`,
+  SIGNOFF FAIL on routing only). While the ECO routes, the held nets are
+  special nets, and neither that spacing nor the clock nets' double spacing
+  is seen. The release's own ECO stage only swaps cells.
 - Mutant 93 survives in the command's count; a proof that it changes no output
   is in `make formal`, outside CI. The Murphi pipeline model leaves out the
   unit's issued counts, its registered held cost and the snapshot banks other
