@@ -165,6 +165,16 @@ compares later runs against.
      - 0
      - 0 (router and deck)
      - 53.93%
+   * - `views-compare <release-1.0.rst>`_ (section Liberty pairs after the release)
+     - fc13ee3 on the views of ``route-2`` with its ECO; 959fa07 on the release database
+     - Liberty models timed against flat timing, then calibrated pairs
+     - 51,795
+     - single models optimistic by up to 42.4 setup and 32.2 hold (SS); pairs within 0.005
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `eco-3 <eco-3.rst>`_
      - 92325d2 with two hold buffers added to the ECO list (not committed)
      - routed ECO on the ``release-1.0`` database, whole sign-off run

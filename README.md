@@ -24,7 +24,10 @@ yellow.
 **SIGNOFF PASS, with every own check passing and every view written and read
 back**, on run `release-1.0`: `make signoff` from a clean checkout of commit
 0178788 in one go, on 8 threads, in 3 h 17 min (run record `release-1.0`).
-`signoff/pending` is empty. RTL freeze is declared at commit a6f7884 (the plan,
+`signoff/pending` was empty for that run. It now holds one row of the
+project's own, `routed_eco_insert`, for the routed-ECO miss of run `eco-3`
+(see Open); no check of the command or of `make signoff` fails.
+RTL freeze is declared at commit a6f7884 (the plan,
 section RTL freeze).
 
 Later commits change no input of the flow. They add a bench check of the
