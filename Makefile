@@ -80,7 +80,7 @@ final: route
 
 # ECO on the routed block, in a flow variant of its own, from the change list
 # flow/eco_changes.txt (swaps, sizes and buffers; see runs/route-2.rst)
-FLOW_ECO := flow/eco.tcl
+FLOW_ECO_FILES := flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_repair.tcl
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/coniston_lfu/eco
 ECO_CHANGES := flow/eco_changes.txt
 # ECO_CHANGES may be given on make's command line, relative or absolute. It is passed
@@ -88,9 +88,27 @@ ECO_CHANGES := flow/eco_changes.txt
 # through MAKEFLAGS and would otherwise override the environment with a relative path.
 ECO_ENV := ECO_CHANGES=$(abspath $(ECO_CHANGES))
 
+# The ECO stage: the edits and the route of their nets, then a check of the
+# rerouted areas with a repair route of the markers' nets, at most twice, and
+# the final report and GDS. A list of swaps alone writes 6_1_fill.odb at once.
+# $(1) flow variant, $(2) its results folder, $(3) ECO_CHANGES=list
+define eco_steps
+	rm -f $(2)/6_eco_routed.odb $(2)/6_eco_repaired.nets $(2)/6_eco_markers.nets $(2)/6_1_fill.odb && \
+	$(3) $(ORFS) FLOW_VARIANT=$(1) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	for round in 1 2 3; do \
+		test -f $(2)/6_1_fill.odb && break; \
+		$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check$$round || exit 1; \
+		test -f $(2)/6_1_fill.odb && break; \
+		test $$round -lt 3 || { echo "$(1): markers left after two repair routes"; exit 1; }; \
+		$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair$$round || exit 1; \
+	done && \
+	test -f $(2)/6_1_fill.odb && \
+	$(ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+endef
+
 eco: final
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$( { echo "$(ORFS) $(ECO_ENV)"; cat $(FLOW_ECO) $(ECO_CHANGES) $(FLOW_STAMPS)/final; } | sha256sum | cut -c1-64 ); \
+	@sum=$$( { echo "$(ORFS) $(ECO_ENV)"; cat $(FLOW_ECO_FILES) $(ECO_CHANGES) $(FLOW_STAMPS)/final; } | sha256sum | cut -c1-64 ); \
 	if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$sum" ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
 		echo "eco: up to date"; \
 	else \
@@ -98,8 +116,7 @@ eco: final
 		cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb && \
 		cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc && \
 		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-		$(ECO_ENV) $(ORFS) FLOW_VARIANT=eco $(ECO_ENV) run RUN_SCRIPT=$(CURDIR)/$(FLOW_ECO) RUN_LOG_NAME_STEM=6_0_eco && \
-		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
+		$(call eco_steps,eco,$(ECO_RESULTS),$(ECO_ENV)) && \
 		echo "$$sum" > $(FLOW_STAMPS)/eco; \
 	fi
 
@@ -151,7 +168,7 @@ model:
 	$(MAKE) -C murphi
 
 # proof that a surviving control mutant changes no output (SymbiYosys), outside CI
-formal:
+formal: eco1-src
 	$(MAKE) -C formal BUILD=$(abspath $(BUILD))/formal
 
 # constraints and taps on the globally placed, stitched block
@@ -167,7 +184,7 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)) \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(LIB_DIR)/fakeram_256x128.lib
 
-CHECK_DIR := $(abspath $(BUILD))/checks
+CHECK_DIR ?= $(abspath $(BUILD))/checks
 CHECK_ODB ?= $(abspath $(SIGNOFF_FILES))/final.odb
 CHECK_NETLIST ?= $(abspath $(SIGNOFF_FILES))/synth.v
 CHECK_FUNC_SDC ?= $(CURDIR)/constraints/coniston_lfu_func.sdc
@@ -189,7 +206,7 @@ OWN_CHECKS := \
 	clock_tree:$(OPENROAD_CHECK)@scripts/clock_tree.tcl \
 	clock_slew:$(OPENROAD_CHECK)@scripts/clock_slew.tcl \
 	sim_x:python3@scripts/sim_x.py@$(CHECK_NETLIST) \
-	scan_shift:python3@scripts/scan_shift.py@--odb@$(CHECK_ODB)@--chains@16
+	scan_shift:python3@scripts/scan_shift.py@--odb@$(CHECK_ODB)@--chains@16@--work@$(CHECK_DIR)/scan_shift
 
 .PHONY: signoff signoff-run checks power-sources layout-image
 
@@ -203,11 +220,15 @@ power-sources: floorplan
 	ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCE_PITCH=21.6 SOURCE_OFFSET=5.4 \
 		SOURCES_TOML=signoff/coniston_lfu.power.toml $(subst @, ,$(OPENROAD_CHECK)) scripts/power_sources.tcl
 
-# Every check runs even when an earlier one fails; the target fails if any did.
-signoff: flow-results
+# Release 1.0 and ECO 1 on it, each signed off by the command and the own checks,
+# and the hand-off views from the ECO database. Every check runs even when an
+# earlier one fails; the target fails if any did.
+signoff: flow-results eco1-results
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory eco1-signoff-run || failed="$$failed eco1-signoff"; \
+	$(MAKE) --no-print-directory eco1-checks || failed="$$failed eco1-own-checks"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: command, own checks and views passed"
@@ -240,15 +261,20 @@ checks:
 ci:
 	@mkdir -p $(BUILD); start=$$(date +%s); \
 	$(MAKE) --no-print-directory bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
+	{ $(MAKE) --no-print-directory eco1-bench SIGNOFF_JOBS=4 && \
+	  $(MAKE) --no-print-directory eco1-scale-long SIGNOFF_JOBS=2; } > $(BUILD)/ci-eco1-bench.log 2>&1 & eco1_bench=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
 	echo "ci: flow to global placement and its checks ended after $$(( $$(date +%s) - start )) s"; \
 	if [ $$flow -eq 0 ]; then $(MAKE) --no-print-directory early; early=$$?; else early=1; fi; \
 	echo "ci: early sign-off ended after $$(( $$(date +%s) - start )) s"; \
 	wait $$bench; bench_status=$$?; cat $(BUILD)/ci-bench.log; \
 	echo "ci: bench ended, $$(( $$(date +%s) - start )) s in all"; \
-	failed=$$(( (bench_status != 0) + (flow != 0) + (early != 0) )); \
-	echo "ci: bench $$bench_status, flow and floorplan checks $$flow, early sign-off $$early (0 is a pass)"; \
-	[ $$failed -eq 0 ] && echo "ci: 4 passed, 0 failed (bench with coverage and mutants, flow to global placement, early sign-off, floorplan check)"
+	wait $$eco1_bench; eco1_status=$$?; cat $(BUILD)/ci-eco1-bench.log; \
+	echo "ci: ECO 1 bench ended, $$(( $$(date +%s) - start )) s in all"; \
+	failed=$$(( (bench_status != 0) + (eco1_status != 0) + (flow != 0) + (early != 0) )); \
+	echo "ci: bench $$bench_status, ECO 1 bench $$eco1_status, flow and floorplan checks $$flow, early sign-off $$early (0 is a pass)"; \
+	[ $$failed -eq 0 ] && echo "ci: 5 passed, 0 failed (bench with coverage and mutants, ECO 1 bench with coverage and the long run, flow to global placement, early sign-off, floorplan check)"
 
+include mk/eco1.mk
 include mk/views.mk
 include mk/views-compare.mk

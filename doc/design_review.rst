@@ -154,3 +154,112 @@ Second review
      - low
      - The model checks crossbar progress only while egress moves.
      - bench ``credits`` (1,500-cycle stall on every port)
+
+ECO 1 review
+------------
+
+ECO 1 adds the ``SCALE`` bit of ``TIMEOUT`` to the routed release 1.0 block.
+The first five cases were found by reading the change against release 1.0.
+The rest come from a review of the change by a reviewer who had no part in
+it and got only the requirements, the interface specification and the change
+(the RTL patch and the plan of the gate-level change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A port freezes with ``SCALE`` 0 and ``TIMEOUT`` 0x400, and 40 us later
+       gets ``SCALE`` 1 and 5,860. A timer that counts on in the new unit from
+       625 aborts 2.5 ms early. A 16-bit count of 64-cycle units has
+       saturated after 4.19 ms, so a later ``SCALE`` 1 aborts at once. From
+       ``SCALE`` 1 and 5,860 at 10 ms, ``SCALE`` 0 and 0xFFFF must abort at
+       once.
+     - high
+     - A second count in units of 4,096 cycles runs beside the 64-cycle count
+       from the same freeze edge, and ``SCALE`` picks which one is compared.
+       Neither saturates below its scale's longest timeout.
+     - bench ``freeze_long`` (ECO part, the three cases); proof
+       ``eco1_timer`` in ``make formal``
+   * - E2
+     - A new flop on a clock leaf reroutes the whole leaf with one more load,
+       with 56.7 of 60 ps slew, 72.7 of 80 ps skew and +1.5 ps of hold used.
+     - medium
+     - The 22 new flops of each port hang on a new leaf buffer of the tree's
+       cell, driven from the parent of the leaf that clocks the port's
+       ``ticks``. The four ``SCALE`` flops join hclk leaves, whose skew is
+       13.9 ps. Slew and arrival of each touched net are recorded before and
+       after.
+     - own checks ``clock_slew``, ``clock_tree``, ``hold_buffers`` on the ECO
+       database; run record ``eco1``
+   * - E3
+     - Three new flops on a chain turn its polarity and lengthen the load by
+       three cycles.
+     - medium
+     - 22 flops join one core_clk chain per port and the four ``SCALE`` flops
+       join the hclk chain, an even number on each. New lengths and
+       polarities are in the integration notes.
+     - own check ``scan_shift`` through all 16 chains
+   * - E4
+     - The command's mutants are drawn over all modules, so the few new
+       expressions are most likely not among them.
+     - medium
+     - Four planted faults: ``SCALE`` ignored by the timer, not cleared by
+       ``hrst_n``, missing from the read-back, stuck at 1.
+     - ``faults`` of the ECO's configuration
+   * - E5
+     - ``nets_rerouted`` counts every net whose shapes differ, so a repair of
+       a held neighbour exceeds a bound set from the list alone, and
+       ``record`` fails on a configuration with no row.
+     - low
+     - The bound is the list's nets plus a stated allowance, and each extra
+       net is named in the run record. Both configurations are recorded
+       before the release run.
+     - ``frozen``, ``goals``, ``record`` of the ECO's configuration
+   * - ER1
+     - The plan listed the new flops' logic without their clears and enables.
+       Built so, a count left at 488 by one outage makes the next freeze with
+       ``SCALE`` 1 and ``TIMEOUT`` 100 abort at once.
+     - high
+     - The gate-level logic is written from the full next state of the RTL
+       (clear on core reset and on the freeze edge, step on every 64th frozen
+       cycle).
+     - ``equiv`` of the ECO's configuration against the resynthesised RTL
+   * - ER2
+     - The new choice in front of ``timeout_expired`` had no core reset term,
+       so with ``SCALE`` 1 the flop could read 1 for one cycle after a reset.
+     - medium
+     - The ``SCALE`` 1 input is gated by the core reset like the old one.
+     - ``equiv``; bench ``resets``
+   * - ER3
+     - A read-back of ``SCALE`` not tied to the ``TIMEOUT`` read select shows
+       bit 16 in ``ID`` (0x4C475501) or during a write's data phase.
+     - medium
+     - The bit joins the read value ahead of the read-data register's gate,
+       with the same word decode as bits 15:0.
+     - ``equiv``; bench ``ahb`` (ECO part)
+   * - ER4
+     - A write of ``TIMEOUT`` that takes effect inside the abort window of
+       the old value: the specification did not say whether the abort stands.
+     - low
+     - The interface says that the order is free there.
+     - none needed (the bench accepts either)
+   * - ER5
+     - The 268 ms limit and the saturation of the long count are out of reach
+       of the full bench, so a count that wraps would pass it.
+     - medium
+     - Proof that the long count equals the 64-cycle count below 4.19 ms and
+       saturates, from any state; its control, a count that wraps, fails.
+     - ``make formal`` (``eco1_timer``), outside CI
+   * - ER6
+     - The tree net that the ECO loads more (the parent of a leaf) has only
+       buffer inputs as loads, which a clock-pin slew check would not read.
+     - low
+     - The own slew check reads every pin that the timer places in a clock
+       network, buffer inputs included, at SS, TT and FF in both modes.
+     - own check ``clock_slew`` on the ECO database

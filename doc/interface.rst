@@ -402,11 +402,22 @@ link-up during ABORT does not stop the walk; the port returns to RUN once the
 queue is empty. Link changes during DOWN other than link-up, and link drops
 during ABORT, change nothing.
 
-The timeout counts from the edge that enters FROZEN. The port enters ABORT
-between ``64 * TIMEOUT`` and ``64 * TIMEOUT + 70`` cycles later. ``TIMEOUT``
-is read at every cycle, so a write during the outage takes effect at once; a
-value at or below the time already spent aborts within 70 cycles. A
-``TIMEOUT`` of 0 never aborts.
+The timeout counts from the edge that enters FROZEN, in units of 64 cycles
+while ``SCALE`` is 0 and of 4,096 cycles while it is 1. The port enters ABORT
+between ``U * TIMEOUT`` and ``U * TIMEOUT + 70`` cycles later, where ``U`` is
+the unit. The longest timeouts are 4,194,240 cycles (4.19 ms at 1 GHz) with
+``SCALE`` 0 and 268,431,360 cycles (268 ms) with ``SCALE`` 1, which covers a
+retrain that falls back through Detect.
+
+The port counts the cycles spent in FROZEN in both units at once, from the
+same edge, and neither count saturates below the longest timeout of its
+scale. ``TIMEOUT`` and ``SCALE`` are read at every cycle, so a write of either
+during the outage takes effect at once and is compared with the time already
+spent, not with the time since the write. A timeout at or below the time
+already spent aborts within 70 cycles. For example, a port that froze with
+``SCALE`` 0 and ``TIMEOUT`` 0x400, and gets ``SCALE`` 1 and ``TIMEOUT`` 5,860
+40 us later, enters ABORT 24.0 ms after the freeze. A ``TIMEOUT`` of 0 never
+aborts, at either scale.
 
 The hold queue holds 512 flits and ``INDEX_SLOTS`` TLPs (16 in this design).
 A TLP of 258 flits always fits an empty queue.
@@ -562,7 +573,8 @@ ignored. Port ``p``'s block starts at ``0x100 + 0x80 * p``.
      - RW
      - hclk
      - 0x00000400
-     - ``[15:0]`` timeout in units of 64 ``core_clk`` cycles, 0 never
+     - ``[15:0]`` timeout, 0 never; ``[16]`` ``SCALE``, unit of the
+       timeout: 0 for 64 ``core_clk`` cycles, 1 for 4,096
    * - p + 0x04
      - ``COMPLETER_ID``
      - RW
@@ -722,9 +734,18 @@ Where requests meet
    * - Link pulse of one or two cycles
      - A full freeze: egress stops, the snapshot is loaded, and REPLAY starts
        on a later edge than the load.
-   * - AHB write to ``TIMEOUT`` of a port that is timing out
+   * - AHB write to ``TIMEOUT`` of a port that is timing out, including a
+       change of ``SCALE``
      - Takes effect at the next ``core_clk`` edge after the write's data
-       phase. A port that has entered ABORT stays in ABORT.
+       phase, against the time spent since the freeze. The port aborts
+       within 70 cycles if the new timeout, in the new unit, is at or below
+       that time. A port that has entered ABORT stays in ABORT. A write that
+       takes effect inside the abort window of the old value may find the
+       port still FROZEN or already in ABORT (the order is free).
+   * - ``hrst_n`` alone while a port is FROZEN
+     - ``TIMEOUT`` returns to 0x400 and ``SCALE`` to 0, and the port's timer
+       goes on counting. The port aborts within 70 cycles of the reset if 1,024
+       units of 64 cycles have already passed since the freeze.
    * - Counter read in the cycle it increments
      - The old or the new value, never a mix of the two (the order is free).
    * - Counter clear and an event on the same ``core_clk`` edge

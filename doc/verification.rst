@@ -643,3 +643,236 @@ Known weaknesses
   equivalence. Slot storage has no reset, and a start where it holds other
   values (the same in both copies) is not covered by a proof, although the
   argument is the same.
+
+ECO 1: the SCALE bit
+--------------------
+
+ECO 1 adds ``SCALE``, bit 16 of each port's ``TIMEOUT``, which makes the
+freeze timeout count in units of 4,096 ``core_clk`` cycles instead of 64 (see
+*Port states* and *Where requests meet* in *Coniston-LFU interface*). The
+bench and the model of release 1.0 stay as they are in ``tb/`` and
+``model/``. Their ECO changes are ``eco/bench.patch``, which ``make
+eco1-src`` applies to the copy under ``build/eco1/src`` along with the RTL
+patch. The ECO bench was written from the interface alone. The two patched
+RTL files ``lfu_port_ctrl.sv`` and ``lfu_ahb_regs.sv`` were read only after
+it was finished, to write the planted faults below.
+
+The model keeps ``SCALE`` per port. It is written from ``ahb_hwdata[16]``
+with ``TIMEOUT``, read back as bit 16 and cleared by ``hrst_n``, and a core
+reset leaves it alone. Every cycle the model takes the time since the freeze
+edge against ``TIMEOUT`` in the unit then in force, so a write during an
+outage moves the window at once. A UR or a PORT_STATUS read of ABORT is an
+error up to 2 cycles before ``U * TIMEOUT`` (``U`` is 64 or 4,096), and the
+port counts as aborted 70 cycles after the later of ``U * TIMEOUT`` and the
+last write or ``hrst_n``. Because ``hrst_n`` brings ``TIMEOUT`` back to
+0x400, the model also takes the reset as a write. With ``SCALE`` at 0 the
+model behaves as before, and every run of release 1.0 passes unchanged.
+
+Directed part
+~~~~~~~~~~~~~
+
+The command takes at most 12 runs, so the directed part (``test_scale``) is
+the second part of the ``abort`` run, after ``settle()``, ``defaults()`` and
+``restart()``, as ``snap_read`` is for ``freeze_edge``. ``+test=scale`` runs
+it alone.
+
+Each outage queues one read request and one posted write behind the freeze,
+so the first UR of the port marks its abort. The bench takes the freeze edge
+(the edge that enters FROZEN) from the model and checks each window from the
+pins in three ways. A PORT_STATUS read issued 24 cycles before the window
+opens must show FROZEN. One issued a cycle after it closes (71 cycles after
+it opens) must not, since its address phase comes at least 5 cycles later and
+no core-side read samples more than 3 cycles before its address phase. The first UR must come at or
+after ``U * TIMEOUT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - Port
+     - Outage
+     - What must happen
+   * - 0
+     - ``SCALE`` 1, ``TIMEOUT`` 1
+     - Abort between 4,096 and 4,166 cycles after the freeze edge.
+   * - 1
+     - ``SCALE`` 1, ``TIMEOUT`` 2
+     - Abort between 8,192 and 8,262 cycles.
+   * - 2
+     - ``SCALE`` 0 and ``TIMEOUT`` 0x400 at the freeze, then ``SCALE`` 1
+       and ``TIMEOUT`` 2 written after 20 units of 64 cycles
+     - Abort between 8,192 and 8,262 cycles after the freeze edge. A timer
+       that carries its count of 20 into the new unit aborts at once, and
+       one that restarts at the write aborts 1,280 cycles late.
+   * - 3
+     - ``SCALE`` 1 and ``TIMEOUT`` 2, then ``SCALE`` 0 and ``TIMEOUT`` 20
+       (1,280 cycles) written after 2,000 cycles
+     - Abort within 70 cycles of the write.
+
+Port 2 is the example of *Port states* scaled down in time. The interface
+example writes ``TIMEOUT`` 5,860 after 40 us and aborts at 24.0 ms, and the
+bench writes ``TIMEOUT`` 2 after 1,280 cycles, which still tells a timer that
+carries its count or restarts from one that counts from the freeze edge. The
+freezes are 200 cycles apart, so the reads around the windows never overlap. Then ``SCALE`` is written on every port and read back, a core reset
+alone is applied, and bit 16 must still read 1. Ports 0 to 2 freeze again,
+and ``hrst_n`` alone is applied 1,500 cycles into the outage. ``TIMEOUT`` must
+then read 0x400 with bit 16 at 0 on every port. The timers run on through the
+reset. After 3,000 cycles port 0 gets ``SCALE`` 0 and ``TIMEOUT`` 60 and must
+abort at 3,840 cycles from its freeze edge, and port 1 gets ``SCALE`` 1 and
+``TIMEOUT`` 1 and must abort at 4,096. A timer restarted by the reset or by the
+write would abort at least 1,500 cycles late. Port 2 holds ``TIMEOUT`` 0 with
+``SCALE`` 1 (written again after the reset), must still be FROZEN at the end,
+and replays its TLPs on link-up.
+
+The part adds about 15,000 cycles, which brings the ``abort`` run to 22,216
+core cycles, less than ``freeze_edge``.
+
+Outages past 4.19 ms
+~~~~~~~~~~~~~~~~~~~~
+
+Two outages only show a fault once they pass 65,535 units of 64 cycles
+(4,194,240 cycles), where a 16-bit count of 64-cycle units would wrap or
+saturate. They cannot be scaled down, since the bound is the width of the
+count. They are ``+test=scale_long``, with all four ports frozen on the same
+edge and a watchdog of 4,400,000 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - Port
+     - Outage
+     - What must happen
+   * - 0
+     - ``TIMEOUT`` 0 until 4,196,000 cycles, then ``SCALE`` 1 and
+       ``TIMEOUT`` 1,025
+     - No abort at the write. Abort between 4,198,400 and 4,198,470 cycles.
+   * - 1
+     - ``SCALE`` 1 and ``TIMEOUT`` 0xFFFF until 4,196,000 cycles, then
+       ``SCALE`` 0 and ``TIMEOUT`` 0xFFFF
+     - Abort within 70 cycles of the write.
+   * - 2
+     - ``SCALE`` 0 and ``TIMEOUT`` 0xFFFF, the longest timeout of that scale
+     - Abort between 4,194,240 and 4,194,310 cycles.
+   * - 3
+     - ``SCALE`` 1 and ``TIMEOUT`` 0xFFFF until ``hrst_n`` alone at
+       4,199,000 cycles
+     - Abort within 70 cycles of the reset, since 1,024 units of 64 cycles
+       have passed.
+
+The run simulates 4,200,724 core cycles, which took between 55 s and 85 s at
+RTL in three runs on this machine. At the gate-level speed of the release runs
+(about 1,500 cycles per second on the final netlist) it would take close to an
+hour for each of the eight netlist runs. It therefore cannot be one of the
+command's runs, whose limit is 40 s each. It has its own target, ``make
+eco1-scale-long``, which runs a sign-off bench check with ``+test=scale_long``
+as its only run.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault in ``eco/faults/`` patches the copy under ``build/eco1/src/rtl``.
+Each was applied to a copy of the patched RTL, and the twelve runs and
+``+test=scale`` were run on it with the bench of ``eco/bench.patch``. The
+unpatched copy passes every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Patch
+     - Fault
+     - Runs that fail, and the first error
+   * - ``scale_ignored.patch``
+     - The timer ignores ``SCALE``
+     - ``abort`` and ``scale``: UR completion for port 1 with no aborted
+       non-posted TLP waiting
+   * - ``scale_no_reset.patch``
+     - ``hrst_n`` does not clear ``SCALE``
+     - ``abort`` and ``scale``: ``TIMEOUT`` reads 0x00010400 after the
+       reset, expected 0x00000400
+   * - ``scale_not_read.patch``
+     - Bit 16 missing from the read-back
+     - ``abort``, ``ahb`` and ``scale``: ``TIMEOUT`` reads 0x0000FFFF,
+       expected 0x0001FFFF
+   * - ``scale_stuck.patch``
+     - ``SCALE`` stuck at 1
+     - 9 of the 12 runs and ``scale``
+
+Four more timers were built in scratch copies to check that each case catches
+the fault it is meant for. They are not kept as faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Timer
+     - Result
+   * - One count that goes on in the unit in force
+     - ``abort`` and ``scale`` fail, port 2 sends its UR right after the write
+   * - Both counts restart when ``SCALE`` changes
+     - ``abort`` and ``scale`` fail, port 2 still FROZEN at 8,263 cycles
+   * - Count of 4,096-cycle units taken from a saturating 16-bit count of
+       64-cycle units
+     - the 12 runs and ``scale`` pass, ``scale_long`` fails on port 0
+   * - 16-bit count of 64-cycle units that wraps
+     - the 12 runs and ``scale`` pass, ``scale_long`` fails on port 1
+
+Results
+~~~~~~~
+
+The figures below come from ``signoff run signoff/coniston_lfu_eco1.toml``
+with ``--only design,bench,coverage`` and then with ``--only mutants``, both
+with ``-j 4`` on the final patches. They took 8 min 0 s and 6 min 37 s. The
+twelve runs took 4.2 s together, of which the ``abort`` run took 0.6 s.
+``make eco1-scale-long`` passed separately, and fails with the saturating
+16-bit timer above. The gate-level runs of the ECO netlists were not run here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - Runs passed
+     - 12 of 12
+     - every run
+   * - Line coverage
+     - 99.7% (771 of 773)
+     - 90%
+   * - Branch coverage
+     - 99.7% (366 of 367)
+     - 90%
+   * - Mutants caught, all modules
+     - 30 of 30 (one more proved equivalent)
+     - 26
+   * - Mutants caught, control logic
+     - 19 of 20 (one more set aside)
+     - 14
+   * - ``+test=scale_long``
+     - BENCH PASS
+     - its own target
+
+The uncovered line and branch is the same case default of the port controller
+as in release 1.0. The control survivor is again the index writing a TLP's
+cost on every flit (``lfu_index.sv`` line 86), which ``formal/index_cost.sby``
+proves harmless. A mutant of the new 4,096-cycle count (``long_ticks !=
+16'hFFFF`` inverted) was drawn and caught by ``abort``.
+
+Known weaknesses of the ECO bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outages past 4.19 ms are outside the sign-off command, so neither the
+  bench check nor gatesim, coverage or mutants run them. ``make
+  eco1-scale-long`` runs them on RTL only.
+* The late edge of each window is checked through a PORT_STATUS read, whose
+  sampling point inside the read is not given by the interface. The bench
+  assumes that no core-side read samples more than 3 cycles before its
+  address phase, as the model does for every register read.
+* The ABORT entry cycle is not seen at the pins. The first UR came 8 or 9
+  cycles after ``U * TIMEOUT`` in every outage that ran to its timeout, but
+  the interface does not bound the time from ABORT to the first UR, so the
+  bench checks only that it is not early.
+* The timeouts with ``SCALE`` 1 in the twelve runs are 1 and 2 units. Larger
+  values are only in ``scale_long``.
+* The ``random`` runs keep ``SCALE`` at 0.

@@ -48,6 +48,9 @@ proc signal_nets {inst} {
 set swaps {}
 set sizes {}
 set buffers {}
+set cells {}
+set moves {}
+set prefix ""
 set source [open $::env(ECO_CHANGES)]
 set line_number 0
 while {[gets $source line] >= 0} {
@@ -60,7 +63,15 @@ while {[gets $source line] >= 0} {
     swap/3 { lappend swaps [lrange $fields 1 end] }
     size/3 { lappend sizes [lrange $fields 1 end] }
     buffer/4 { lappend buffers [lrange $fields 1 end] }
-    default { error "$::env(ECO_CHANGES):$line_number: cannot read '$line'" }
+    prefix/2 { set prefix [lindex $fields 1] }
+    move/3 { lappend moves [list {*}[lrange $fields 1 end] $line_number] }
+    default {
+      if {[lindex $fields 0] eq "cell" && [lindex $fields 3] eq "at" && [llength $fields] >= 7} {
+        lappend cells [list {*}[lrange $fields 1 end] $line_number]
+      } else {
+        error "$::env(ECO_CHANGES):$line_number: cannot read '$line'"
+      }
+    }
   }
 }
 close $source
@@ -81,7 +92,7 @@ foreach change $swaps {
   puts "ECO swap: $name from [$old getName] to $master_name"
 }
 
-if {[llength $sizes] + [llength $buffers] == 0} {
+if {[llength $sizes] + [llength $buffers] + [llength $cells] + [llength $moves] == 0} {
   check_placement
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -143,6 +154,83 @@ foreach change $sizes {
   puts "ECO size: $name from $old_name to $master_name"
 }
 
+# new cells and pin moves
+# A net named in the list that the block lacks is made, if its name carries the
+# list's prefix; any other unknown name is an error, so that a typing slip cannot
+# leave a pin on a net of its own.
+proc eco_net {name line_number} {
+  global block prefix
+  foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $form]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  if {$prefix eq "" || ![string match "${prefix}*" $name]} {
+    error "$::env(ECO_CHANGES):$line_number: net $name not found"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+proc eco_connect {inst pin net line_number} {
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL"} {
+    error "$::env(ECO_CHANGES):$line_number: [$inst getName] has no pin $pin"
+  }
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    $term disconnect
+  }
+  $term connect $net
+  return $old
+}
+
+set new_nets 0
+foreach change $cells {
+  set line_number [lindex $change end]
+  lassign $change name master_name at x y
+  # names as the netlist reader writes them, with escaped brackets
+  set db_name [string map {[ \\[ ] \\]} $name]
+  if {[$block findInst $db_name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+    error "$::env(ECO_CHANGES):$line_number: instance $name exists"
+  }
+  set inst [odb::dbInst_create $block [find_master $master_name] $db_name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  foreach connection [lrange $change 5 end-1] {
+    if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $connection -> pin net_name]} {
+      error "$::env(ECO_CHANGES):$line_number: cannot read '$connection'"
+    }
+    set count [llength [$block getNets]]
+    set net [eco_net $net_name $line_number]
+    if {[llength [$block getNets]] > $count} {
+      incr new_nets
+    }
+    eco_connect $inst $pin $net $line_number
+    lappend touched $net
+  }
+  lappend changed_insts $inst
+}
+if {[llength $cells] > 0} {
+  puts "ECO cells: [llength $cells] added, $new_nets new nets"
+}
+
+foreach change $moves {
+  lassign $change target net_name line_number
+  if {![regexp {^(.+)/([A-Za-z0-9_]+)$} $target -> name pin]} {
+    error "$::env(ECO_CHANGES):$line_number: cannot read '$target'"
+  }
+  set inst [find_inst $name]
+  set net [eco_net $net_name $line_number]
+  set old [eco_connect $inst $pin $net $line_number]
+  if {$old ne "NULL"} {
+    lappend touched $old
+  }
+  lappend touched $net
+  puts "ECO move: $target from [expr {$old eq {NULL} ? {no net} : [$old getName]}] to $net_name"
+}
+global_connect
+
 # Only the new and resized cells may move.
 set locked {}
 foreach inst [$block getInsts] {
@@ -166,139 +254,113 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 
-# shapes of a routed wire, as dbSBox_create takes them: {via x y} or
-# {layer xMin yMin xMax yMax}
-proc wire_shapes {wire} {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set shapes {}
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
+source [file join [file dirname [info script]] eco_route.tcl]
+
+# first route: the open nets alone
+set reroute {}
+set keep {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend reroute $net
+    dict set keep $net 1
+  }
+}
+# Wires of held nets on M1 and M2 over a new or resized cell would leave its pins
+# no access, so those nets are routed with the new ones, from guides made of their
+# own wires. A cleared net that the router changes counts as a repaired neighbour.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+set footprints {}
+set bin [expr {4 * $dbu}]
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend footprints $bx,$by [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set cleared {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $keep $net]
+      || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[llength $shape] == 3} {
+      lassign $shape via x0 y0
+      set x1 $x0
+      set y1 $y0
+      set layer [[lindex $shape 0] getBottomLayer]
+    } else {
+      lassign $shape layer x0 y0 x1 y1
+    }
+    if {[$layer getName] ni {M1 M2}} {
+      continue
+    }
+    set hit 0
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$hit} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$hit} {incr by} {
+        if {![dict exists $footprints $bx,$by]} {
+          continue
         }
-        lappend shapes [list $via [$point getX] [$point getY]]
-      } else {
-        lappend shapes [list [$shape getTechLayer] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        foreach box [dict get $footprints $bx,$by] {
+          lassign $box a0 b0 a1 b1
+          if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+            set hit 1
+            break
+          }
+        }
       }
     }
-  }
-  $paths -delete
-  $path -delete
-  $path_shape -delete
-  return $shapes
-}
-
-# held nets
-# The router works on every regular net, routed or not. With all of them in, pin
-# access alone took 12 minutes and the first pass ran at the pace of a whole-block
-# route. Each net that keeps its wire is therefore made special for the run, with
-# its shapes copied into special wires, so that the router treats them as fixed and
-# routes only the open nets. Its own wire is detached meanwhile and attached again
-# afterwards, and its guides are put back for the next round. Special wires carry
-# no non-default rule, so a new wire may pass a held clock net at the default
-# spacing rather than the tree's double spacing.
-set reroute {}
-set held {}
-set held_guides {}
-set held_shapes 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend reroute $net
+    if {$hit} {
+      dict set cleared $net [wire_shapes [$net getWire]]
+      dict set keep $net 1
+      wire_guides $net
+      break
     }
-    continue
   }
-  foreach guide [$net getGuides] {
-    lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
-  set shapes [wire_shapes $wire]
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    odb::dbSBox_create $special {*}$shape NONE
-  }
-  incr held_shapes [llength $shapes]
-  dict set held $net [list $wire $shapes]
-  $wire detach
-  $net setSpecial
-}
-set names {}
-foreach net $reroute {
-  lappend names [$net getName]
-}
-puts "ECO reroute: [llength $reroute] nets ([join $names {, }]), [dict size $held] held with $held_shapes shapes"
-
-# With the stored access points in place, the router crashed while writing its own
-# back (signal 11 in dbITerm::setAccessPoint), so they are dropped first. The router
-# writes new ones for the pins that it reaches, and a later route computes the rest.
-foreach access_point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $access_point
 }
 
-# detailed route
-set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-
-# held wires back
-set moved {}
-dict for {net saved} $held {
-  lassign $saved wire shapes
-  $net destroySWires
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    lappend moved [$net getName]
-    continue
-  }
-  $wire attach $net
-  if {[wire_shapes $wire] ne $shapes} {
-    lappend moved [$net getName]
-  }
-}
-foreach saved $held_guides {
-  lassign $saved net layer via_layer box congested jumper connected
-  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-  $guide setIsJumper $jumper
-  $guide setIsConnectedToTerm $connected
-}
-
-# route checks
-if {![file exists $drc_report]} {
-  error "detailed_route wrote no violation report"
-}
-set report [open $drc_report]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
-if {$violations > 0} {
-  error "detailed_route left $violations violations, see $drc_report"
-}
+set shapes_held [hold_nets $keep]
+puts "ECO reroute: [llength $reroute] nets and [dict size $cleared] cleared over new cells, [dict size $held] held with $shapes_held shapes"
+set violations [route_regular $::env(REPORTS_DIR)/6_eco_drc.rpt]
+set moved [release_nets]
 foreach net $reroute {
   if {[$net getWire] eq "NULL"} {
     error "ECO net [$net getName] is still open"
   }
 }
-if {[llength $moved] > 0} {
-  error "detailed_route changed [llength $moved] held nets: [lrange $moved 0 9]"
+if {$violations > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_failed.odb
+  error "detailed_route left $violations violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt (database in 6_eco_failed.odb)"
 }
-puts "ECO route: [llength $reroute] nets, 0 violations, held nets unchanged, [expr {[clock seconds] - $start}] s"
+if {[llength $moved] > 0} {
+  error "detailed_route changed [llength $moved] held nets: [lrange [net_names $moved] 0 9]"
+}
+set changed {}
+dict for {net shapes} $cleared {
+  if {[$net getWire] eq "NULL"} {
+    error "cleared net [$net getName] is open"
+  }
+  if {[wire_shapes [$net getWire]] ne $shapes} {
+    lappend changed [$net getName]
+  }
+}
+set stream [open $::env(RESULTS_DIR)/6_eco_repaired.nets w]
+foreach name [lsort $changed] {
+  puts $stream $name
+}
+close $stream
+puts "ECO route: [llength $reroute] nets, 0 violations, held nets unchanged, [llength $changed] of [dict size $cleared] cleared nets changed: [join [lsort $changed] {, }], [expr {[clock seconds] - $start}] s"
 
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The router keeps the design that it read at its first run, so the check route
+# runs in a session of its own (flow/eco_check.tcl), from this database and the
+# list of routed nets.
+set stream [open $::env(RESULTS_DIR)/6_eco_routed.nets w]
+puts $stream [join [net_names $reroute] "\n"]
+close $stream
+orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb

@@ -6,7 +6,7 @@ BUILD ?= ../build/formal
 RTL = ../rtl/lfu_index.sv ../rtl/lfu_ingress.sv ../rtl/lfu_clock_gate.sv
 
 .PHONY: all clean
-all: $(BUILD)/index_cost.done
+all: $(BUILD)/index_cost.done $(BUILD)/eco1_timer.done
 
 # The mutant of rtl/lfu_index.sv writes slot_cost on every flit. The control
 # ingress gives every flit its own parsed cost, which breaks the rule that the
@@ -33,3 +33,18 @@ $(BUILD)/index_cost.done: $(INDEX_COST) $(RTL)
 
 clean:
 	rm -rf $(BUILD)
+
+# ECO 1 timer, on the patched copy that make eco1-src writes
+ECO1_CTRL = ../build/eco1/src/rtl/lfu_port_ctrl.sv
+
+$(BUILD)/eco1_timer.done: eco1_timer.sby eco1_timer_check.sv $(ECO1_CTRL)
+	mkdir -p $(BUILD)
+	cp eco1_timer.sby eco1_timer_check.sv $(ECO1_CTRL) $(BUILD)/
+	sed -e "s/long_prescale == 6'd63 \&\& long_ticks != 16'hFFFF/long_prescale == 6'd63/" \
+	    $(ECO1_CTRL) > $(BUILD)/lfu_port_ctrl_wraps.sv
+	! cmp -s $(ECO1_CTRL) $(BUILD)/lfu_port_ctrl_wraps.sv
+	cd $(BUILD) && sby -f eco1_timer.sby
+	grep -q '^PASS' $(BUILD)/eco1_timer_timer/status
+	grep -q '^PASS' $(BUILD)/eco1_timer_saturation/status
+	grep -q '^FAIL' $(BUILD)/eco1_timer_saturation_control/status
+	touch $@

@@ -1,0 +1,204 @@
+# Procedures of the routed ECO stage, for flow/eco.tcl and flow/eco_check.tcl
+
+# shapes of a routed wire, as dbSBox_create takes them: {via x y} or
+# {layer xMin yMin xMax yMax}
+proc wire_shapes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  $paths -delete
+  $path -delete
+  $path_shape -delete
+  return $shapes
+}
+
+# held nets
+# The router works on every regular net, routed or not. With all of them in, pin
+# access alone took 12 minutes and the first pass ran at the pace of a whole-block
+# route. Each net that keeps its wire is therefore made special for a route, with
+# its shapes copied into special wires, so that the router treats them as fixed and
+# routes only the regular nets. Its own wire is detached meanwhile and attached
+# again afterwards, and its guides are put back for the next round.
+proc hold_nets {keep} {
+  global block held held_guides
+  set held {}
+  set held_guides {}
+  set shapes_held 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $keep $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    set shapes [wire_shapes $wire]
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      odb::dbSBox_create $special {*}$shape NONE
+    }
+    incr shapes_held [llength $shapes]
+    dict set held $net [list $wire $shapes]
+    $wire detach
+    $net setSpecial
+  }
+  return $shapes_held
+}
+
+# Puts the held wires back and returns the held nets that the router changed.
+proc release_nets {} {
+  global held held_guides
+  set moved {}
+  dict for {net saved} $held {
+    lassign $saved wire shapes
+    $net destroySWires
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      lappend moved $net
+      continue
+    }
+    $wire attach $net
+    if {[wire_shapes $wire] ne $shapes} {
+      lappend moved $net
+    }
+  }
+  foreach saved $held_guides {
+    lassign $saved net layer via_layer box congested jumper connected
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+  set held {}
+  set held_guides {}
+  return $moved
+}
+
+# With the stored access points in place, the router crashed while writing its own
+# back (signal 11 in dbITerm::setAccessPoint), so they are dropped before each
+# route. The router writes new ones for the pins that it reaches, and a later
+# route computes the rest.
+proc route_regular {report} {
+  global block
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+  file delete -force $report
+  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  if {![file exists $report]} {
+    error "detailed_route wrote no violation report"
+  }
+  set stream [open $report]
+  set violations [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $violations
+}
+
+proc net_names {nets} {
+  set names {}
+  foreach net $nets {
+    lappend names [$net getName]
+  }
+  return [lsort $names]
+}
+
+# The guides stored with a held net no longer cover all of its pins, which the
+# router refuses (DRT-0218), so each neighbour gets guides made from its own wire
+# and pins: the gcells under each shape, and under each via on both its layers.
+proc gcell_box {lines value limit} {
+  set index [lsearch -sorted -integer -bisect $lines $value]
+  set low [lindex $lines [expr {max($index, 0)}]]
+  set high [lindex $lines [expr {$index + 1}]]
+  return [list $low [expr {$high eq {} ? $limit : $high}]]
+}
+
+proc guide_box {net layer via_layer x0 y0 x1 y1} {
+  global grid_x grid_y die
+  lassign [gcell_box $grid_x $x0 [$die xMax]] left -
+  lassign [gcell_box $grid_x $x1 [$die xMax]] - right
+  lassign [gcell_box $grid_y $y0 [$die yMax]] bottom -
+  lassign [gcell_box $grid_y $y1 [$die yMax]] - top
+  odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $left $bottom $right $top] 0
+}
+
+proc wire_guides {net} {
+  $net clearGuides
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[llength $shape] == 5} {
+      lassign $shape layer x0 y0 x1 y1
+      guide_box $net $layer $layer $x0 $y0 $x1 $y1
+      continue
+    }
+    lassign $shape via x y
+    set bottom [$via getBottomLayer]
+    set top [$via getTopLayer]
+    guide_box $net $bottom $top $x $y $x $y
+    guide_box $net $top $top $x $y $x $y
+  }
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    foreach mpin [[$term getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer ne "NULL"} {
+          set above [$layer getUpperLayer]
+          while {$above ne "NULL" && [$above getType] ne "ROUTING"} {
+            set above [$above getUpperLayer]
+          }
+          guide_box $net $layer [expr {$above eq "NULL" ? $layer : $above}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          break
+        }
+      }
+      break
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        guide_box $net $layer $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+
+
+# held nets that a repair route changed, from 6_eco_repaired.nets
+proc repaired_nets {} {
+  global block
+  set nets {}
+  set path $::env(RESULTS_DIR)/6_eco_repaired.nets
+  if {[file exists $path]} {
+    set stream [open $path]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      if {$name ne ""} {
+        lappend nets [$block findNet $name]
+      }
+    }
+    close $stream
+  }
+  return $nets
+}
