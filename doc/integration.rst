@@ -655,6 +655,39 @@ The share is the same at every corner because ASAP7 gives a cell the same
 area in every corner's Liberty. The split between delay cells and ``BUFx2``
 was counted for this note.
 
+Release 1.1: ECO 1
+------------------
+
+Release 1.1 is release 1.0 with ECO 1, which adds bit 16 ``SCALE`` to each
+port's ``TIMEOUT`` register (*Coniston-LFU interface*, Port states and
+Register map). With ``SCALE`` at its reset value of 0 the block behaves as
+release 1.0. Software that needs a freeze to outlast a retrain through Detect
+writes ``SCALE`` 1 with a timeout in units of 4,096 cycles, up to 268 ms.
+
+The change was made on the routed release 1.0 database, so the outline, the
+pins and their order, and the place of every release 1.0 cell are unchanged,
+which the sign-off check ``frozen`` confirms. ``ahb_hwdata[16]`` is now read;
+it was already a port. The switch takes every view of `Hand-off views`_
+again, since the netlist, parasitics and timing changed.
+
+Scan
+~~~~
+
+Each port's 22 new flops join the core_clk chain that carries that port's
+``ticks`` counter, and the four ``SCALE`` flops join the hclk chain. Each
+chain gains an even number of flops, so no polarity changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Release 1.0
+     - Release 1.1
+     - Inverting
+   * - CHAIN_ROWS
+
+A scan load takes LOAD_CYCLES test clock cycles.
+
 Open items and what was not checked
 -----------------------------------
 

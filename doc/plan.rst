@@ -152,6 +152,18 @@ states. The transitions are:
      - registered link up
      - RUN
 
+The timeout counts cycles in FROZEN from the freeze edge. A 6-bit prescaler
+steps a 16-bit count of 64-cycle units, which saturates at 0xFFFF (4.19 ms at
+1 GHz). Since ECO 1 a second 6-bit prescaler, stepped by the first, steps a
+16-bit count of 4,096-cycle units, which saturates at 0xFFFF (268 ms). Both
+counts clear on the freeze edge and run together, and ``SCALE`` only picks
+which one is compared with ``TIMEOUT``, so a write of ``SCALE`` during an
+outage is compared with the time already spent. Keeping the release 1.0 count
+as it was made the change an addition of 22 flops and their logic per port,
+and the only release 1.0 pins that change nets are the next state of
+``timeout_expired``, one input of the read-back of bit 16 and the scan inputs
+where the new flops join the chains.
+
 A core reset puts every port in DOWN and unsynced. The unsynced flag holds the
 crossbar's ready low and blocks egress until the egress port has reloaded the
 consumed counts and the next transmit sequence number and sent the sync update.

@@ -101,6 +101,15 @@ if {[llength $sizes] + [llength $buffers] + [llength $cells] + [llength $moves] 
 
 # placement edits
 set start [clock seconds]
+# Filler cells are taken out for placement and the ones that no new cell needs
+# are put back as they were, with their names, so that the start database's
+# cells all stay.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -244,6 +253,48 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+set bin [expr {4 * $dbu}]
+set taken {}
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend taken $bx,$by [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [find_master $master_name]
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  set free 1
+  for {set bx [expr {$x / $bin}]} {$bx <= $x1 / $bin && $free} {incr bx} {
+    for {set by [expr {$y / $bin}]} {$by <= $y1 / $bin && $free} {incr by} {
+      if {![dict exists $taken $bx,$by]} {
+        continue
+      }
+      foreach box [dict get $taken $bx,$by] {
+        lassign $box a0 b0 a1 b1
+        if {$x < $a1 && $x1 > $a0 && $y < $b1 && $y1 > $b0} {
+          set free 0
+          break
+        }
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+global_connect
+puts "ECO fillers: $restored of [llength $fillers] put back"
 
 # nets to reroute
 foreach net [lsort -unique $touched] {

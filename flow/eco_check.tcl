@@ -20,11 +20,13 @@ foreach name [split [string trim [read $stream]] "\n"] {
 }
 close $stream
 
-# checked areas: each rerouted net's wires and a margin, merged where they overlap
+# checked areas: the 10 um tiles under each rerouted wire and a 1 um margin,
+# joined along each row of tiles. One box around everything took 27 GB in the
+# router's check and was stopped by the kernel.
 set margin [expr {round(1.0 * $dbu)}]
-set boxes {}
+set tile [expr {10 * $dbu}]
+set tiles {}
 foreach net [concat $reroute [repaired_nets]] {
-  set first 1
   foreach shape [wire_shapes [$net getWire]] {
     if {[llength $shape] == 3} {
       lassign $shape via x0 y0
@@ -33,45 +35,46 @@ foreach net [concat $reroute [repaired_nets]] {
     } else {
       lassign $shape layer x0 y0 x1 y1
     }
-    if {$first} {
-      lassign [list $x0 $y0 $x1 $y1] left bottom right top
-      set first 0
-    }
-    set left [expr {min($left, $x0)}]
-    set bottom [expr {min($bottom, $y0)}]
-    set right [expr {max($right, $x1)}]
-    set top [expr {max($top, $y1)}]
-  }
-  lappend boxes [list [expr {$left - $margin}] [expr {$bottom - $margin}] \
-    [expr {$right + $margin}] [expr {$top + $margin}]]
-}
-set merged 1
-while {$merged} {
-  set merged 0
-  set result {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set joined 0
-    for {set index 0} {$index < [llength $result]} {incr index} {
-      lassign [lindex $result $index] a0 b0 a1 b1
-      if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
-        lset result $index [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
-          [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
-        set joined 1
-        set merged 1
-        break
+    for {set tx [expr {($x0 - $margin) / $tile}]} {$tx <= ($x1 + $margin) / $tile} {incr tx} {
+      for {set ty [expr {($y0 - $margin) / $tile}]} {$ty <= ($y1 + $margin) / $tile} {incr ty} {
+        dict set tiles $ty,$tx 1
       }
     }
-    if {!$joined} {
-      lappend result $box
-    }
   }
-  set boxes $result
+}
+set rows {}
+foreach key [dict keys $tiles] {
+  lassign [split $key ,] ty tx
+  dict lappend rows $ty $tx
+}
+set boxes {}
+foreach ty [lsort -integer [dict keys $rows]] {
+  set run {}
+  foreach tx [lsort -integer -unique [dict get $rows $ty]] {
+    if {[llength $run] > 0 && $tx != [lindex $run end] + 1} {
+      lappend boxes [list [expr {[lindex $run 0] * $tile}] [expr {$ty * $tile}] \
+        [expr {([lindex $run end] + 1) * $tile}] [expr {($ty + 1) * $tile}]]
+      set run {}
+    }
+    lappend run $tx
+  }
+  lappend boxes [list [expr {[lindex $run 0] * $tile}] [expr {$ty * $tile}] \
+    [expr {([lindex $run end] + 1) * $tile}] [expr {($ty + 1) * $tile}]]
 }
 
 # the router's own rule check in each area, with every net regular
+# A marker counts when one of its nets was routed or repaired here, or when it
+# names a cell (a new cell's shapes against a wire). The others
+# lie between held nets, whose wires are those of the start database (the
+# router's check reads some 400 of them in the release's AHB and port area,
+# which sign-off passes), and are only counted.
+set ours {}
+foreach net [concat $reroute [repaired_nets]] {
+  dict set ours [$net getName] 1
+}
 set markers {}
 set marker_nets {}
+set earlier 0
 set area 0.0
 set index 0
 foreach box $boxes {
@@ -87,19 +90,33 @@ foreach box $boxes {
   set text [read $stream]
   close $stream
   foreach {- type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
-    lappend markers "$type ($sources)"
-    foreach source $sources {
+    set names {}
+    set new 0
+    foreach source [split [string trim $sources] " "] {
       if {[regexp {^net:(.+)$} $source -> name]} {
-        lappend marker_nets $name
+        lappend names $name
+        if {[dict exists $ours $name]} {
+          set new 1
+        }
+      } elseif {[regexp {^inst:} $source]} {
+        set new 1
+      } elseif {![regexp {^(obs|pin):} $source]} {
+        error "cannot read marker source '$source' in $report"
       }
     }
+    if {!$new} {
+      incr earlier
+      continue
+    }
+    lappend markers "$type ($sources)"
+    lappend marker_nets {*}$names
   }
   if {[regexp -all {violation type} $text] != [llength [regexp -all -inline {violation type: [^\n]*\n\s*srcs:} $text]]} {
     error "cannot read every marker of $report"
   }
   incr index
 }
-puts "ECO check: [llength $markers] markers in [llength $boxes] areas of [format %.0f $area] um2 around [llength $reroute] rerouted and [llength [repaired_nets]] repaired nets, [expr {[clock seconds] - $start}] s"
+puts "ECO check: [llength $markers] markers on rerouted or repaired nets ($earlier between held nets only) in [llength $boxes] areas of [format %.0f $area] um2 around [llength $reroute] rerouted and [llength [repaired_nets]] repaired nets, [expr {[clock seconds] - $start}] s"
 foreach marker $markers {
   puts "ECO marker: $marker"
 }

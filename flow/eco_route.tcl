@@ -100,13 +100,16 @@ proc release_nets {} {
 # back (signal 11 in dbITerm::setAccessPoint), so they are dropped before each
 # route. The router writes new ones for the pins that it reaches, and a later
 # route computes the rest.
-proc route_regular {report} {
+proc route_regular {report {iterations ""}} {
   global block
   foreach access_point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $access_point
   }
+  if {$iterations eq ""} {
+    set iterations $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   file delete -force $report
-  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
   if {![file exists $report]} {
     error "detailed_route wrote no violation report"
   }
@@ -125,8 +128,9 @@ proc net_names {nets} {
 }
 
 # The guides stored with a held net no longer cover all of its pins, which the
-# router refuses (DRT-0218), so each neighbour gets guides made from its own wire
-# and pins: the gcells under each shape, and under each via on both its layers.
+# router refuses (DRT-0218), so a held net that is routed again gets guides made
+# from its own wire and pins: the gcells under each shape, and under each via on
+# both its layers.
 proc gcell_box {lines value limit} {
   set index [lsearch -sorted -integer -bisect $lines $value]
   set low [lindex $lines [expr {max($index, 0)}]]
@@ -134,12 +138,15 @@ proc gcell_box {lines value limit} {
   return [list $low [expr {$high eq {} ? $limit : $high}]]
 }
 
+# Each box takes in one gcell more on every side, so that the router can move the
+# wire off a marker instead of only along its old path.
 proc guide_box {net layer via_layer x0 y0 x1 y1} {
   global grid_x grid_y die
-  lassign [gcell_box $grid_x $x0 [$die xMax]] left -
-  lassign [gcell_box $grid_x $x1 [$die xMax]] - right
-  lassign [gcell_box $grid_y $y0 [$die yMax]] bottom -
-  lassign [gcell_box $grid_y $y1 [$die yMax]] - top
+  set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  lassign [gcell_box $grid_x [expr {max($x0 - $step, [$die xMin])}] [$die xMax]] left -
+  lassign [gcell_box $grid_x [expr {min($x1 + $step, [$die xMax] - 1)}] [$die xMax]] - right
+  lassign [gcell_box $grid_y [expr {max($y0 - $step, [$die yMin])}] [$die yMax]] bottom -
+  lassign [gcell_box $grid_y [expr {min($y1 + $step, [$die yMax] - 1)}] [$die yMax]] - top
   odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $left $bottom $right $top] 0
 }
 
@@ -193,7 +200,7 @@ proc repaired_nets {} {
   set path $::env(RESULTS_DIR)/6_eco_repaired.nets
   if {[file exists $path]} {
     set stream [open $path]
-    foreach name [split [string trim [read $stream]] "\n"] {
+    foreach name [lsort -unique [split [string trim [read $stream]] "\n"]] {
       if {$name ne ""} {
         lappend nets [$block findNet $name]
       }

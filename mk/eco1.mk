@@ -54,12 +54,15 @@ eco1-synth: eco1-src
 
 ECO1_LIST_WORK := $(ECO1_BUILD)/list
 ECO1_CHANGES := eco/eco1_changes.txt
-ECO1_LIBS = $(foreach group,AO INVBUF OA SIMPLE,-liberty $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz))
+# LVT cells and the flow's delay script: mapped to RVT with the default script, the
+# long count's step logic took 615 ps at SS alone and missed setup by 57 ps in place.
+ECO1_LIBS = $(foreach group,AO INVBUF OA SIMPLE,-liberty $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib.gz))
+ECO1_ABC := abc -script $(FLOW_HOME)/scripts/abc_speed.script -D 1000
 
 eco1-list: eco
 	@mkdir -p $(ECO1_LIST_WORK)
 	for part in timer ahb; do \
-		yosys -q -p "read_verilog eco/eco1_$$part.v; synth -top eco1_$$part -flatten; abc -D 1000 $(ECO1_LIBS) -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*; opt_clean -purge; write_verilog -noattr $(ECO1_LIST_WORK)/eco1_$${part}_mapped.v" || exit 1; \
+		yosys -q -p "read_verilog eco/eco1_$$part.v; synth -top eco1_$$part -flatten; $(ECO1_ABC) $(ECO1_LIBS) -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*; opt_clean -purge; write_verilog -noattr $(ECO1_LIST_WORK)/eco1_$${part}_mapped.v" || exit 1; \
 	done
 	ODB=$(ECO_RESULTS)/6_final.odb OUT=$(abspath $(ECO1_LIST_WORK))/places.txt \
 		openroad -no_init -no_splash -exit -threads 4 scripts/eco/places.tcl

@@ -19,7 +19,7 @@ foreach name $nets {
   set early 1e30
   set late -1e30
   foreach pin [get_pins -of_objects $net] {
-    set slew [sta::time_sta_ui [get_property $pin slew_max]]
+    set slew [get_property $pin slew_max]
     if {[get_property $pin direction] eq "output"} {
       set driver_slew $slew
       continue
@@ -28,7 +28,6 @@ foreach name $nets {
     set worst_slew [expr {max($worst_slew, $slew)}]
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival ne "INF"} {
-      set arrival [sta::time_sta_ui $arrival]
       set early [expr {min($early, $arrival)}]
       set late [expr {max($late, $arrival)}]
     }
