@@ -93,7 +93,7 @@ ECO_ENV := ECO_CHANGES=$(abspath $(ECO_CHANGES))
 # the final report and GDS. A list of swaps alone writes 6_1_fill.odb at once.
 # $(1) flow variant, $(2) its results folder, $(3) ECO_CHANGES=list
 define eco_steps
-	rm -f $(2)/6_eco_routed.odb $(2)/6_eco_repaired.nets $(2)/6_eco_markers.nets $(2)/6_1_fill.odb && \
+	rm -f $(2)/6_eco_routed.odb $(2)/6_eco_repaired.nets $(2)/6_eco_markers.nets $(2)/6_eco_markers.boxes $(2)/6_eco_earlier.nets $(2)/6_1_fill.odb && \
 	$(3) $(ORFS) FLOW_VARIANT=$(1) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	for round in 1 2 3; do \
 		test -f $(2)/6_1_fill.odb && break; \

@@ -201,9 +201,11 @@ it and got only the requirements, the interface specification and the change
      - Three new flops on a chain turn its polarity and lengthen the load by
        three cycles.
      - medium
-     - 22 flops join one core_clk chain per port and the four ``SCALE`` flops
-       join the hclk chain, an even number on each. New lengths and
-       polarities are in the integration notes.
+     - Each port's 22 flops join the chain of its ``ticks`` counter, which is
+       chain 6 for all four ports (798 to 886 flops), and the four ``SCALE``
+       flops join the hclk chain (208 to 212), an even number on each. New
+       lengths, polarities and the load of 886 cycles are in the integration
+       notes.
      - own check ``scan_shift`` through all 16 chains
    * - E4
      - The command's mutants are drawn over all modules, so the few new

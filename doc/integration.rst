@@ -674,8 +674,13 @@ Scan
 ~~~~
 
 Each port's 22 new flops join the core_clk chain that carries that port's
-``ticks`` counter, and the four ``SCALE`` flops join the hclk chain. Each
-chain gains an even number of flops, so no polarity changes.
+``ticks`` counter, right after ``ticks[15]``, and the four ``SCALE`` flops
+join the hclk chain after ``cfg_timeout[0]``. The ``ticks`` counters of all
+four ports lie on chain 6, so that chain takes all 88 new core_clk flops.
+Each chain gains an even number of flops, so no polarity changes. The chains
+and positions were traced in the release 1.0 netlist for this note; the new
+lengths follow from the change list and are to be confirmed by the scan shift
+check on the ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -684,9 +689,19 @@ chain gains an even number of flops, so no polarity changes.
      - Release 1.0
      - Release 1.1
      - Inverting
-   * - CHAIN_ROWS
+   * - 6 (core_clk)
+     - 798
+     - 886
+     - no
+   * - 15 (hclk)
+     - 208
+     - 212
+     - no
 
-A scan load takes LOAD_CYCLES test clock cycles.
+Every other chain is unchanged. A scan load therefore takes 886 test clock
+cycles instead of 798, about 8.9 us at 100 MHz. Spreading the four ports'
+flops over four chains would have kept it at 820; the list was not changed
+for that.
 
 Open items and what was not checked
 -----------------------------------

@@ -74,7 +74,9 @@ foreach net [concat $reroute [repaired_nets]] {
 }
 set markers {}
 set marker_nets {}
+set marker_boxes {}
 set earlier 0
+set earlier_nets {}
 set area 0.0
 set index 0
 foreach box $boxes {
@@ -89,7 +91,7 @@ foreach box $boxes {
   set stream [open $report]
   set text [read $stream]
   close $stream
-  foreach {- type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
+  foreach {- type sources box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
     set names {}
     set new 0
     foreach source [split [string trim $sources] " "] {
@@ -106,12 +108,18 @@ foreach box $boxes {
     }
     if {!$new} {
       incr earlier
+      lappend earlier_nets {*}$names
       continue
     }
     lappend markers "$type ($sources)"
     lappend marker_nets {*}$names
+    if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box -> a0 b0 a1 b1]} {
+      error "cannot read the box '$box' in $report"
+    }
+    lappend marker_boxes [list [expr {round($a0 * $dbu)}] [expr {round($b0 * $dbu)}] \
+      [expr {round($a1 * $dbu)}] [expr {round($b1 * $dbu)}]]
   }
-  if {[regexp -all {violation type} $text] != [llength [regexp -all -inline {violation type: [^\n]*\n\s*srcs:} $text]]} {
+  if {[regexp -all {violation type} $text] != [llength [regexp -all -inline {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = } $text]]} {
     error "cannot read every marker of $report"
   }
   incr index
@@ -124,10 +132,17 @@ foreach marker $markers {
 # A marker sends its nets to a repair route (flow/eco_repair.tcl) and this check
 # runs again; the stage ends only when it finds none.
 set marker_file $::env(RESULTS_DIR)/6_eco_markers.nets
-file delete -force $marker_file
+set box_file $::env(RESULTS_DIR)/6_eco_markers.boxes
+file delete -force $marker_file $box_file
 if {[llength $markers] > 0} {
   set stream [open $marker_file w]
   puts $stream [join [lsort -unique $marker_nets] "\n"]
+  close $stream
+  set stream [open $box_file w]
+  puts $stream [join $marker_boxes "\n"]
+  close $stream
+  set stream [open $::env(RESULTS_DIR)/6_eco_earlier.nets w]
+  puts $stream [join [lsort -unique $earlier_nets] "\n"]
   close $stream
   exit
 }

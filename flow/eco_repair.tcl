@@ -39,28 +39,39 @@ foreach name [split [string trim [read $stream]] "\n"] {
 }
 close $stream
 
-# Held nets with a wire inside the markers' guides join the route as regular
-# nets and keep their wires, so that the router reads them with every rule (a
+# Held nets with a wire within 1 um of a marker join the route as regular nets
+# and keep their wires, so that the router reads them with every rule there (a
 # held net is a special net, against which it skips corner and end-of-line
-# spacing and non-default rules). The router keeps a wire that it reads from
+# spacing and non-default rules). Nets of the check's markers between held nets
+# stay special: the router cannot clear those, and spent each iteration on them.
+# Taking in every net inside the markers' guides made 18,035 regular nets. The router keeps a wire that it reads from
 # the database and did not clear the markers between such wires in trial runs,
 # so the markers' nets themselves are routed afresh from their guides.
 set bin [expr {4 * $dbu}]
+set reach [expr {1 * $dbu}]
+set earlier_nets {}
+set stream [open $::env(RESULTS_DIR)/6_eco_earlier.nets]
+foreach name [split [string trim [read $stream]] "\n"] {
+  dict set earlier_nets $name 1
+}
+close $stream
 set areas {}
-foreach net [dict keys $keep] {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-        dict lappend areas $bx,$by [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
+set stream [open $::env(RESULTS_DIR)/6_eco_markers.boxes]
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign $line x0 y0 x1 y1
+  set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend areas $bx,$by $box
     }
   }
 }
+close $stream
 set context {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $keep $net]
-      || [$net getWire] eq "NULL"} {
+      || [$net getWire] eq "NULL" || [dict exists $earlier_nets [$net getName]]} {
     continue
   }
   set hit 0
@@ -104,7 +115,7 @@ foreach net [dict keys $context] {
 }
 
 set shapes_held [hold_nets $keep]
-puts "ECO repair: [expr {[dict size $keep] - [dict size $context]}] nets of the markers and [dict size $context] with wires in their guides as regular nets, [llength $neighbours] of them held until now, [dict size $held] held with $shapes_held shapes"
+puts "ECO repair: [expr {[dict size $keep] - [dict size $context]}] nets of the markers and [dict size $context] with wires near them as regular nets, [llength $neighbours] of them held until now, [dict size $held] held with $shapes_held shapes"
 # The router cannot clear a violation between two wires that it read, and would
 # spend every iteration on them, so the repair stops after 12.
 set report $::env(REPORTS_DIR)/6_eco_repair_drc.rpt

@@ -185,3 +185,13 @@ compares later runs against.
      - 0
      - router 8 then 0; sign-off's routing check 1 (M3 corner spacing)
      - 53.93%
+   * - `eco1-trial <eco1-trial.rst>`_
+     - de62cf1 and 8cb6609, scripts run outside make on a copy of the ``release-1.0`` database
+     - ECO 1 routed, checked and repaired; extracted timing of the first list
+     - 51,795 (and 620 ECO cells)
+     - -57.3 (first list, SS, func, new flops)
+     - -
+     - +1.5 (func SS)
+     - -
+     - router 0 after 8 iterations; check 66 markers on rerouted nets, then 60 after one repair
+     - -
