@@ -677,10 +677,9 @@ Each port's 22 new flops join the core_clk chain that carries that port's
 ``ticks`` counter, right after ``ticks[15]``, and the four ``SCALE`` flops
 join the hclk chain after ``cfg_timeout[0]``. The ``ticks`` counters of all
 four ports lie on chain 6, so that chain takes all 88 new core_clk flops.
-Each chain gains an even number of flops, so no polarity changes. The chains
-and positions were traced in the release 1.0 netlist for this note; the new
-lengths follow from the change list and are to be confirmed by the scan shift
-check on the ECO database.
+Each chain gains an even number of flops, so no polarity changes. The scan
+shift check of ``make eco1-checks`` traced the chains in the ECO database of
+run ``eco1`` and shifted 950 cycles through all 16 with no error.
 
 .. list-table::
    :header-rows: 1

@@ -125,3 +125,15 @@ eco1-scale-long: eco1-src
 		$(ECO1_SRC)/design.json $(ECO1_LONG)/design.json
 	printf 'include = ["signoff/coniston_lfu.limits.toml", "signoff/coniston_lfu.common.toml"]\ndesign = "$(ECO1_LONG)/design.json"\n' > $(ECO1_LONG)/scale_long.toml
 	signoff run $(ECO1_LONG)/scale_long.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(ECO1_LONG)/signoff
+
+# nets that the ECO rerouted beyond its list, for the run record
+ECO1_NETS_WORK := $(ECO1_BUILD)/nets
+
+.PHONY: eco1-nets
+eco1-nets:
+	@mkdir -p $(ECO1_NETS_WORK)
+	ODB=$(abspath $(SIGNOFF_FILES))/final.odb OUT=$(abspath $(ECO1_NETS_WORK))/start.txt \
+		openroad -no_init -no_splash -exit -threads 2 scripts/eco/net_wires.tcl
+	ODB=$(abspath $(ECO1_BUILD))/final.odb OUT=$(abspath $(ECO1_NETS_WORK))/final.txt \
+		openroad -no_init -no_splash -exit -threads 2 scripts/eco/net_wires.tcl
+	python3 scripts/eco/changed_nets.py $(ECO1_NETS_WORK)/start.txt $(ECO1_NETS_WORK)/final.txt $(ECO1_CHANGES)

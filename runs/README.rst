@@ -195,3 +195,13 @@ compares later runs against.
      - -
      - router 0 after 8 iterations; check 66 markers on rerouted nets, then 60 after one repair
      - -
+   * - `eco1 <eco1.rst>`_
+     - 8cb6609 (change list and first route), scripts run outside make on a copy of the ``release-1.0`` database
+     - ECO 1 first route, check (89 markers), repair not converged; sign-off of the first-route database
+     - 51,795 (and 721 ECO cells)
+     - -45.2 (extracted, SS, func, 18 release paths)
+     - -325
+     - +1.5 (func SS)
+     - 0
+     - router 0; sign-off's routing check 76, deck 29
+     - 54.18%

@@ -27,21 +27,33 @@ checkout of commit 0178788 in one go, on 8 threads, in 3 h 17 min (run record
 `release-1.0`). RTL freeze is declared at commit a6f7884 (the plan, section
 RTL freeze).
 
-**Release 1.1 (ECO 1) is open.** ECO 1 adds the `SCALE` bit of `TIMEOUT`
-(timeouts up to 268 ms) as a functional ECO on the routed release 1.0
-database; see Release 1.1 below for what has landed. Its routed database has
-not yet been through `signoff run`, and `make signoff` of release 1.1 has not
-been run from a clean checkout.
+**Release 1.1 (ECO 1) is open: not signed off.** ECO 1 adds the `SCALE` bit
+of `TIMEOUT` (timeouts up to 268 ms) as a functional ECO on the routed
+release 1.0 database; see Release 1.1 below. Run `eco1` took the committed
+change list (commit 8cb6609) through the ECO stage on the release database
+and signed off the database after its first route. `signoff run` with the
+ECO's configuration gave SIGNOFF FAIL on three checks, and every other check
+passed, `equiv` (the routed netlist against the resynthesised patched RTL),
+`frozen` (no release cell moved or removed, outline and pins kept) and the
+goals on its figures among them. `make eco1-checks` passed all 8 own checks
+(skew 72.6 ps and clock-pin slew 56.7 ps at SS, scan shift through all 16
+chains, 950 cycles). `make signoff` of release 1.1 has not been run from a
+clean checkout.
 
 Open:
 
-- ECO 1 sign-off: run `eco1-trial` took a first list through the ECO stage
-  and showed setup misses of up to 57 ps at SS on the new counts' logic (fixed
-  in the list by LVT cells) and markers that the repair route left or made
-  (fixed in the stage's repair, see the run record). The full stage with the
-  committed list and scripts was still running when this was written, so
-  `signoff/pending` keeps the row `routed_eco_insert` and the ECO's own
-  configuration has no record row yet.
+- ECO 1 routing: 76 of sign-off's routing markers (corner spacing on M2 to
+  M5, end-of-line spacing on M4) and 29 of the deck's (corner-to-corner
+  spacing on M2 and M3) lie on wires that the ECO routed against held nets.
+  The stage's own check found them (89 markers), but its repair route did not
+  converge in the time left (run record `eco1`), so `signoff/pending` keeps
+  the row `routed_eco_insert`.
+- ECO 1 setup: 18 release paths miss setup at SS in func, by up to 45.2 ps
+  (325 ps in all), because the new logic loads the port state flops' outputs
+  directly (`u_port0.u_port_ctrl.state[1]` drives 16.2 fF). The fix, one new
+  buffer on each tapped release net, is not yet in the list.
+- Scan chain 6 takes all 88 new core_clk flops (798 to 886), so a scan load is
+  886 cycles; spreading them over four chains would keep it at 820.
 - DRC ran on 87 of the die's 435 windows, as the command samples them.
 - Mutant 93 survives in the command's count; a proof that it changes no output
   is in `make formal`, outside CI. The Murphi pipeline model leaves out the
