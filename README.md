@@ -37,8 +37,10 @@ passed, `equiv` (the routed netlist against the resynthesised patched RTL),
 `frozen` (no release cell moved or removed, outline and pins kept) and the
 goals on its figures among them. `make eco1-checks` passed all 8 own checks
 (skew 72.6 ps and clock-pin slew 56.7 ps at SS, scan shift through all 16
-chains, 950 cycles). `make signoff` of release 1.1 has not been run from a
-clean checkout.
+chains, 950 cycles). Those figures come from run `eco1` (change list and
+first route of commit 8cb6609, record and pending rows in 5523682). `make
+signoff` of release 1.1 has not been run from a clean checkout, and as
+committed it fails on ECO 1's sign-off.
 
 Open:
 
@@ -160,11 +162,12 @@ settings for the equivalence check, and `signoff/coniston_lfu_eco1.toml` signs
 the ECO off with the same limits, a `[frozen]` table on the release 1.0
 database, goals on its figures and four planted faults of the new logic.
 
-Verification of the change: the bench's ECO part (the `abort` run, `+test=scale`)
-and `make eco1-scale-long` (the cases past 4.19 ms) pass on the patched copy
-with 99.7% line and branch coverage, the command's mutants are caught as for
-release 1.0 (30 of 30, control 19 of 20), the four planted faults each fail the
-bench (`faults` 4 of 4), and `make formal` proves that the long count equals
+Verification of the change, with the patches of commit de62cf1 (unchanged
+since): the bench's ECO part (the `abort` run, `+test=scale`) and `make
+eco1-scale-long` (the cases past 4.19 ms) pass on the patched copy with 99.7%
+line and branch coverage, the command's mutants are caught as for release 1.0
+(30 of 30, control 19 of 20), the four planted faults each fail the bench
+(`faults` 4 of 4, and again in run `eco1`), and `make formal` proves that the long count equals
 the 64-cycle count below 4.19 ms and saturates rather than wraps
 (*Verification plan*, ECO 1). The review of the change is in *Design review*,
 ECO 1 review.
