@@ -1,4 +1,18 @@
-# Repair route of the routed ECO stage: the nets of the check's markers
+# Repair route of the routed ECO stage: the rerouted nets of the check's markers
+#
+# Held nets are special nets for the router (see hold_nets in flow/eco_route.tcl),
+# and in runs eco1 and eco1b most markers of the check lay between a rerouted wire
+# and a held one, the router's passes having ended with none: it does not weigh
+# corner and end-of-line spacing against special wires. Routing the held net of a
+# marker again as a regular net did not help (run eco1b: 161 nets routed from
+# guides of their own wires gave 137 markers, most at the same places, and 95
+# held nets changed). So only the marker's rerouted nets are routed again, from
+# guides of their own wires one gcell wider on every side, and a blockage on the
+# marker's layer over its box, widened by one track pitch, keeps them off the
+# place of the marker; the blockages are taken out before the database is
+# written. Held nets whose wires do not come near those guides are held without
+# shapes, so that a round takes minutes and the check and this repair can
+# alternate until the check finds nothing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_routed.odb 6_eco_in.sdc
@@ -7,166 +21,142 @@ set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] eco_route.tcl]
 set start [clock seconds]
 
+proc read_names {path} {
+  set names {}
+  if {[file exists $path]} {
+    set stream [open $path]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      if {$name ne ""} {
+        lappend names $name
+      }
+    }
+    close $stream
+  }
+  return $names
+}
+
 set routed {}
-set stream [open $::env(RESULTS_DIR)/6_eco_routed.nets]
-foreach name [split [string trim [read $stream]] "\n"] {
+foreach name [read_names $::env(RESULTS_DIR)/6_eco_routed.nets] {
   dict set routed $name 1
 }
-close $stream
+set marker_names [read_names $::env(RESULTS_DIR)/6_eco_markers.nets]
+if {[llength $marker_names] == 0} {
+  error "no markers to repair in $::env(RESULTS_DIR)/6_eco_markers.nets"
+}
 
-# The guides stored with a held net no longer cover all of its pins, which the
-# router refuses (DRT-0218), so each net of a marker gets guides made from its
-# own wire and pins.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set die [$block getDieArea]
+
+# nets routed again, with their wires before: those of a marker that this stage
+# routed or repaired
+set ours {}
+foreach net [concat [dict keys $routed] [net_names [repaired_nets]]] {
+  dict set ours $net 1
+}
 set keep {}
-set neighbours {}
 set before {}
-set stream [open $::env(RESULTS_DIR)/6_eco_markers.nets]
-foreach name [split [string trim [read $stream]] "\n"] {
+set neighbours {}
+foreach name $marker_names {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "marker net $name not found"
+  }
+  if {![dict exists $ours [$net getName]]} {
     continue
+  }
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    error "marker net $name is a supply or has no wire"
   }
   dict set keep $net 1
   dict set before $net [wire_shapes [$net getWire]]
-  if {![dict exists $routed $name]} {
+  if {![dict exists $routed [$net getName]]} {
     lappend neighbours $net
   }
   wire_guides $net
 }
-close $stream
-
-# Held nets with a wire within 1 um of a marker join the route as regular nets
-# and keep their wires, so that the router reads them with every rule there (a
-# held net is a special net, against which it skips corner and end-of-line
-# spacing and non-default rules). Nets of the check's markers between held nets
-# stay special: the router cannot clear those, and spent each iteration on them.
-# Taking in every net inside the markers' guides made 18,035 regular nets. The router keeps a wire that it reads from
-# the database and did not clear the markers between such wires in trial runs,
-# so the markers' nets themselves are routed afresh from their guides.
-set bin [expr {4 * $dbu}]
-set reach [expr {1 * $dbu}]
-set earlier_nets {}
-set stream [open $::env(RESULTS_DIR)/6_eco_earlier.nets]
-foreach name [split [string trim [read $stream]] "\n"] {
-  dict set earlier_nets $name 1
+if {[dict size $keep] == 0} {
+  error "no marker names a net that this stage routed"
 }
-close $stream
-set areas {}
+
+# blockages over the markers, one track pitch wider on every side, on routing
+# layers above M1 (on M1 they could cover a pin)
+set blockages {}
 set stream [open $::env(RESULTS_DIR)/6_eco_markers.boxes]
 foreach line [split [string trim [read $stream]] "\n"] {
-  lassign $line x0 y0 x1 y1
-  set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
-  lassign $box x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend areas $bx,$by $box
-    }
+  lassign $line x0 y0 x1 y1 layer_name
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "marker layer $layer_name not found"
   }
-}
-close $stream
-set context {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $keep $net]
-      || [$net getWire] eq "NULL" || [dict exists $earlier_nets [$net getName]]} {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} {
     continue
   }
-  set hit 0
-  foreach shape [wire_shapes [$net getWire]] {
-    if {[llength $shape] == 3} {
-      continue
-    }
-    lassign $shape layer x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$hit} {incr bx} {
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$hit} {incr by} {
-        if {![dict exists $areas $bx,$by]} {
-          continue
-        }
-        foreach box [dict get $areas $bx,$by] {
-          lassign $box a0 b0 a1 b1
-          if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
-            set hit 1
-            break
-          }
-        }
+  set pitch [$layer getPitch]
+  lappend blockages [odb::dbObstruction_create $block $layer \
+    [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] [expr {$x1 + $pitch}] [expr {$y1 + $pitch}]]
+}
+close $stream
+
+# the area that the router sees: 2 um bins under the new guides and one bin round them
+set bin [expr {2 * $dbu}]
+set area {}
+dict for {net -} $keep {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set bx [expr {[$box xMin] / $bin - 1}]} {$bx <= [$box xMax] / $bin + 1} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin - 1}]} {$by <= [$box yMax] / $bin + 1} {incr by} {
+        dict set area $bx,$by 1
       }
     }
-    if {$hit} {
-      break
-    }
-  }
-  if {$hit} {
-    dict set context $net 1
-    dict set before $net [wire_shapes [$net getWire]]
-    wire_guides $net
   }
 }
-foreach net [dict keys $keep] {
+dict for {net -} $keep {
   odb::dbWire_destroy [$net getWire]
 }
-foreach net [dict keys $context] {
-  dict set keep $net 1
-  if {![dict exists $routed [$net getName]]} {
-    lappend neighbours $net
+
+set shapes_held [hold_nets $keep $area $bin]
+set visible 0
+dict for {net saved} $held {
+  if {[llength [lindex $saved 1]] > 0} {
+    incr visible
   }
 }
+puts "ECO repair: [dict size $keep] nets of the markers routed again ([llength $neighbours] of them held nets repaired before), [llength $blockages] blockages, [dict size $held] held, $visible of them with their $shapes_held shapes within [dict size $area] bins of 2 um"
 
-set shapes_held [hold_nets $keep]
-puts "ECO repair: [expr {[dict size $keep] - [dict size $context]}] nets of the markers and [dict size $context] with wires near them as regular nets, [llength $neighbours] of them held until now, [dict size $held] held with $shapes_held shapes"
-# The router cannot clear a violation between two wires that it read, and would
-# spend every iteration on them, so the repair stops after 12.
+# A blockage can leave the router a violation that it cannot clear (a pin whose
+# only way out crosses it): the route stops after 8 passes, and what it leaves is
+# listed here and judged by the next check, against the wires without blockages.
 set report $::env(REPORTS_DIR)/6_eco_repair_drc.rpt
-set violations [route_regular $report 12]
+set violations [route_regular $report 8]
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 set moved [release_nets]
-
-# A violation between wires that the router read from the database alone was
-# there before (the check counts some 240 such between held nets); one that
-# names a rerouted net fails the stage.
-set rerouted {}
-foreach net [dict keys $keep] {
-  if {![dict exists $context $net]} {
-    dict set rerouted [$net getName] 1
+dict for {net -} $keep {
+  if {[$net getWire] eq "NULL"} {
+    error "net [$net getName] is open after the repair route"
   }
-}
-set stream [open $report]
-set text [read $stream]
-close $stream
-set left 0
-set earlier 0
-foreach {- type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
-  set new 0
-  foreach source [split [string trim $sources] " "] {
-    if {[regexp {^net:(.+)$} $source -> name] && [dict exists $rerouted $name]} {
-      set new 1
-    } elseif {[regexp {^inst:} $source]} {
-      set new 1
-    }
-  }
-  if {$new} {
-    incr left
-  } else {
-    incr earlier
-  }
-}
-if {$left + $earlier != $violations} {
-  error "read [expr {$left + $earlier}] of the $violations violations in $report"
-}
-if {$left > 0} {
-  error "the repair route left $left violations on rerouted nets, see $report"
 }
 if {[llength $moved] > 0} {
   error "the repair route changed [llength $moved] held nets: [lrange [net_names $moved] 0 9]"
 }
+if {$violations > 0} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  foreach {- type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
+    puts "ECO repair left: $type ($sources)"
+  }
+}
 
-# neighbours whose wires the repair changed count as rerouted
+# held neighbours whose wires the repair changed count as rerouted
 set changed {}
 foreach net $neighbours {
-  if {[$net getWire] eq "NULL"} {
-    error "ECO net [$net getName] is open after the repair route"
-  }
   if {[wire_shapes [$net getWire]] ne [dict get $before $net]} {
     lappend changed [$net getName]
   }
@@ -176,6 +166,11 @@ foreach name $changed {
   puts $stream $name
 }
 close $stream
-puts "ECO repair: 0 violations on rerouted nets ($earlier between wires read from the database), [llength $changed] held neighbours changed: [join [lsort $changed] {, }], [expr {[clock seconds] - $start}] s"
+
+# the next check looks first at the areas of this round's nets
+set stream [open $::env(RESULTS_DIR)/6_eco_round.nets w]
+puts $stream [join [net_names [dict keys $keep]] "\n"]
+close $stream
+puts "ECO repair: $violations violations left to the check, held nets unchanged, [llength $changed] held neighbours changed: [join [lsort $changed] {, }], [expr {[clock seconds] - $start}] s"
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb

@@ -14,6 +14,10 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
+# tap buffers: LVT like the mapped logic, the larger one where the driver is
+# over 30 um from the logic that the tap feeds
+TAP_SHORT = "BUFx2_ASAP7_75t_L"
+TAP_LONG = "BUFx4_ASAP7_75t_L"
 ROW_HEIGHT = 0.27
 
 
@@ -96,6 +100,24 @@ class Change:
         self.order = []
         self.moves = []
         self.comments = {}
+        self.fixed = set()
+        self.taps = {}
+
+    def tap(self, net, name, long_master, short_master, toward):
+        """A release net that the new logic reads goes through one new buffer
+        beside the net's driver, so that the release paths on it see a single
+        added load and no new wire beyond that buffer's pin. The buffer's size
+        follows the distance to the logic that it drives."""
+        if net in self.taps:
+            return self.taps[net]
+        driver = self.drivers[net][0]
+        x, y = self.places[driver]
+        far = abs(x - toward[0]) + abs(y - toward[1]) > 30
+        self.cell(name, long_master if far else short_master, {"A": net, "Y": name + "_out"},
+                  f"tap of {net}, driven by {driver}")
+        self.fixed.add(name)
+        self.taps[net] = name + "_out"
+        return name + "_out"
 
     def cell(self, name, master, pins, comment=None):
         if name in self.cells or name in self.release:
@@ -128,6 +150,8 @@ class Change:
         where = dict(anchors)
         for _ in range(40):
             for name in self.order:
+                if name in self.fixed:
+                    continue
                 xs, ys = [], []
                 for pin, net in self.cells[name][1].items():
                     others = [other for other in points[net] if other != name]
@@ -276,7 +300,10 @@ def main():
     value_old = pin_net(gate, "A1")
     nets = {"value16_old": value_old, "value16": "eco1_value16"}
     for bit in range(10):
-        nets[f"data_word_n[{bit}]"] = qn(rf"u_ahb_regs\.data_word\[{bit}\]\$_SDFFE_PN0P_")
+        word = one(release, rf"u_ahb_regs\.data_word\[{bit}\]\$_SDFFE_PN0P_")
+        nets[f"data_word_n[{bit}]"] = change.tap(pin_net(word, "QN"), f"eco1_ahb_tap_data_word{bit}",
+                                                 TAP_LONG, TAP_SHORT, places[gate])
+        anchors[f"eco1_ahb_tap_data_word{bit}"] = places[word]
     for port in range(4):
         nets[f"scale_n[{port}]"] = scale_n[port]
     for name, (master, pins) in ahb_cells.items():
@@ -308,6 +335,17 @@ def main():
             nets[f"prescale_n[{bit}]"] = qn(rf"u_port{port}\.u_port_ctrl\.prescale\[{bit}\]\$_SDFFE_PP0P_")
         for bit in range(16):
             nets[f"timeout_n[{bit}]"] = qn(rf"u_ahb_regs\.cfg_timeout\[{16 * port + bit}\]\$_SDFFE_PN[01]P_")
+
+        # Release nets that the timer reads, each through one tap buffer; the
+        # release 1.0 next state of timeout_expired is not tapped, since its
+        # flop's D pin moves off it.
+        for key in list(nets):
+            if key in ("scale_n", "expired_old", "expired_d"):
+                continue
+            tap_name = prefix + "tap_" + re.sub(r"\W", "", key.replace("[", "_"))
+            if nets[key] not in change.taps:
+                anchors[tap_name] = places[change.drivers[nets[key]][0]]
+            nets[key] = change.tap(nets[key], tap_name, TAP_LONG, TAP_SHORT, center)
 
         # new flops, stitched after ticks[15] and clocked from a leaf of their own
         flops = [(f"long_prescale", bit) for bit in range(6)] + [(f"long_ticks", bit) for bit in range(16)]
