@@ -223,6 +223,26 @@ it and got only the requirements, the interface specification and the change
        net is named in the run record. Both configurations are recorded
        before the release run.
      - ``frozen``, ``goals``, ``record`` of the ECO's configuration
+   * - E6
+     - Found in run ``eco1``: the new logic read the port state flops'
+       outputs directly, some 80 um from them, so ``state[1]`` drove 16.2 fF
+       and 18 release paths missed setup at SS by up to 45.2 ps.
+     - high
+     - Each release net that the new logic reads goes through one new buffer
+       at its driver (120 taps in the list of commit 47c8091).
+     - ``slack`` of the ECO's configuration; run record ``eco1b``
+   * - E7
+     - Found in runs ``eco1`` and ``eco1b``: the ECO route holds the release
+       nets as special nets, and the router ends its passes with no violation
+       while its own check then finds corner and end-of-line spacing markers
+       between new and held wires (108 in ``eco1b``).
+     - high
+     - A check of the rerouted areas with every net regular, and repair
+       routes of the markers' nets under blockages over the markers. Not
+       closed: a repair round takes the markers from 108 to 83 (run record
+       ``eco1b``).
+     - ``routing`` and ``drc`` of the ECO's configuration (open, see the
+       pending list)
    * - ER1
      - The plan listed the new flops' logic without their clears and enables.
        Built so, a count left at 488 by one outage makes the next freeze with

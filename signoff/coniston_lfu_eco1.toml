@@ -30,8 +30,8 @@ start = "build/coniston_lfu/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO 1 adds cells and routes their nets on the release 1.0 layout; the switch keeps the block's outline, pins and every placed cell"
 
-# Bounds from the change list (eco/eco1_changes.txt): 841 new cells, and 989 nets
-# named in it (841 new, 148 of the release that gain or lose a pin). The stage may
+# Bounds from the change list (eco/eco1_changes.txt): 847 new cells, and 995 nets
+# named in it (847 new, 148 of the release that gain or lose a pin). The stage may
 # also reroute held neighbours, those with M1 or M2 wires over a new cell and those
 # that the check's repair routes; 400 are allowed for them, and the run record
 # names each one.
@@ -45,11 +45,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 841
+max = 847
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1389
+max = 1395
 
 # Planted faults of the new logic, which the command's mutants are unlikely to hit
 [[fault]]

@@ -110,8 +110,12 @@ class Change:
         follows the distance to the logic that it drives."""
         if net in self.taps:
             return self.taps[net]
-        driver = self.drivers[net][0]
-        x, y = self.places[driver]
+        if net in self.drivers:
+            driver = self.drivers[net][0]
+            x, y = self.places[driver]
+        else:
+            driver = f"port {net}"
+            x, y = self.ports[net]
         far = abs(x - toward[0]) + abs(y - toward[1]) > 30
         self.cell(name, long_master if far else short_master, {"A": net, "Y": name + "_out"},
                   f"tap of {net}, driven by {driver}")
@@ -276,8 +280,23 @@ def main():
             fail(f"{write_gate} is not cleared by hrst_n")
         flop = f"u_ahb_regs.cfg_scale[{port}]$_SDFFE_PN0P_"
         scale_flops.append((flop, timeout0))
-        change.cell(f"eco1_scale{port}_hold", release[hold][0], {"A": f"eco1_scale{port}_n", "B": pins["A2"], "Y": f"eco1_scale{port}_held"})
-        change.cell(f"eco1_scale{port}_write", master, {"A1": hwdata16, "A2": pins["A2"], "B": f"eco1_scale{port}_held", "C": pins["C"], "Y": f"eco1_scale{port}_d"})
+        # The write enable is tapped like the timer's inputs. The reset comes
+        # from a new buffer on the input of the buffer that drives the TIMEOUT
+        # write gates' reset: that net (105 pins) then keeps its pins and
+        # wire, where in run eco1b three more loads took its slew to 325.6 ps
+        # at SS against 320.
+        if pins["A2"] not in change.taps:
+            anchors[f"eco1_scale{port}_tap_enable"] = places[drivers[pins["A2"]][0]]
+        enable = change.tap(pins["A2"], f"eco1_scale{port}_tap_enable", TAP_LONG, TAP_SHORT, places[timeout0])
+        reset_buffer = drivers[pins["C"]][0]
+        if not release[reset_buffer][0].startswith("BUFx"):
+            fail(f"the reset of {write_gate} is driven by {release[reset_buffer][0]}")
+        reset_parent = pin_net(reset_buffer, "A")
+        if reset_parent not in change.taps:
+            anchors[f"eco1_scale{port}_tap_reset"] = ports.get(reset_parent, places[reset_buffer])
+        reset = change.tap(reset_parent, f"eco1_scale{port}_tap_reset", TAP_LONG, TAP_SHORT, places[timeout0])
+        change.cell(f"eco1_scale{port}_hold", release[hold][0], {"A": f"eco1_scale{port}_n", "B": enable, "Y": f"eco1_scale{port}_held"})
+        change.cell(f"eco1_scale{port}_write", master, {"A1": hwdata16, "A2": enable, "B": f"eco1_scale{port}_held", "C": reset, "Y": f"eco1_scale{port}_d"})
         change.cell(flop, release[timeout0][0], {"CLK": pin_net(timeout0, "CLK"), "D": f"eco1_scale{port}_d", "SE": pin_net(timeout0, "SE"), "QN": f"eco1_scale{port}_n"})
         for name in (flop, f"eco1_scale{port}_hold", f"eco1_scale{port}_write"):
             anchors[name] = places[timeout0]
