@@ -826,7 +826,10 @@ with ``--only design,bench,coverage`` and then with ``--only mutants``, both
 with ``-j 4`` on the final patches. They took 8 min 0 s and 6 min 37 s. The
 twelve runs took 4.2 s together, of which the ``abort`` run took 0.6 s.
 ``make eco1-scale-long`` passed separately, and fails with the saturating
-16-bit timer above. The gate-level runs of the ECO netlists were not run here.
+16-bit timer above. The gate-level runs of the ECO netlists were not run here;
+the whole sign-off runs of runs ``eco1`` and ``eco1b`` ran them on each one's
+routed netlist (``gatesim`` 24 of 24 in both, and ``faults`` 4 of 4, bench 17
+of 17 and mutants passing in ``eco1b``, on the list of commit 47c8091).
 
 .. list-table::
    :header-rows: 1

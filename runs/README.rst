@@ -205,3 +205,13 @@ compares later runs against.
      - 0
      - router 0; sign-off's routing check 76, deck 29
      - 54.18%
+   * - `eco1b <eco1b.rst>`_
+     - 47c8091 (change list, first route and repair), scripts run outside make on a copy of the ``release-1.0`` database
+     - ECO 1 with tap buffers: first route, check (108 markers), one repair round (83 markers); sign-off of the database after it
+     - 51,795 (and 841 ECO cells)
+     - +12.5 (extracted, SS, func)
+     - 0
+     - +1.4 (func SS); SIGNOFF FAIL
+     - 0
+     - router 0 then 14 in the repair; sign-off's routing check 83 (3 shorts), deck 29
+     - 54.21%

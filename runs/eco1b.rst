@@ -96,3 +96,94 @@ What stays open is a route that sees every rule against the held wires: with
 every net regular the router reroutes every net in its first two passes (a
 trial showed track assignment of all 63,000 nets and 28 GB at 30% of the first
 pass, stopped), which ``nets_rerouted`` would count.
+
+Sign-off of the database after the repair round
+-----------------------------------------------
+
+The database after the repair round, with filler cells added, the final report
+and the GDS (``do-6_final.sdc do-6_report do-gds``, 460 s), signed off with
+``signoff run signoff/coniston_lfu_eco1.toml -j 6`` and its own output folder,
+configuration and goals as in commit 47c8091 (``cells_added`` at most 841,
+``nets_rerouted`` at most 1,389), beside the first route of run ``eco1c``::
+
+   FAIL  electrical   11 of 13 items passed, 340 s
+           fail slew/func/SS: 17 pins over; worst _74953_/C 0.3256 ns (at most 0.32), _74852_/C 0.3255 ns (at most 0.32)
+           fail slew/shift/SS: 17 pins over; worst _74953_/C 0.3256 ns (at most 0.32), _74852_/C 0.3255 ns (at most 0.32)
+   FAIL  slack        36 of 37 items passed, 347 s
+           fail pending/*: nothing fails under the pending row coniston_lfu_eco1:slack: remove the row
+   FAIL  lvs          6 of 7 items passed, 423 s
+           fail shorts: 3 shorts: _03984_ to net8574, _18531_ to net9317, net132 to net9285
+   PASS  bench        17 of 17 items passed, 1770 s
+   OPEN  routing      4 of 14 items passed, 2710 s
+           (83 markers: corner spacing 16 on M2, 47 on M3, 3 on M4; end-of-line keep-out 12
+           and end-of-line spacing 2 on M2 to M4; 3 shorts on M2)
+   PASS  equiv        6 of 6 items passed, 2789 s
+   PASS  gatesim      24 of 24 items passed, 2863 s
+   OPEN  drc          3 of 5 items passed, 3232 s
+           fail rule/M2.S.6: 8 ...  fail rule/M3.S.6: 21 ...
+   PASS  mutants      2 of 2 items passed, 3268 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 575 s
+   SIGNOFF FAIL coniston_lfu_eco1 (not signed off): 25 passed; failed: lvs, slack, electrical; open: routing, drc, record; not applicable: antenna, rebuilt, levels
+
+``slack`` failed only because the pending row of run ``eco1``'s setup miss no
+longer had anything under it: every setup and hold item passed. ``frozen``
+gave ``cells_added=841 cells_removed=0 cells_resized=0 cells_moved=0
+nets_rerouted=1147``, within the goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps), SS / TT / FF
+     - ``release-1.0``
+     - ``eco1``
+     - ``eco1b``
+   * - Setup, func
+     - +14.6 / +148.4 / +179.2
+     - -45.2 / +148.2 / +179.2
+     - +12.5 / +148.1 / +179.2
+   * - Setup, shift
+     - +110.2 / +155.3 / +179.2
+     - +110.2 / +155.3 / +179.2
+     - +110.2 / +155.3 / +179.2
+   * - Hold, func
+     - +1.5 / +10.4 / +3.4
+     - +1.4 / +10.4 / +3.4
+     - +1.4 / +10.4 / +3.4
+   * - Hold, shift
+     - +21.6 / +10.4 / +3.4
+     - +21.7 / +10.4 / +3.4
+     - +21.1 / +10.4 / +3.4
+   * - Power at TT, workload
+     - 74.9 mW
+     - 75.1 mW
+     - 75.1 mW
+   * - Utilization
+     - 53.93%
+     - 54.18%
+     - 54.21%
+
+The slew misses lie on ``net9285``, the 105-pin leaf of ``hrst_n`` that clears
+the ``TIMEOUT`` write gates. The list of 47c8091 gave it three ``SCALE`` write
+gates more and the ECO routed it again; in run ``eco1``, with the same three
+loads, it had passed. The list of commit 089c9ad takes the ``SCALE`` gates'
+reset from a new buffer on that net's input net (and taps their write
+enables), so that it gains no pin.
+
+eco1c: the first route of the list of 089c9ad
+---------------------------------------------
+
+The list of commit 089c9ad (847 cells, 995 nets) through ``flow/eco.tcl`` on a
+fresh copy of the release database, beside the sign-off above::
+
+   ECO cells: 847 added, 847 new nets
+   ECO reroute: 995 nets and 463 cleared over new cells, 61875 held with 1017871 shapes
+   [INFO DRT-0199]   Number of violations = 1438 ... 31, 0
+   ECO route: 995 nets, 0 violations, held nets unchanged, 153 of 463 cleared nets changed: ...
+   ECO check: 107 markers on rerouted or repaired nets (311 between held nets only) in 23 areas of 14400 um2 around 995 rerouted and 153 repaired nets, 449 s
+
+Own extraction at SS in func: setup +13.4 ps, hold +1.3 ps, no pin over a
+Liberty slew or capacitance limit. ``net9285`` is among the nets with wires
+over a new cell, so this route still laid it again; its 105 pins stay as in
+release 1.0, but whether sign-off's slew check passes on it was not run. No
+repair and no sign-off were run on ``eco1c``.
