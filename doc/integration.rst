@@ -678,8 +678,9 @@ Each port's 22 new flops join the core_clk chain that carries that port's
 join the hclk chain after ``cfg_timeout[0]``. The ``ticks`` counters of all
 four ports lie on chain 6, so that chain takes all 88 new core_clk flops.
 Each chain gains an even number of flops, so no polarity changes. The scan
-shift check of ``make eco1-checks`` traced the chains in the ECO database of
-run ``eco1`` and shifted 950 cycles through all 16 with no error.
+shift check of ``make eco1-checks`` traced the chains in the ECO databases of
+runs ``eco1`` and ``eco1b`` and shifted 950 cycles through all 16 with no
+error in each.
 
 .. list-table::
    :header-rows: 1

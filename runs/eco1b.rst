@@ -187,3 +187,15 @@ Liberty slew or capacitance limit. ``net9285`` is among the nets with wires
 over a new cell, so this route still laid it again; its 105 pins stay as in
 release 1.0, but whether sign-off's slew check passes on it was not run. No
 repair and no sign-off were run on ``eco1c``.
+
+Own checks
+----------
+
+``make eco1-checks`` on the ``eco1b`` database (47 min beside the other runs):
+``checks: 8 passed, failed: none``. Utilization 54.21%; hold buffers 6.15% at
+each corner (the release's 5,568); SLVT share 8.74%; skew at SS core_clk 72.5,
+hclk 14.6, ft_clk 45.6 ps; insertion at SS 308.9 / 284.5 / 285.0 ps; hclk
+offset 5.5 / 1.3 / -2.0 ps at SS / TT / FF; worst clock-tree pin slew 56.7 /
+52.9 / 53.2 ps at SS / TT / FF; scan shift through all 16 chains in 950
+cycles with no error (chain 6 886 flops, chain 15 212, neither inverting);
+four-state reset simulation 928 checks, none unknown.

@@ -38,7 +38,9 @@ now pass at every corner and mode (+12.5 ps setup and +1.4 ps hold at SS in
 func), and `equiv`, `frozen` (no release cell moved or removed, outline and
 pins kept, 1,147 nets rerouted), the goals, the bench, gate-level simulation,
 mutants and the four planted faults pass; routing, DRC, LVS shorts and 17 slew
-pins fail (below). Those figures come from run `eco1b` (list, scripts and
+pins fail (below). `make eco1-checks` passed all 8 own checks on the same
+database (skew 72.5 ps and clock-pin slew 56.7 ps at SS, scan shift through
+all 16 chains in 950 cycles). Those figures come from run `eco1b` (list, scripts and
 goals of commit 47c8091). The list was changed again in 089c9ad for the slew
 misses and has had only a first route (run `eco1c`). `make signoff` of
 release 1.1 has not been run from a clean checkout, and as committed it fails
