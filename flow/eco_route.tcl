@@ -39,8 +39,9 @@ proc wire_shapes {wire} {
 # again afterwards, and its guides are put back for the next round.
 # With an area (a dict of bins of bin_size), a held net shows the router only its
 # shapes that touch a bin of it, and a net with none is held without shapes: the
-# router neither sees nor loads the rest, which took a test route of one net from
-# some 40 minutes to about one.
+# router neither sees nor loads the rest. A trial route of one net so held took
+# 71 s with pin access (run record eco1b, Trials), where a route with every held
+# shape spent 7 to 10 minutes on pin access and each of its first passes.
 proc hold_nets {keep {area {}} {bin_size 0}} {
   global block held held_guides
   set held {}

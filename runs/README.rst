@@ -215,3 +215,13 @@ compares later runs against.
      - 0
      - router 0 then 14 in the repair; sign-off's routing check 83 (3 shorts), deck 29
      - 54.21%
+   * - `eco1c <eco1b.rst>`_
+     - 089c9ad (change list), scripts run outside make on a copy of the ``release-1.0`` database
+     - ECO 1 first route and check (107 markers) of the list with the reset and enable taps; no repair, no sign-off
+     - 51,795 (and 847 ECO cells)
+     - +13.4 (own extraction, SS, func)
+     - 0
+     - +1.3 (func SS, own extraction)
+     - -
+     - router 0; check 107 markers
+     - -

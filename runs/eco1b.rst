@@ -199,3 +199,24 @@ offset 5.5 / 1.3 / -2.0 ps at SS / TT / FF; worst clock-tree pin slew 56.7 /
 52.9 / 53.2 ps at SS / TT / FF; scan shift through all 16 chains in 950
 cycles with no error (chain 6 886 flops, chain 15 212, neither inverting);
 four-state reset simulation 928 checks, none unknown.
+
+Trials
+------
+
+Three shorter sessions on copies of these databases, each stopped or ended by
+hand, decided the repair above:
+
+* A rule check of one first-route marker (``_00336_`` against ``_37452_``,
+  corner spacing on M3) with either net made special again still showed the
+  marker, so the router's own check sees special wires; it is the router's
+  passes that do not weigh them.
+* A route of ``_00336_`` alone with only held shapes within 14 by 20 um shown
+  took 71 s with pin access, with ``_37452_`` special and with it regular;
+  the check after each found no marker there. This is the way of holding that
+  ``flow/eco_repair.tcl`` uses.
+* Single-step routing (``detailed_route -single_step_dr``) with every net
+  regular: steps in the router's marker-driven mode did nothing (0 s, no
+  markers to start from), and a first step in its mode 3 ran at about 10% of
+  the die in 7 minutes with 203 violations at 30%, like a full route; stopped.
+  A plain ``detailed_route`` with every net regular did track assignment of
+  all nets and reached 28 GB at 30% of its first pass; stopped.
