@@ -80,7 +80,7 @@ final: route
 
 # ECO on the routed block, in a flow variant of its own, from the change list
 # flow/eco_changes.txt (swaps, sizes and buffers; see runs/route-2.rst)
-FLOW_ECO_FILES := flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_repair.tcl
+FLOW_ECO_FILES := flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_patch.tcl flow/eco_repair.tcl
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/coniston_lfu/eco
 ECO_CHANGES := flow/eco_changes.txt
 # ECO_CHANGES may be given on make's command line, relative or absolute. It is passed
@@ -89,17 +89,23 @@ ECO_CHANGES := flow/eco_changes.txt
 ECO_ENV := ECO_CHANGES=$(abspath $(ECO_CHANGES))
 
 # The ECO stage: the edits and the route of their nets, then a check of the
-# rerouted areas and a repair route of the markers' nets in turn, up to eight
-# repair routes, and the final report and GDS. A list of swaps alone writes 6_1_fill.odb at once.
+# rerouted areas, line-end patches for its corner-spacing markers, and a repair
+# route of the markers' nets when no marker can be patched, in turn: up to sixteen
+# checks and eight repair routes, and the final report and GDS. A list of swaps
+# alone writes 6_1_fill.odb at once.
 # $(1) flow variant, $(2) its results folder, $(3) ECO_CHANGES=list
 define eco_steps
-	rm -f $(2)/6_eco_routed.odb $(2)/6_eco_repaired.nets $(2)/6_eco_markers.nets $(2)/6_eco_markers.boxes $(2)/6_eco_earlier.nets $(2)/6_eco_round.nets $(2)/6_1_fill.odb && \
+	rm -f $(2)/6_eco_routed.odb $(2)/6_eco_repaired.nets $(2)/6_eco_markers.nets $(2)/6_eco_markers.boxes $(2)/6_eco_markers.list $(2)/6_eco_earlier.nets $(2)/6_eco_round.nets $(2)/6_eco_round.boxes $(2)/6_eco_patched.boxes $(2)/6_eco_patch.none $(2)/6_1_fill.odb && \
 	$(3) $(ORFS) FLOW_VARIANT=$(1) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	for round in 1 2 3 4 5 6 7 8 9; do \
+	repairs=0; for round in $$(seq 1 16); do \
 		test -f $(2)/6_1_fill.odb && break; \
 		$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check$$round || exit 1; \
 		test -f $(2)/6_1_fill.odb && break; \
-		test $$round -lt 9 || { echo "$(1): markers left after eight repair routes"; exit 1; }; \
+		test $$round -lt 16 || { echo "$(1): markers left after sixteen checks"; exit 1; }; \
+		$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch$$round || exit 1; \
+		test -f $(2)/6_eco_patch.none || continue; \
+		test $$repairs -lt 8 || { echo "$(1): markers left after eight repair routes"; exit 1; }; \
+		repairs=$$((repairs + 1)); \
 		$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair$$round || exit 1; \
 	done && \
 	test -f $(2)/6_1_fill.odb && \

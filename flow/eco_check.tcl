@@ -77,10 +77,11 @@ foreach net [concat $reroute [repaired_nets]] {
   dict set ours [$net getName] 1
 }
 proc check_areas {boxes} {
-  global dbu ours markers marker_nets marker_boxes earlier earlier_nets area index
+  global dbu ours markers marker_nets marker_boxes marker_list earlier earlier_nets area index
   set markers {}
   set marker_nets {}
   set marker_boxes {}
+  set marker_list {}
   set earlier 0
   set earlier_nets {}
   set area 0.0
@@ -123,6 +124,7 @@ proc check_areas {boxes} {
       }
       lappend marker_boxes [list [expr {round($a0 * $dbu)}] [expr {round($b0 * $dbu)}] \
         [expr {round($a1 * $dbu)}] [expr {round($b1 * $dbu)}] $layer]
+      lappend marker_list [list {*}[lindex $marker_boxes end] $type $names]
     }
     if {[regexp -all {violation type} $text] != [llength [regexp -all -inline {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = } $text]]} {
       error "cannot read every marker of $report"
@@ -131,13 +133,26 @@ proc check_areas {boxes} {
   }
 }
 
-# A repair round's nets are checked first; once their areas are clean, every
-# rerouted and repaired net's areas are checked again, so that the stage ends
-# only on a check of all of them.
+# A repair round's nets, or a patch round's places (1 um round each patch), are
+# checked first; once they are clean, every rerouted and repaired net's areas are
+# checked again, so that the stage ends only on a check of all of them.
 set index 0
 set round_file $::env(RESULTS_DIR)/6_eco_round.nets
+set round_boxes $::env(RESULTS_DIR)/6_eco_round.boxes
 set scope all
-if {[file exists $round_file]} {
+if {[file exists $round_boxes]} {
+  set boxes {}
+  set margin [expr {round(1.0 * $dbu)}]
+  set stream [open $round_boxes]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    lassign $line x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  close $stream
+  check_areas $boxes
+  puts "ECO check of the last patch round: [llength $markers] markers in [llength $boxes] places"
+  set scope round
+} elseif {[file exists $round_file]} {
   set round_nets {}
   set stream [open $round_file]
   foreach name [split [string trim [read $stream]] "\n"] {
@@ -158,18 +173,23 @@ if {$scope eq "all" || [llength $markers] == 0} {
   check_areas $boxes
   set scope all
 }
-file delete -force $round_file
+file delete -force $round_file $round_boxes
 puts "ECO check: [llength $markers] markers on rerouted or repaired nets ($earlier between held nets only) in [llength $boxes] areas of [format %.0f $area] um2 around [llength $reroute] rerouted and [llength [repaired_nets]] repaired nets, [expr {[clock seconds] - $start}] s"
 foreach marker $markers {
   puts "ECO marker: $marker"
 }
 
-# A marker sends its nets to a repair route (flow/eco_repair.tcl) and this check
-# runs again; the stage ends only when it finds none.
+# A marker goes to a line-end patch (flow/eco_patch.tcl) or, when none can be
+# patched, its nets to a repair route (flow/eco_repair.tcl), and this check runs
+# again; the stage ends only when it finds none.
 set marker_file $::env(RESULTS_DIR)/6_eco_markers.nets
 set box_file $::env(RESULTS_DIR)/6_eco_markers.boxes
-file delete -force $marker_file $box_file
+set list_file $::env(RESULTS_DIR)/6_eco_markers.list
+file delete -force $marker_file $box_file $list_file
 if {[llength $markers] > 0} {
+  set stream [open $list_file w]
+  puts $stream [join $marker_list "\n"]
+  close $stream
   set stream [open $marker_file w]
   puts $stream [join [lsort -unique $marker_nets] "\n"]
   close $stream

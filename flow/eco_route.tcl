@@ -1,7 +1,7 @@
 # Procedures of the routed ECO stage, for flow/eco.tcl and flow/eco_check.tcl
 
 # shapes of a routed wire, as dbSBox_create takes them: {via x y} or
-# {layer xMin yMin xMax yMax}
+# {layer xMin yMin xMax yMax}, the router's patches last
 proc wire_shapes {wire} {
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -27,7 +27,54 @@ proc wire_shapes {wire} {
   $paths -delete
   $path -delete
   $path_shape -delete
-  return $shapes
+  return [concat $shapes [wire_rects $wire]]
+}
+
+# The router's patches of a wire (RECT in DEF: min-area and end-of-line patches),
+# which dbWirePathItr does not return and the Tcl interface of dbWireDecoder cannot
+# read, decoded from the wire's opcodes: path 0 (its data the layer's id), x 4, y 5,
+# operand 11, rect 14 (its data and the next three operands: the corners' offsets
+# from the last point). Held nets showed the router their wires without these
+# patches, and 22 of the 82 markers after the first route of run eco1c lay on a held
+# net's patch. A patch after a branch (junction 2, short 1, virtual wire 13) would
+# have no layer of its own: the stage stops on one rather than guess.
+proc wire_rects {wire} {
+  global layer_by_id
+  if {![info exists layer_by_id]} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      set layer_by_id([$layer getId]) $layer
+    }
+  }
+  set rects {}
+  set layer ""
+  set x 0
+  set y 0
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    switch -- [expr {[$wire getOpcode $i] & 0x1f}] {
+      0 { set layer $layer_by_id([$wire getData $i]) }
+      1 - 2 - 13 { set layer "" }
+      4 { set x [$wire getData $i] }
+      5 { set y [$wire getData $i] }
+      14 {
+        if {$layer eq ""} {
+          error "patch of [[$wire getNet] getName] after a branch: its layer is unknown"
+        }
+        set deltas [list [$wire getData $i]]
+        foreach k {1 2 3} {
+          if {$i + $k >= $count || ([$wire getOpcode [expr {$i + $k}]] & 0x1f) != 11} {
+            error "patch of [[$wire getNet] getName] at opcode $i lacks operand $k"
+          }
+          lappend deltas [$wire getData [expr {$i + $k}]]
+        }
+        lassign $deltas d1 d2 d3 d4
+        lappend rects [list $layer [expr {$x + min($d1, $d3)}] [expr {$y + min($d2, $d4)}] \
+          [expr {$x + max($d1, $d3)}] [expr {$y + max($d2, $d4)}]]
+        incr i 3
+      }
+    }
+  }
+  return $rects
 }
 
 # held nets
