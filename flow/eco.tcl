@@ -378,7 +378,15 @@ foreach net [$block getNets] {
 
 set shapes_held [hold_nets $keep]
 puts "ECO reroute: [llength $reroute] nets and [dict size $cleared] cleared over new cells, [dict size $held] held with $shapes_held shapes"
-set violations [route_regular $::env(REPORTS_DIR)/6_eco_drc.rpt]
+# The router's passes are capped at 20: with the held nets' patches shown to it,
+# the first route of the list of commit 089c9ad came to 4 violations in its fifth
+# pass and kept them through 60 more (run eco1d), all at one place between two
+# nets of the start database that sit on the pins of one cell, one of them a
+# cleared net routed again as before. What a route leaves goes to the check
+# (flow/eco_check.tcl), which judges every rerouted wire against every other
+# under the full rules; a marker there between nets that the stage did not change
+# is one of the start database's and is counted only.
+set violations [route_regular $::env(REPORTS_DIR)/6_eco_drc.rpt 20]
 set moved [release_nets]
 foreach net $reroute {
   if {[$net getWire] eq "NULL"} {
@@ -386,8 +394,12 @@ foreach net $reroute {
   }
 }
 if {$violations > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/6_eco_failed.odb
-  error "detailed_route left $violations violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt (database in 6_eco_failed.odb)"
+  set stream [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  set text [read $stream]
+  close $stream
+  foreach {- type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
+    puts "ECO route left: $type ($sources)"
+  }
 }
 if {[llength $moved] > 0} {
   error "detailed_route changed [llength $moved] held nets: [lrange [net_names $moved] 0 9]"
@@ -406,7 +418,7 @@ foreach name [lsort $changed] {
   puts $stream $name
 }
 close $stream
-puts "ECO route: [llength $reroute] nets, 0 violations, held nets unchanged, [llength $changed] of [dict size $cleared] cleared nets changed: [join [lsort $changed] {, }], [expr {[clock seconds] - $start}] s"
+puts "ECO route: [llength $reroute] nets, $violations violations left to the check, held nets unchanged, [llength $changed] of [dict size $cleared] cleared nets changed: [join [lsort $changed] {, }], [expr {[clock seconds] - $start}] s"
 
 # The router keeps the design that it read at its first run, so the check route
 # runs in a session of its own (flow/eco_check.tcl), from this database and the
