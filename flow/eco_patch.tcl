@@ -9,8 +9,12 @@
 # rule of M2 and M3 (20 nm) cannot be met by moving the end a few nm, but once the
 # two ends overlap along the track the corners face the other wire's side, at the
 # ordinary spacing of the adjacent track. So the rerouted wire's end is extended
-# along its track to half a wire width beyond the held corner, as a patch of the
-# same width on the same net. Held wires are not touched.
+# along its track to 1 nm beyond the held corner, as a patch of the same width on
+# the same net. Held wires are not touched. An extension to half a wire width
+# beyond the corner (run eco1d) ran 4 of 75 line ends to within the end-to-end
+# spacing of the next wire on their track, and left one corner; with 1 nm, the 85
+# patches of the run eco1c database left no marker of their own (run record
+# eco1d).
 #
 # Each marker is patched once. The next check judges the patches against every
 # rule; a marker that this script cannot patch (another rule, no line end of a
@@ -75,7 +79,7 @@ proc layer_rects {net layer} {
 
 # The patch for a corner-spacing marker box on a layer: the rectangle of the net
 # that has a corner at one corner of the box, extended along the layer's direction
-# past the diagonally opposite corner (the other wire's corner) by half a width.
+# 1 nm past the diagonally opposite corner (the other wire's corner).
 # Returns {} when no rectangle of the net ends at the box that way.
 proc line_end_patch {net layer box} {
   lassign $box x0 y0 x1 y1
@@ -93,20 +97,20 @@ proc line_end_patch {net layer box} {
           continue
         }
         if {$cy == $b1 && $oy >= $b1} {
-          return [list $a0 [expr {$b1 - min($b1 - $b0, 2 * $half)}] $a1 [expr {$oy + $half}]]
+          return [list $a0 [expr {$b1 - min($b1 - $b0, 2 * $half)}] $a1 [expr {$oy + 1}]]
         }
         if {$cy == $b0 && $oy <= $b0} {
-          return [list $a0 [expr {$oy - $half}] $a1 [expr {$b0 + min($b1 - $b0, 2 * $half)}]]
+          return [list $a0 [expr {$oy - 1}] $a1 [expr {$b0 + min($b1 - $b0, 2 * $half)}]]
         }
       } else {
         if {!($cy == $b1 && $oy >= $b1 || $cy == $b0 && $oy <= $b0)} {
           continue
         }
         if {$cx == $a1 && $ox >= $a1} {
-          return [list [expr {$a1 - min($a1 - $a0, 2 * $half)}] $b0 [expr {$ox + $half}] $b1]
+          return [list [expr {$a1 - min($a1 - $a0, 2 * $half)}] $b0 [expr {$ox + 1}] $b1]
         }
         if {$cx == $a0 && $ox <= $a0} {
-          return [list [expr {$ox - $half}] $b0 [expr {$a0 + min($a1 - $a0, 2 * $half)}] $b1]
+          return [list [expr {$ox - 1}] $b0 [expr {$a0 + min($a1 - $a0, 2 * $half)}] $b1]
         }
       }
     }

@@ -43,6 +43,24 @@ set marker_names [read_names $::env(RESULTS_DIR)/6_eco_markers.nets]
 if {[llength $marker_names] == 0} {
   error "no markers to repair in $::env(RESULTS_DIR)/6_eco_markers.nets"
 }
+set markers [read_names $::env(RESULTS_DIR)/6_eco_markers.list]
+if {[llength $markers] == 0} {
+  error "no markers to repair in $::env(RESULTS_DIR)/6_eco_markers.list"
+}
+# A short between a rerouted net and a held one is not repaired under a blockage:
+# in run eco1d the blockage over such a short left the rerouted net no way to its
+# pin but through the blockage and the held wire, in three repair rounds alike. The
+# held net of a short is routed again with it instead, from guides of its own wire,
+# and counts as a repaired neighbour.
+set shorted {}
+foreach marker $markers {
+  lassign $marker - - - - - type names
+  if {$type eq "Short"} {
+    foreach name $names {
+      dict set shorted $name 1
+    }
+  }
+}
 
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
@@ -66,7 +84,7 @@ foreach name $marker_names {
   if {$net eq "NULL"} {
     error "marker net $name not found"
   }
-  if {![dict exists $ours [$net getName]]} {
+  if {![dict exists $ours [$net getName]] && ![dict exists $shorted $name]} {
     continue
   }
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -83,12 +101,14 @@ if {[dict size $keep] == 0} {
   error "no marker names a net that this stage routed"
 }
 
-# blockages over the markers, one track pitch wider on every side, on routing
-# layers above M1 (on M1 they could cover a pin)
+# blockages over the markers other than shorts, one track pitch wider on every
+# side, on routing layers above M1 (on M1 they could cover a pin)
 set blockages {}
-set stream [open $::env(RESULTS_DIR)/6_eco_markers.boxes]
-foreach line [split [string trim [read $stream]] "\n"] {
-  lassign $line x0 y0 x1 y1 layer_name
+foreach marker $markers {
+  lassign $marker x0 y0 x1 y1 layer_name type
+  if {$type eq "Short"} {
+    continue
+  }
   set layer [[ord::get_db_tech] findLayer $layer_name]
   if {$layer eq "NULL"} {
     error "marker layer $layer_name not found"
@@ -100,7 +120,6 @@ foreach line [split [string trim [read $stream]] "\n"] {
   lappend blockages [odb::dbObstruction_create $block $layer \
     [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] [expr {$x1 + $pitch}] [expr {$y1 + $pitch}]]
 }
-close $stream
 
 # the area that the router sees: 2 um bins under the new guides and one bin round them
 set bin [expr {2 * $dbu}]
@@ -126,7 +145,7 @@ dict for {net saved} $held {
     incr visible
   }
 }
-puts "ECO repair: [dict size $keep] nets of the markers routed again ([llength $neighbours] of them held nets repaired before), [llength $blockages] blockages, [dict size $held] held, $visible of them with their $shapes_held shapes within [dict size $area] bins of 2 um"
+puts "ECO repair: [dict size $keep] nets of the markers routed again ([llength $neighbours] of them held nets repaired before or shorted), [llength $blockages] blockages, [dict size $held] held, $visible of them with their $shapes_held shapes within [dict size $area] bins of 2 um"
 
 # A blockage can leave the router a violation that it cannot clear (a pin whose
 # only way out crosses it): the route stops after 8 passes, and what it leaves is
