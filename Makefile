@@ -227,14 +227,24 @@ power-sources: floorplan
 		SOURCES_TOML=signoff/coniston_lfu.power.toml $(subst @, ,$(OPENROAD_CHECK)) scripts/power_sources.tcl
 
 # Release 1.0 and ECO 1 on it, each signed off by the command and the own checks,
-# and the hand-off views from the ECO database. Every check runs even when an
-# earlier one fails; the target fails if any did.
+# and the hand-off views from the ECO database. The two sign-off runs and the two
+# sets of own checks run side by side once both databases are built (in sequence
+# they took over two and a half hours after the flow), each into a log of its own
+# that is printed when all have ended; every one runs even when another fails,
+# and the target fails if any did.
+SIGNOFF_LOGS := $(abspath $(BUILD))/signoff-logs
+SIGNOFF_PARTS := signoff-run checks eco1-signoff-run eco1-checks
+
 signoff: flow-results eco1-results
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory eco1-signoff-run || failed="$$failed eco1-signoff"; \
-	$(MAKE) --no-print-directory eco1-checks || failed="$$failed eco1-own-checks"; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
+	for part in $(SIGNOFF_PARTS); do \
+		{ $(MAKE) --no-print-directory $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$part.status; } & \
+	done; wait; \
+	failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+		echo "== $$part"; cat $(SIGNOFF_LOGS)/$$part.log; \
+		test "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 || failed="$$failed $$part"; \
+	done; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: command, own checks and views passed"
