@@ -237,12 +237,31 @@ it and got only the requirements, the interface specification and the change
        while its own check then finds corner and end-of-line spacing markers
        between new and held wires (108 in ``eco1b``).
      - high
-     - A check of the rerouted areas with every net regular, and repair
-       routes of the markers' nets under blockages over the markers. Not
-       closed: a repair round takes the markers from 108 to 83 (run record
-       ``eco1b``).
-     - ``routing`` and ``drc`` of the ECO's configuration (open, see the
-       pending list)
+     - Two causes (run record ``eco1d``): the held nets were shown to the
+       router without their wires' patches, which the wire iterator does not
+       return (22 of 82 markers of run ``eco1c``), and the router's own via
+       patches stop a few nm short of, or level with, a held line end on the
+       next track, which it does not weigh. The stage now shows the held
+       patches, extends such a rerouted line end 1 nm past the held corner,
+       repairs what is left by routing the markers' nets again, and fails on
+       any marker. Run ``eco1e``: 86 markers after the first route, none
+       after 85 patched line ends and three repair routes, 1 h 45 min in
+       all.
+     - the stage's own check (run record ``eco1e``); ``routing``, ``drc``
+       and ``lvs`` of the ECO's configuration, run ``eco1e``
+   * - E8
+     - Found by a probe in run ``eco1e``: a wire of another net put 20 nm from
+       a clock wire on M3, whose non-default rule asks 36 nm, drew no marker
+       from the router's rule check, and the command's routing check notes
+       that it holds such nets to the LEF's spacing. Neither judges the clock
+       nets' rule.
+     - medium
+     - ``scripts/eco/ndr_spacing.tcl`` (``make eco1-ndr``) measures it: 24
+       pairs of ECO wires nearer than the rule on run ``eco1e``, 31 in the
+       release 1.0 database. Not closed: the ECO route sees held clock nets
+       as special nets without their rule.
+     - ``make eco1-ndr`` (fails on run ``eco1e``); pending rows
+       ``routed_eco_insert`` and ``routing_ndr_spacing``
    * - ER1
      - The plan listed the new flops' logic without their clears and enables.
        Built so, a count left at 488 by one outage makes the next freeze with

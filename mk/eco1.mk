@@ -137,3 +137,14 @@ eco1-nets:
 	ODB=$(abspath $(ECO1_BUILD))/final.odb OUT=$(abspath $(ECO1_NETS_WORK))/final.txt \
 		openroad -no_init -no_splash -exit -threads 2 scripts/eco/net_wires.tcl
 	python3 scripts/eco/changed_nets.py $(ECO1_NETS_WORK)/start.txt $(ECO1_NETS_WORK)/final.txt $(ECO1_CHANGES)
+
+# Spacing to the clock nets' non-default rule on the ECO database, which neither
+# the router's rule check nor the command's routing check judges; pairs with a net
+# that the ECO stage routed or repaired count, pairs between unchanged nets are
+# printed as the start database's. Not yet part of make signoff: run eco1e has 24
+# counted pairs (run record eco1e).
+.PHONY: eco1-ndr
+eco1-ndr:
+	cat $(ECO1_RESULTS)/6_eco_routed.nets $(ECO1_RESULTS)/6_eco_repaired.nets > $(ECO1_BUILD)/ndr_nets.txt
+	ODB=$(abspath $(ECO1_BUILD))/final.odb NETS=$(abspath $(ECO1_BUILD))/ndr_nets.txt \
+		openroad -no_init -no_splash -exit -threads 2 scripts/eco/ndr_spacing.tcl

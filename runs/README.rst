@@ -7,9 +7,10 @@ the clocks are ideal. WNS and TNS are for core_clk unless stated. A dash means
 the stage did not produce the figure. ``cts-cut60`` (clock wires cut at 60 um,
 core_clk skew 72 to 93 ps at SS, so the cut went to 90 um) and ``eco-routed``
 (the routed ECO that did not converge) are described in the ``route-2``
-record. ``runs/signoff.csv`` holds the main figures of run ``release-1.0``, written by ``signoff run --record``
-(``make signoff-run SIGNOFF_FLAGS=--record``), which its ``record`` check
-compares later runs against.
+record. ``runs/signoff.csv`` holds the main figures of run ``release-1.0``
+(configuration ``coniston_lfu``) and of run ``eco1e`` (``coniston_lfu_eco1``),
+written by ``signoff run --record`` (``make signoff-run SIGNOFF_FLAGS=--record``
+for the first), which the ``record`` check compares later runs against.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,23 @@ compares later runs against.
      - -
      - router 0; check 107 markers
      - -
+   * - `eco1d <eco1d.rst>`_
+     - 089c9ad (change list), scripts of e4ab96a then 5774352, run outside make on a copy of the ``release-1.0`` database
+     - ECO 1 first route with held patches shown (4 violations kept through 60 passes), check and patch rounds; stopped in its sixth repair round
+     - 51,795 (and 847 ECO cells)
+     - -
+     - -
+     - -
+     - -
+     - router 4; check 85 markers, 5 after 75 line-end patches
+     - -
+   * - `eco1e <eco1e.rst>`_
+     - 089c9ad (change list), scripts of 9bcdcdb run outside make on a copy of the ``release-1.0`` database
+     - ECO 1 through the whole stage (first route, 7 checks, 85 line-end patches, 3 repair routes), sign-off and own checks
+     - 51,795 (and 847 ECO cells)
+     - +14.6 (SS, func)
+     - 0
+     - +1.3 (func SS); SIGNOFF PASS
+     - 0
+     - router 4 (start database's); check 86, then 0; sign-off's routing check 0, deck 0, LVS clean
+     - 54.21%

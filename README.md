@@ -27,39 +27,42 @@ checkout of commit 0178788 in one go, on 8 threads, in 3 h 17 min (run record
 `release-1.0`). RTL freeze is declared at commit a6f7884 (the plan, section
 RTL freeze).
 
-**Release 1.1 (ECO 1) is open: not signed off.** ECO 1 adds the `SCALE` bit
-of `TIMEOUT` (timeouts up to 268 ms) as a functional ECO on the routed
-release 1.0 database; see Release 1.1 below. Run `eco1b` took the change list
-of commit 47c8091 (841 cells, with a tap buffer on each release net that the
-new logic reads) through the ECO stage on a copy of the release database, one
-repair round included, and signed off the database after that round.
-`signoff run` with the ECO's configuration gave SIGNOFF FAIL: setup and hold
-now pass at every corner and mode (+12.5 ps setup and +1.4 ps hold at SS in
-func), and `equiv`, `frozen` (no release cell moved or removed, outline and
-pins kept, 1,147 nets rerouted), the goals, the bench, gate-level simulation,
-mutants and the four planted faults pass; routing, DRC, LVS shorts and 17 slew
-pins fail (below). `make eco1-checks` passed all 8 own checks on the same
-database (skew 72.5 ps and clock-pin slew 56.7 ps at SS, scan shift through
-all 16 chains in 950 cycles). Those figures come from run `eco1b` (list, scripts and
-goals of commit 47c8091). The list was changed again in 089c9ad for the slew
-misses and has had only a first route (run `eco1c`). `make signoff` of
-release 1.1 has not been run from a clean checkout, and as committed it fails
-on ECO 1's sign-off.
+**Release 1.1 (ECO 1): ECO 1 is signed off (SIGNOFF PASS, 30 passed) with
+all 8 own checks passing, on run `eco1e`; the release itself is open**: `make
+signoff` of release 1.1 has not yet been run from a clean checkout, and no
+views have been written from the ECO database. ECO 1 adds the `SCALE` bit of
+`TIMEOUT` (timeouts up to 268 ms) as a functional ECO on the routed release 1.0
+database; see Release 1.1 below. Run `eco1e` took the change list of commit
+089c9ad (847 cells, 10 pins moved) through the whole ECO stage of commit
+9bcdcdb on a copy of the release database, on 8 threads, outside make: a first
+route against the held release wires, then seven checks, 85 line-end patches and
+three repair routes, until the router's own rule check of every rerouted area
+found no marker (1 h 45 min in all). `signoff run` with the ECO's
+configuration then gave SIGNOFF PASS: routing, the deck and LVS clean, setup
++14.6 ps and hold +1.3 ps at SS in func (release 1.0: +14.6 and +1.5), every
+corner and mode met, no release cell moved or removed, 1,150 nets rerouted
+(goal at most 1,395), the bench, gate-level simulation on the ECO netlist,
+mutants and the four planted faults passing. `make eco1-checks` passed all 8
+own checks (core_clk skew 72.5 ps and clock-pin slew 56.7 ps at SS, scan shift
+through all 16 chains in 950 cycles). Those figures come from run `eco1e`
+(list of 089c9ad, stage scripts of 9bcdcdb, configuration of e24d604; run
+record `eco1e`).
 
 Open:
 
-- ECO 1 routing: the ECO route holds the release nets as special nets, and
-  the router ends its passes with no violation while its own check then finds
-  corner and end-of-line spacing markers between new and held wires (108 after
-  the first route of `eco1b`). A repair round of the markers' own nets under
-  blockages took them to 83 in 37 minutes and left 3 shorts; it would not
-  converge in a session. Sign-off's routing check found 83 markers (3 shorts),
-  the deck 29 corner-to-corner markers, `lvs` the 3 shorts (run record
-  `eco1b`; pending rows `routed_eco_insert` and `coniston_lfu_eco1:*`).
-- ECO 1 slew: 17 reset pins of the `TIMEOUT` write gates at 325.6 ps against
-  320 at SS, on the 105-pin `hrst_n` leaf that the list of 47c8091 loaded with
-  three more gates; the list of 089c9ad feeds those gates from a new buffer
-  instead, not yet signed off.
+- Release 1.1 as a whole: `make signoff` from a clean checkout (release 1.0,
+  ECO 1, the own checks on both, views from the ECO database), its record and
+  `signoff run --release` on both configurations (pending row
+  `release_1_1_clean_checkout`).
+- The clock nets' non-default rule (twice the LEF spacing) is checked neither
+  by the router's rule check that the ECO stage runs nor by the command's
+  routing check, which holds those nets to the LEF's spacing (pending row
+  `routing_ndr_spacing`, a tool limit). `make eco1-ndr`
+  (`scripts/eco/ndr_spacing.tcl`) stands in: on run `eco1e` it finds 24 pairs
+  of ECO wires nearer to a held clock wire than the rule (18 nm against 36,
+  24 against 48), and 31 such pairs that release 1.0 already had. The ECO
+  stage does not yet keep that distance, and the check is not part of `make
+  signoff` (pending row `routed_eco_insert`).
 - Scan chain 6 takes all 88 new core_clk flops (798 to 886), so a scan load is
   886 cycles; spreading them over four chains would keep it at 820.
 - DRC ran on 87 of the die's 435 windows, as the command samples them.
@@ -160,15 +163,16 @@ is the list `eco/eco1_changes.txt` (847 new cells, 126 of them buffers that tap
 the release nets which the new logic reads, and 10 pins moved to other nets),
 generated by `make eco1-list` from the ECO logic in `eco/eco1_timer.v` and
 `eco/eco1_ahb.v` and the release database. That is the list of commit
-089c9ad; the sign-off figures above come from its predecessor of 47c8091 (841
-cells, run `eco1b`), and the 089c9ad list has had a first route only (run
-`eco1c`). `make eco1` applies it with the
+089c9ad, which run `eco1e` took to sign-off. `make eco1` applies it with the
 ECO stage (`flow/eco.tcl`: new cells placed beside the logic they join, no
-release cell moved, their nets and the held nets over the new cells routed;
+release cell moved, their nets and the held nets over the new cells routed
+against the other nets' wires, router patches included, held as special nets;
 `flow/eco_check.tcl`: the router's own rule check of the rerouted areas with
-every net regular; `flow/eco_repair.tcl`: a repair route of the markers' own
-nets under blockages over the markers, alternating with the check up to eight
-times). `make eco1-synth` synthesizes the patched copy with the frozen
+every net regular; `flow/eco_patch.tcl`: a rerouted line end that stands
+corner to corner with a held one is extended along its track past the held
+corner; `flow/eco_repair.tcl`: a repair route of the markers' own nets under
+blockages over the markers, when no marker can be patched; up to sixteen checks
+and eight repair routes, and the stage fails on any marker left). `make eco1-synth` synthesizes the patched copy with the frozen
 settings for the equivalence check, and `signoff/coniston_lfu_eco1.toml` signs
 the ECO off with the same limits, a `[frozen]` table on the release 1.0
 database, goals on its figures and four planted faults of the new logic.
@@ -178,7 +182,7 @@ since): the bench's ECO part (the `abort` run, `+test=scale`) and `make
 eco1-scale-long` (the cases past 4.19 ms) pass on the patched copy with 99.7%
 line and branch coverage, the command's mutants are caught as for release 1.0
 (30 of 30, control 19 of 20), the four planted faults each fail the bench
-(`faults` 4 of 4, and again in runs `eco1` and `eco1b`), and `make formal` proves that the long count equals
+(`faults` 4 of 4, and again in runs `eco1`, `eco1b` and `eco1e`), and `make formal` proves that the long count equals
 the 64-cycle count below 4.19 ms and saturates rather than wraps
 (*Verification plan*, ECO 1). The review of the change is in *Design review*,
 ECO 1 review.
