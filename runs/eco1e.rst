@@ -185,8 +185,20 @@ What the run does not show
   ECO stage does not yet keep new wires at the rule's distance from held clock
   wires: open.
 - The deck ran on 87 of 435 windows, the command's sample; whether those
-  windows hold the 85 patched line ends was not determined.
+  windows hold the 85 patched line ends was not determined. A second run of the
+  deck alone with another draw (``signoff run ... --only drc --seed 2``, its
+  own output folder) passed too, 3 of 3 items in 1,687 s; how many windows the
+  two draws share was not determined.
 - The check of a patched place alone passed one place that the next check of
   all areas flagged again (check 2 above): the router's check gave different
   answers on a small box and on the 10 um tiles round it. The stage ends only on
   a check of all areas, which passed.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 36f4da6 with an empty HOME passed
+(``ci: 5 passed, 0 failed``; the ECO's configuration with ``--only
+lock,design,bench,coverage`` and the long run among them) in about 19 minutes
+(00:48 to 01:07 UTC), beside a clean-checkout ``make signoff`` on 8 threads
+and the second deck run on 4 jobs.
