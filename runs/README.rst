@@ -246,3 +246,13 @@ for the first), which the ``record`` check compares later runs against.
      - 0
      - router 4 (start database's); check 86, then 0; sign-off's routing check 0, deck 0, LVS clean
      - 54.21%
+   * - `eco1f <eco1f.rst>`_
+     - 7f53067 with held clock wires widened (uncommitted), run outside make on a copy of the ``release-1.0`` database
+     - trial: first route, check and patch rounds; not ended, no sign-off
+     - 51,795 (and 847 ECO cells)
+     - -
+     - -
+     - -
+     - -
+     - router 4 (start database's); check 85, then 3; clock-rule pairs 1 (24 on ``eco1e``)
+     - -

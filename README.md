@@ -62,7 +62,9 @@ Open:
   of ECO wires nearer to a held clock wire than the rule (18 nm against 36,
   24 against 48), and 31 such pairs that release 1.0 already had. The ECO
   stage does not yet keep that distance, and the check is not part of `make
-  signoff` (pending row `routed_eco_insert`).
+  signoff` (pending row `routed_eco_insert`). A trial that widens held clock
+  wires on M3 and above for the router left 1 such pair after the first route
+  (run `eco1f`, uncommitted, not signed off).
 - Scan chain 6 takes all 88 new core_clk flops (798 to 886), so a scan load is
   886 cycles; spreading them over four chains would keep it at 820.
 - DRC ran on 87 of the die's 435 windows, as the command samples them.
