@@ -174,7 +174,7 @@ model:
 	$(MAKE) -C murphi
 
 # proof that a surviving control mutant changes no output (SymbiYosys), outside CI
-formal: eco1-src
+formal:
 	$(MAKE) -C formal BUILD=$(abspath $(BUILD))/formal
 
 # constraints and taps on the globally placed, stitched block
@@ -226,16 +226,13 @@ power-sources: floorplan
 	ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCE_PITCH=21.6 SOURCE_OFFSET=5.4 \
 		SOURCES_TOML=signoff/coniston_lfu.power.toml $(subst @, ,$(OPENROAD_CHECK)) scripts/power_sources.tcl
 
-# Release 1.0 and ECO 1 on it, each signed off by the command and the own checks,
-# and the hand-off views from the ECO database. The two sign-off runs and the two
-# sets of own checks run side by side once both databases are built (in sequence
-# they took over two and a half hours after the flow), each into a log of its own
-# that is printed when all have ended; every one runs even when another fails,
-# and the target fails if any did.
+# The block signed off by the command and by the own checks, side by side, each
+# into a log of its own that is printed when both have ended, then the hand-off
+# views; each part runs even when another fails, and the target fails if any did.
 SIGNOFF_LOGS := $(abspath $(BUILD))/signoff-logs
-SIGNOFF_PARTS := signoff-run checks eco1-signoff-run eco1-checks
+SIGNOFF_PARTS := signoff-run checks
 
-signoff: flow-results eco1-results
+signoff: flow-results
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
 	for part in $(SIGNOFF_PARTS); do \
 		{ $(MAKE) --no-print-directory $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$part.status; } & \
@@ -277,20 +274,32 @@ checks:
 ci:
 	@mkdir -p $(BUILD); start=$$(date +%s); \
 	$(MAKE) --no-print-directory bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
-	{ $(MAKE) --no-print-directory eco1-bench SIGNOFF_JOBS=4 && \
-	  $(MAKE) --no-print-directory eco1-scale-long SIGNOFF_JOBS=2; } > $(BUILD)/ci-eco1-bench.log 2>&1 & eco1_bench=$$!; \
+	$(MAKE) --no-print-directory scale-long SIGNOFF_JOBS=2 > $(BUILD)/ci-scale-long.log 2>&1 & long=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
 	echo "ci: flow to global placement and its checks ended after $$(( $$(date +%s) - start )) s"; \
 	if [ $$flow -eq 0 ]; then $(MAKE) --no-print-directory early; early=$$?; else early=1; fi; \
 	echo "ci: early sign-off ended after $$(( $$(date +%s) - start )) s"; \
 	wait $$bench; bench_status=$$?; cat $(BUILD)/ci-bench.log; \
 	echo "ci: bench ended, $$(( $$(date +%s) - start )) s in all"; \
-	wait $$eco1_bench; eco1_status=$$?; cat $(BUILD)/ci-eco1-bench.log; \
-	echo "ci: ECO 1 bench ended, $$(( $$(date +%s) - start )) s in all"; \
-	failed=$$(( (bench_status != 0) + (eco1_status != 0) + (flow != 0) + (early != 0) )); \
-	echo "ci: bench $$bench_status, ECO 1 bench $$eco1_status, flow and floorplan checks $$flow, early sign-off $$early (0 is a pass)"; \
-	[ $$failed -eq 0 ] && echo "ci: 5 passed, 0 failed (bench with coverage and mutants, ECO 1 bench with coverage and the long run, flow to global placement, early sign-off, floorplan check)"
+	wait $$long; long_status=$$?; cat $(BUILD)/ci-scale-long.log; \
+	echo "ci: long timeout run ended, $$(( $$(date +%s) - start )) s in all"; \
+	failed=$$(( (bench_status != 0) + (long_status != 0) + (flow != 0) + (early != 0) )); \
+	echo "ci: bench $$bench_status, long timeout run $$long_status, flow and floorplan checks $$flow, early sign-off $$early (0 is a pass)"; \
+	[ $$failed -eq 0 ] && echo "ci: 5 passed, 0 failed (bench with coverage and mutants, long timeout run, flow to global placement, early sign-off, floorplan check)"
 
-include mk/eco1.mk
+# Timeout cases that need over 4.19 M cycles (a saturated 64-cycle count), in a
+# bench run of their own: the command allows 12 runs in the design's bench and
+# times them at 40 s each.
+SCALE_LONG := $(BUILD)/scale_long
+
+.PHONY: scale-long
+scale-long:
+	@mkdir -p $(SCALE_LONG)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"].update(plusargs=["+test=scale_long"], seconds=180); json.dump(design, open(sys.argv[2], "w"), indent=1)' \
+		design.json $(SCALE_LONG)/design.json
+	sed -i 's#"\(rtl\|tb\|model\)/#"$(CURDIR)/\1/#g' $(SCALE_LONG)/design.json
+	printf 'include = ["signoff/coniston_lfu.limits.toml", "signoff/coniston_lfu.common.toml"]\ndesign = "$(SCALE_LONG)/design.json"\n' > $(SCALE_LONG)/scale_long.toml
+	signoff run $(SCALE_LONG)/scale_long.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(SCALE_LONG)/signoff
+
 include mk/views.mk
 include mk/views-compare.mk

@@ -34,8 +34,8 @@ $(BUILD)/index_cost.done: $(INDEX_COST) $(RTL)
 clean:
 	rm -rf $(BUILD)
 
-# ECO 1 timer, on the patched copy that make eco1-src writes
-ECO1_CTRL = ../build/eco1/src/rtl/lfu_port_ctrl.sv
+# the port controller's timeout counts
+ECO1_CTRL = ../rtl/lfu_port_ctrl.sv
 
 $(BUILD)/eco1_timer.done: eco1_timer.sby eco1_timer_check.sv $(ECO1_CTRL)
 	mkdir -p $(BUILD)

@@ -6,11 +6,11 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_SCRIPTS := scripts/views
 
-# The views are those of release 1.1, the ECO 1 database. VIEWS_ODB may name the
+# The views are those of the final database. VIEWS_ODB may name the
 # final database of an existing build; the flow's GDS and SPEF are taken from the
 # same folder.
-VIEWS_ODB ?= $(ECO1_RESULTS)/6_final.odb
-VIEWS_FROM_FLOW := $(if $(filter $(ECO1_RESULTS)/6_final.odb,$(VIEWS_ODB)),eco1)
+VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_FROM_FLOW := $(if $(filter $(ECO_RESULTS)/6_final.odb,$(VIEWS_ODB)),eco)
 VIEWS_GDS_IN := $(dir $(VIEWS_ODB))6_final.gds
 VIEWS_SPEF_IN := $(dir $(VIEWS_ODB))6_final.spef
 

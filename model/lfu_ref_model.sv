@@ -239,6 +239,7 @@ module lfu_ref_model
   // hclk-side registers, as written over AHB
   logic [3:0]  freeze_enable;
   logic [15:0] timeout_reg   [PORTS];
+  logic        scale_reg     [PORTS];
   logic [15:0] completer_reg [PORTS];
 
   // completion stream
@@ -401,6 +402,7 @@ module lfu_ref_model
     freeze_enable = 4'hF;
     for (int p = 0; p < PORTS; p++) begin
       timeout_reg[p]   = 16'h0400;
+      scale_reg[p]     = 0;
       completer_reg[p] = 0;
       timeout_write[p] = 0;
       ingress_skip[p]  = 0;
@@ -855,9 +857,9 @@ module lfu_ref_model
       count(p, 0, 1);
     end
 
-    // timeout while frozen
+    // timeout while frozen, in units of 64 or 4,096 cycles
     if (state[p] == FROZEN && timeout_reg[p] != 0) begin
-      timeout_cycles = 64 * longint'(timeout_reg[p]);
+      timeout_cycles = (scale_reg[p] ? 4096 : 64) * longint'(timeout_reg[p]);
       if (cyc >= frozen_edge[p] + timeout_cycles - 2 && !abort_hinted[p]) begin
         abort_hinted[p] = 1;
         mark_abortable(p);
@@ -1207,6 +1209,7 @@ module lfu_ref_model
       reset_last[p] = !core_rst_n;
       model_unresolved[p] = entries[p].size() + (ingress_open[p] ? 1 : 0);
       model_state[p]      = state[p];
+      model_frozen_edge[p] = frozen_edge[p];
       model_synced[p]     = synced[p];
       model_queued[p]     = queued_flits(p);
     end
@@ -1333,7 +1336,7 @@ module lfu_ref_model
   function automatic logic [31:0] hclk_read(int id);
     if (id == 100) return ID_VALUE;
     if (id == 101) return {28'b0, freeze_enable};
-    if (id >= 200 && id < 204) return {16'b0, timeout_reg[id - 200]};
+    if (id >= 200 && id < 204) return {15'b0, scale_reg[id - 200], timeout_reg[id - 200]};
     if (id >= 300 && id < 304) return {16'b0, completer_reg[id - 300]};
     return 0;
   endfunction
@@ -1343,6 +1346,7 @@ module lfu_ref_model
       freeze_enable = data[3:0];
     else if (id >= 200 && id < 204) begin
       timeout_reg[id - 200] = data[15:0];
+      scale_reg[id - 200]   = data[16];
       timeout_write[id - 200] = cyc;
     end else if (id >= 300 && id < 304)
       completer_reg[id - 300] = data[15:0];
@@ -1409,9 +1413,13 @@ module lfu_ref_model
       if (ahb_hreadyout)
         fail("ahb_hreadyout high during hrst_n");
       freeze_enable = 4'hF;
+      // a frozen port's timer runs on, so a timeout now at or below the time
+      // spent aborts within the slack of the reset
       for (int p = 0; p < PORTS; p++) begin
         timeout_reg[p]   = 16'h0400;
+        scale_reg[p]     = 0;
         completer_reg[p] = 0;
+        timeout_write[p] = cyc;
       end
       if (dp_active)
         dp_met_reset = 1;

@@ -153,6 +153,7 @@ module coniston_lfu #(
 
   logic [3:0]         cfg_freeze_enable;
   logic [3:0][15:0]   cfg_timeout;
+  logic [3:0]         cfg_scale;
   logic [3:0][15:0]   cfg_completer_id;
   logic [3:0][5:0]    counter_clear;
   logic [4:0]         rb_word;
@@ -197,6 +198,7 @@ module coniston_lfu #(
     .link_up_sync      (link_up_sync[0]),
     .cfg_freeze_enable (cfg_freeze_enable[0]),
     .cfg_timeout       (cfg_timeout[0]),
+    .cfg_scale         (cfg_scale[0]),
     .cfg_completer_id  (cfg_completer_id[0]),
     .cpl_valid         (port_cpl_valid[0]),
     .cpl_data          (port_cpl_data[0]),
@@ -238,6 +240,7 @@ module coniston_lfu #(
     .link_up_sync      (link_up_sync[1]),
     .cfg_freeze_enable (cfg_freeze_enable[1]),
     .cfg_timeout       (cfg_timeout[1]),
+    .cfg_scale         (cfg_scale[1]),
     .cfg_completer_id  (cfg_completer_id[1]),
     .cpl_valid         (port_cpl_valid[1]),
     .cpl_data          (port_cpl_data[1]),
@@ -279,6 +282,7 @@ module coniston_lfu #(
     .link_up_sync      (link_up_sync[2]),
     .cfg_freeze_enable (cfg_freeze_enable[2]),
     .cfg_timeout       (cfg_timeout[2]),
+    .cfg_scale         (cfg_scale[2]),
     .cfg_completer_id  (cfg_completer_id[2]),
     .cpl_valid         (port_cpl_valid[2]),
     .cpl_data          (port_cpl_data[2]),
@@ -320,6 +324,7 @@ module coniston_lfu #(
     .link_up_sync      (link_up_sync[3]),
     .cfg_freeze_enable (cfg_freeze_enable[3]),
     .cfg_timeout       (cfg_timeout[3]),
+    .cfg_scale         (cfg_scale[3]),
     .cfg_completer_id  (cfg_completer_id[3]),
     .cpl_valid         (port_cpl_valid[3]),
     .cpl_data          (port_cpl_data[3]),
@@ -360,6 +365,7 @@ module coniston_lfu #(
     .ahb_hrdata        (ahb_hrdata),
     .cfg_freeze_enable (cfg_freeze_enable),
     .cfg_timeout       (cfg_timeout),
+    .cfg_scale         (cfg_scale),
     .cfg_completer_id  (cfg_completer_id),
     .counter_clear     (counter_clear),
     .rb_word           (rb_word),

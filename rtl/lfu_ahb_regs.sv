@@ -23,6 +23,7 @@ module lfu_ahb_regs (
   // configuration to the slices
   output logic [3:0]          cfg_freeze_enable,
   output logic [3:0][15:0]    cfg_timeout,
+  output logic [3:0]          cfg_scale,
   output logic [3:0][15:0]    cfg_completer_id,
   output logic [3:0][5:0]     counter_clear,
 
@@ -81,6 +82,7 @@ module lfu_ahb_regs (
 
   logic [3:0]  freeze_enable;
   logic [3:0][15:0] timeout;
+  logic [3:0]       scale;
   logic [3:0][15:0] completer_id;
 
   // address phase decode
@@ -191,11 +193,13 @@ module lfu_ahb_regs (
     for (int p = 0; p < 4; p++) begin
       if (!hrst_n) begin
         timeout[p]      <= TIMEOUT_RESET;
+        scale[p]        <= 1'b0;
         completer_id[p] <= '0;
         counter_clear[p] <= '0;
       end else begin
         if (phase == PHASE_WRITE && data_port[p] && data_offset == WORD_TIMEOUT) begin
           timeout[p] <= ahb_hwdata[15:0];
+          scale[p]   <= ahb_hwdata[16];
         end
         if (phase == PHASE_WRITE && data_port[p] && data_offset == WORD_COMPLETER_ID) begin
           completer_id[p] <= ahb_hwdata[15:0];
@@ -211,6 +215,7 @@ module lfu_ahb_regs (
 
   assign cfg_freeze_enable = freeze_enable;
   assign cfg_timeout       = timeout;
+  assign cfg_scale         = scale;
   assign cfg_completer_id  = completer_id;
 
   // read-back mux
@@ -227,7 +232,7 @@ module lfu_ahb_regs (
     end
     for (int p = 0; p < 4; p++) begin
       if (data_port[p] && data_offset == WORD_TIMEOUT) begin
-        read_value = read_value | {16'd0, timeout[p]};
+        read_value = read_value | {15'd0, scale[p], timeout[p]};
       end
       if (data_port[p] && data_offset == WORD_COMPLETER_ID) begin
         read_value = read_value | {16'd0, completer_id[p]};

@@ -38,6 +38,7 @@ module lfu_port #(
   // configuration
   input  logic         cfg_freeze_enable,
   input  logic [15:0]  cfg_timeout,
+  input  logic         cfg_scale,
   input  logic [15:0]  cfg_completer_id,
 
   // UR completions
@@ -167,6 +168,7 @@ module lfu_port #(
     .link_up_sync      (link_up_sync),
     .cfg_freeze_enable (cfg_freeze_enable),
     .cfg_timeout       (cfg_timeout),
+    .cfg_scale         (cfg_scale),
     .synced            (synced),
     .queue_empty       (queue_empty),
     .open_tlp          (open_tlp),

@@ -14,6 +14,7 @@ module lfu_port_ctrl (
   input  logic        link_up_sync,
   input  logic        cfg_freeze_enable,
   input  logic [15:0] cfg_timeout,
+  input  logic        cfg_scale,
   input  logic        synced,
 
   // queue and pipeline status
@@ -72,6 +73,9 @@ module lfu_port_ctrl (
   logic        walk_ready;
   logic [5:0]  prescale;
   logic [15:0] ticks;
+  logic [5:0]  long_prescale;
+  logic [15:0] long_ticks;
+  logic        timeout_reached;
   logic [2:0]  state_next;
 
   assign run_mode    = (state == STATE_RUN);
@@ -179,9 +183,32 @@ module lfu_port_ctrl (
           ticks <= ticks + 16'd1;
         end
       end
-      timeout_expired <= frozen_mode & (cfg_timeout != 16'd0) & (ticks >= cfg_timeout);
+      timeout_expired <= frozen_mode & (cfg_timeout != 16'd0) & timeout_reached;
     end
   end
+
+  // Timeout in units of 4,096 cycles. Both counts run from the same freeze
+  // edge, so a write of the scale during an outage is compared with the time
+  // already spent, and each saturates only beyond the longest timeout of its
+  // own scale.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      long_prescale <= '0;
+      long_ticks    <= '0;
+    end else begin
+      if (freeze_start) begin
+        long_prescale <= '0;
+        long_ticks    <= '0;
+      end else if (frozen_mode && prescale == 6'd63) begin
+        long_prescale <= long_prescale + 6'd1;
+        if (long_prescale == 6'd63 && long_ticks != 16'hFFFF) begin
+          long_ticks <= long_ticks + 16'd1;
+        end
+      end
+    end
+  end
+
+  assign timeout_reached = cfg_scale ? (long_ticks >= cfg_timeout) : (ticks >= cfg_timeout);
 
   // Abort walk. The cursor leaves a non-posted TLP once its completion is
   // loaded, while the head slot is released only when the crossbar takes the

@@ -16,10 +16,28 @@ names = [
   "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
   "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
   "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
-  "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+  "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[17]",
   "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
   "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
   "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
   "ahb_hwdata[30]", "ahb_hwdata[31]"
 ]
-reason = "the register map spans 4 KB and ahb_hsel selects the slave, HBURST and HPROT are ignored, SEQ and NONSEQ are taken alike, and no register is wider than 16 bits"
+reason = "the register map spans 4 KB and ahb_hsel selects the slave, HBURST and HPROT are ignored, SEQ and NONSEQ are taken alike, and no register has a bit above 16"
+
+# Planted faults of the timeout's SCALE bit, which the command's mutants are unlikely to hit
+
+[[fault]]
+patch = "tests/faults/scale_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/scale_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/scale_not_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/scale_stuck.patch"
+fails = "bench"

@@ -86,6 +86,7 @@ package lfu_tb_pkg;
   int          resumes_seen;
   int          model_unresolved [PORTS];
   int          model_state      [PORTS];
+  longint      model_frozen_edge[PORTS];
   bit          model_synced     [PORTS];
   int unsigned model_delivered  [PORTS];
   int unsigned model_urs        [PORTS];
