@@ -68,6 +68,7 @@ module lfu_port #(
   logic       freeze;
   logic       resume;
   logic       cursor_restart;
+  logic       replay_start;
   logic       snapshot_valid;
   logic       hold_arrivals;
   logic       walk_read;
@@ -174,6 +175,10 @@ module lfu_port #(
     .open_tlp          (open_tlp),
     .ingress_pending   (flit_valid),
     .reader_idle       (reader_idle),
+    .start_taken       (consume & flit_sop),
+    .head_ptr          (head_ptr),
+    .tail_ptr          (tail_ptr),
+    .replay_accept     (accept_valid & accept_replayed),
     .cursor_valid      (cursor_valid),
     .cursor_open       (cursor_open),
     .cursor_class      (cursor_class),
@@ -188,6 +193,7 @@ module lfu_port #(
     .freeze            (freeze),
     .resume            (resume),
     .cursor_restart    (cursor_restart),
+    .replay_start      (replay_start),
     .snapshot_valid    (snapshot_valid),
     .hold_arrivals     (hold_arrivals),
     .walk_read         (walk_read),
@@ -277,7 +283,7 @@ module lfu_port #(
     .write_data     (flit_data),
     .write_addr     (tail_ptr[8:0]),
     .replay_mode    (replay_mode),
-    .restart        (resume),
+    .restart        (replay_start),
     .restart_addr   (head_ptr),
     .tail_ptr       (tail_ptr),
     .flush          (freeze),

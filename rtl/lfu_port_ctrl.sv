@@ -5,7 +5,9 @@
 // and loads the snapshot on the next edge. A registered link-up resumes a
 // frozen port into REPLAY once that snapshot is valid, and the timeout sends it
 // to ABORT instead, where we walk the queue from the head, drop posted TLPs and
-// completions and answer each non-posted TLP with one UR completion.
+// completions and answer each non-posted TLP with one UR completion. TLPs that
+// start while the link is back up are not walked: once the walk reaches the
+// first of them, the port replays them from the queue.
 module lfu_port_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +24,10 @@ module lfu_port_ctrl (
   input  logic        open_tlp,
   input  logic        ingress_pending,
   input  logic        reader_idle,
+  input  logic        start_taken,
+  input  logic [9:0]  head_ptr,
+  input  logic [9:0]  tail_ptr,
+  input  logic        replay_accept,
 
   // head TLP seen by the abort walk
   input  logic        cursor_valid,
@@ -40,6 +46,7 @@ module lfu_port_ctrl (
   output logic        freeze,
   output logic        resume,
   output logic        cursor_restart,
+  output logic        replay_start,
   output logic        snapshot_valid,
   output logic        hold_arrivals,
 
@@ -66,6 +73,12 @@ module lfu_port_ctrl (
   logic        freeze_start;
   logic        replay_done;
   logic        abort_done;
+  logic        abort_handover;
+  logic        late_valid;
+  logic [9:0]  late_ptr;
+  logic        at_late;
+  logic        replay_progress;
+  logic        timer_clear;
   logic        down_to_run;
   logic        down_to_abort;
   logic        timeout_expired;
@@ -90,6 +103,7 @@ module lfu_port_ctrl (
   assign timeout_event = frozen_mode & !resume & timeout_expired;
   assign replay_done   = replay_mode & reader_idle & !open_tlp & !ingress_pending;
   assign abort_done    = abort_mode & queue_empty & !ingress_pending & !walk_busy & !cpl_valid;
+  assign abort_handover = abort_mode & at_late & link_up_sync & synced & !walk_busy & !cpl_valid;
   assign down_to_run   = down_mode & link_up_sync & synced & queue_empty;
   assign down_to_abort = down_mode & !down_to_run & (!queue_empty | ingress_pending);
 
@@ -97,7 +111,8 @@ module lfu_port_ctrl (
   // on this edge would be queued without being bypassed or walked.
   assign hold_arrivals = down_mode & link_up_sync;
 
-  assign cursor_restart = resume | timeout_event | down_to_abort;
+  assign cursor_restart = resume | timeout_event | down_to_abort | abort_handover;
+  assign replay_start   = resume | abort_handover;
   assign freeze_event   = freeze_start;
 
   always_comb begin
@@ -123,7 +138,9 @@ module lfu_port_ctrl (
         end
       end
       STATE_ABORT: begin
-        if (abort_done) begin
+        if (abort_handover) begin
+          state_next = STATE_REPLAY;
+        end else if (abort_done) begin
           state_next = link_up_sync ? STATE_RUN : STATE_DOWN;
         end
       end
@@ -161,11 +178,27 @@ module lfu_port_ctrl (
         snapshot_valid <= 1'b0;
       end else if (freeze) begin
         snapshot_valid <= 1'b1;
-      end else if (resume) begin
+      end else if (replay_start) begin
         snapshot_valid <= 1'b0;
       end
     end
   end
+
+  // The timeout counts time in FROZEN from a freeze out of RUN or a hand-over
+  // out of ABORT. A drop during a REPLAY that got no TLP wholly accepted keeps
+  // the count, so a link that comes back too briefly to send the head TLP
+  // cannot hold the queue for ever.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_progress <= 1'b0;
+    end else if (freeze_start) begin
+      replay_progress <= 1'b0;
+    end else if (replay_mode && replay_accept) begin
+      replay_progress <= 1'b1;
+    end
+  end
+
+  assign timer_clear = (freeze_start & (run_mode | replay_progress | replay_accept)) | abort_handover;
 
   // timeout in units of 64 cycles
   always_ff @(posedge clk) begin
@@ -174,7 +207,7 @@ module lfu_port_ctrl (
       ticks           <= '0;
       timeout_expired <= 1'b0;
     end else begin
-      if (freeze_start) begin
+      if (timer_clear) begin
         prescale <= '0;
         ticks    <= '0;
       end else if (frozen_mode) begin
@@ -187,16 +220,15 @@ module lfu_port_ctrl (
     end
   end
 
-  // Timeout in units of 4,096 cycles. Both counts run from the same freeze
-  // edge, so a write of the scale during an outage is compared with the time
-  // already spent, and each saturates only beyond the longest timeout of its
-  // own scale.
+  // Timeout in units of 4,096 cycles. Both counts start on the same edge, so a
+  // write of the scale during an outage is compared with the time already
+  // spent, and each saturates only beyond the longest timeout of its own scale.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       long_prescale <= '0;
       long_ticks    <= '0;
     end else begin
-      if (freeze_start) begin
+      if (timer_clear) begin
         long_prescale <= '0;
         long_ticks    <= '0;
       end else if (frozen_mode && prescale == 6'd63) begin
@@ -210,11 +242,26 @@ module lfu_port_ctrl (
 
   assign timeout_reached = cfg_scale ? (long_ticks >= cfg_timeout) : (ticks >= cfg_timeout);
 
+  // TLPs from the first late one on stay queued for the replay
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_valid <= 1'b0;
+      late_ptr   <= '0;
+    end else if (!abort_mode || !link_up_sync) begin
+      late_valid <= 1'b0;
+    end else if (start_taken && !late_valid) begin
+      late_valid <= 1'b1;
+      late_ptr   <= tail_ptr;
+    end
+  end
+
+  assign at_late = late_valid & (head_ptr == late_ptr);
+
   // Abort walk. The cursor leaves a non-posted TLP once its completion is
   // loaded, while the head slot is released only when the crossbar takes the
   // completion, so the cursor never waits on the completion ready pin. The
   // TLP behind it is acted on after that release.
-  assign walk_ready   = abort_mode & cursor_valid & !cursor_open & !walk_busy;
+  assign walk_ready   = abort_mode & cursor_valid & !cursor_open & !walk_busy & !at_late;
   assign walk_drop    = walk_ready & (cursor_class != 2'd1);
   assign walk_read    = walk_ready & (cursor_class == 2'd1);
   assign walk_ur_load = abort_mode & walk_busy & read_data_valid & !cpl_valid;
