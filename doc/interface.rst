@@ -90,7 +90,9 @@ Crossbar TLPs in (north, per port)
      - A flit is presented.
    * - ``xbar{p}_data[127:0]``
      - in
-     - Flit. DW0 is ``data[31:0]``, DW1 ``data[63:32]`` and so on.
+     - Flit. DW0 is ``data[31:0]``, DW1 ``data[63:32]`` and so on. The
+       crossbar sends no TLP prefix, so DW0 of a start flit is the first DW
+       of the header.
    * - ``xbar{p}_sop``
      - in
      - First flit of a TLP (carries the header).
@@ -153,8 +155,10 @@ edge ``k`` they equal ``(limit - consumed - held) mod 2^N`` (``N`` is 8 for
 headers and 12 for data), where ``limit`` and ``consumed`` are the port's
 non-posted limit and consumed count after edge ``k - 1``, and ``held`` is the
 total cost of the non-posted TLPs whose start flit was accepted at edge
-``k - 1`` or earlier and that have not yet been consumed or aborted. When this
-value has its top bit set (the reservations exceed the limit) the output is 0.
+``k - 1`` or earlier and that have not yet been consumed or aborted. A
+non-posted TLP counts as aborted at the edge where the crossbar takes its UR
+completion. When this value has its top bit set (the reservations exceed the
+limit) the output is 0.
 
 The crossbar may present the start flit of a non-posted TLP only when its cost
 fits in the last value it saw, less the cost of the non-posted start flits that
@@ -177,9 +181,9 @@ Port TLPs out (south, per port)
    * - ``egr{p}_data[127:0]``, ``egr{p}_sop``, ``egr{p}_eop``,
        ``egr{p}_class[1:0]``, ``egr{p}_last_dw[1:0]``, ``egr{p}_poison``
      - out
-     - The flit, in the format of the crossbar stream. ``class`` and
-       ``poison`` are driven on every flit of the TLP, ``last_dw`` on the end
-       flit. Registered.
+     - The flit, in the format of the crossbar stream. ``class`` (the
+       crossbar's code, 3 included) and ``poison`` are driven on every flit of
+       the TLP, ``last_dw`` on the end flit. Registered.
    * - ``egr{p}_ready``
      - in
      - The egress port accepts the flit at this edge.
@@ -188,7 +192,9 @@ A flit is transferred at a rising edge where ``valid`` and ``ready`` are both
 high. The unit holds ``valid`` and the flit stable until transfer, with one
 exception: a freeze or a core reset may take ``valid`` low in the middle of a
 TLP. Idle cycles may occur between the flits of a TLP. A flit presented before
-the first edge of a core reset may be transferred on that edge.
+the first edge of a core reset may be transferred on that edge. In RUN a flit
+accepted from the crossbar at edge ``k`` is presented after edge ``k + 2`` when
+egress is free.
 
 The egress port keeps these rules:
 
@@ -200,8 +206,8 @@ The egress port keeps these rules:
   the middle of it (after a freeze or a core reset) is *unfinished*. The port
   discards every flit of it that it has taken. The unit later sends that TLP
   again from its start flit, or aborts it.
-* The port holds ``egr{p}_ready`` low while its link is down, or accepts and
-  discards flits as it chooses. Either way, nothing depends on it.
+* While its link is down the port may hold ``egr{p}_ready`` low. A TLP whose
+  end flit it takes is kept, as the first rule says.
 
 The unit sends a TLP only when its cost fits the port's credits, counting
 the TLPs it has started that are not yet wholly accepted as consumed. With ``limit``
@@ -354,7 +360,9 @@ and edge 5 loads the snapshot. ``egr{p}_valid`` stays low throughout, and the
 three TLPs are replayed on the next resume.
 
 When ``FREEZE_ENABLE[p]`` is 0, a link drop does not freeze the port and
-traffic keeps passing.
+traffic keeps passing. Nothing is then held for the port, and a port that holds
+``egr{p}_ready`` low while its link is down holds the crossbar back, with no
+timeout.
 
 Port states
 -----------
@@ -371,17 +379,22 @@ Each port is in one of five states, readable in ``PORT_STATUS``.
    * - RUN
      - 0
      - Bypass. Each TLP goes straight to egress and is also kept in the hold
-       queue until it is wholly accepted.
+       queue until it is wholly accepted. An egress stall holds the crossbar
+       back, since the queue absorbs outages only.
    * - FROZEN
      - 1
-     - Entered on a registered link drop. Egress stops. Arrivals go to the
-       queue. After ``TIMEOUT`` the port aborts.
+     - Entered from RUN or REPLAY while the registered link is down and
+       ``FREEZE_ENABLE[p]`` is 1. Egress stops. Arrivals go to the queue.
+       After ``TIMEOUT`` the port aborts.
    * - REPLAY
      - 2
      - Entered on a registered link-up while FROZEN. The queued TLPs are sent
        in order, starting with the oldest one not wholly accepted. Arrivals
-       are queued behind them. When every queued TLP has been sent and no TLP
-       is half-arrived, the port returns to RUN.
+       are queued behind them. A TLP counts as sent once its last flit has
+       been read out of the queue into the egress stage. The port enters RUN
+       at the first edge where every queued TLP is sent, no TLP is
+       half-arrived and no flit waits at ingress, so under sustained arrivals
+       it stays in REPLAY and sends from the queue at the full rate.
    * - ABORT
      - 3
      - Entered from FROZEN when the timeout expires, and from DOWN when a TLP
@@ -503,7 +516,7 @@ Completions to the crossbar (north, shared)
 The four ports share the stream by round robin. Once presented, a completion is
 held stable until accepted. A port waits for at most three other completions
 while it has one pending. The completions of one port leave in the order of its
-requests.
+requests. ``xbar_cpl_ready`` must not depend on any ``xbar{p}_ready``.
 
 AHB-Lite slave (north)
 ----------------------
@@ -561,7 +574,8 @@ ignored. Port ``p``'s block starts at ``0x100 + 0x80 * p``.
      - RW
      - hclk
      - 0x0000000F
-     - ``[3:0]`` port ``p`` freezes on a link drop
+     - ``[3:0]`` port ``p`` freezes while its registered link is down and
+       this bit is 1
    * - 0x008
      - ``LINK_STATUS``
      - RO
@@ -593,7 +607,10 @@ ignored. Port ``p``'s block starts at ``0x100 + 0x80 * p``.
      - WO
      - core
      - 0
-     - ``[5:0]`` a 1 clears that counter; reads 0
+     - ``[5:0]`` a 1 clears that counter; reads 0. A clear takes effect at
+       the third ``core_clk`` edge after the ``hclk`` edge that ends the
+       write's data phase, so a read issued directly behind the write may
+       return the count from before the clear.
    * - p + 0x10 to p + 0x24
      - ``COUNTER0`` to ``COUNTER5``
      - RO
@@ -647,7 +664,8 @@ ignored. Port ``p``'s block starts at ``0x100 + 0x80 * p``.
      - RO
      - core
      - 0
-     - ``[8:0]`` head flit pointer (start flit of the oldest held TLP),
+     - ``[8:0]`` head flit pointer (start flit of the oldest held TLP, equal
+       to the tail pointer when no TLP is held),
        ``[24:16]`` tail flit pointer (where the next flit will be written),
        ``[31:26]`` TLPs held
 
@@ -669,7 +687,8 @@ stalled.
    * - 0
      - freezes (entries to FROZEN)
    * - 1
-     - replayed TLPs wholly accepted by the port
+     - TLPs sent from the hold queue in REPLAY and wholly accepted,
+       including TLPs that arrived during REPLAY
    * - 2
      - timeouts (entries to ABORT from FROZEN)
    * - 3

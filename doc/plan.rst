@@ -134,7 +134,7 @@ states. The transitions are:
      - timeout expired
      - ABORT
    * - REPLAY
-     - registered link down
+     - registered link down with ``FREEZE_ENABLE[p]`` set
      - FROZEN
    * - REPLAY
      - every queued TLP sent and ingress at a TLP boundary
