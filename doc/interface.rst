@@ -340,7 +340,8 @@ again is handled as the two timelines give, one after the other:
 
 * In FROZEN, the registered link-up starts REPLAY on the next edge, and the
   registered drop that follows is a link drop during REPLAY. The port freezes
-  again with a new snapshot and a new timeout, and counter 0 counts the freeze.
+  again with a new snapshot, counter 0 counts the freeze, and the timeout count
+  goes on unless a TLP was wholly accepted in that REPLAY.
   Counted from the pin's rise, egress stops on edge ``n + 4`` and the first
   replayed flit reaches the egress register on edge 7 at the earliest, so no flit
   leaves when ``n`` is 3 or less. With a longer link-up the flits that leave
@@ -388,11 +389,11 @@ Each port is in one of five states, readable in ``PORT_STATUS``.
        After ``TIMEOUT`` the port aborts.
    * - REPLAY
      - 2
-     - Entered on a registered link-up while FROZEN. The queued TLPs are sent
-       in order, starting with the oldest one not wholly accepted. Arrivals
-       are queued behind them. A TLP counts as sent once its last flit has
-       been read out of the queue into the egress stage. The port enters RUN
-       at the first edge where every queued TLP is sent, no TLP is
+     - Entered on a registered link-up while FROZEN, or from ABORT. The queued
+       TLPs are sent in order, starting with the oldest one not wholly
+       accepted. Arrivals are queued behind them. A TLP counts as sent once its
+       last flit has been read out of the queue into the egress stage. The port
+       enters RUN at the first edge where every queued TLP is sent, no TLP is
        half-arrived and no flit waits at ingress, so under sustained arrivals
        it stays in REPLAY and sends from the queue at the full rate.
    * - ABORT
@@ -401,36 +402,44 @@ Each port is in one of five states, readable in ``PORT_STATUS``.
        arrives. The queue is emptied from the head: a posted TLP or a
        completion is dropped, and a non-posted TLP is answered with one
        Unsupported Request completion on ``xbar_cpl_*``. Arrivals are queued
-       and treated the same way. When the queue is empty and no TLP is
-       half-arrived, the port goes to RUN if its link is up, else DOWN.
+       and treated the same way, except a *late* TLP, whose start flit enters
+       the queue while the registered link is up. Late TLPs are never
+       aborted. The port hands over once the registered link is up, the port
+       is synced, no UR completion is pending, and either the queue is empty
+       with no flit at ingress (to RUN) or the first late TLP is at the head
+       (to REPLAY, which sends the late TLPs). After a registered link drop
+       before the hand-over, every queued TLP is aborted, late ones included.
+       With the link down the port goes to DOWN when the queue is empty and no
+       TLP is half-arrived.
    * - DOWN
      - 4
      - The link is down or the port is unsynced, and the queue is empty. A TLP
        that arrives moves the port to ABORT. A registered link-up while synced
        moves it to RUN. This is the state after a core reset.
 
-A link drop during REPLAY returns the port to FROZEN with a new snapshot and a
-new timeout, and the TLP that was being replayed is replayed whole later. A
-link-up during ABORT does not stop the walk; the port returns to RUN once the
-queue is empty. Link changes during DOWN other than link-up, and link drops
-during ABORT, change nothing.
+A link drop during REPLAY returns the port to FROZEN with a new snapshot, and
+the TLP that was being replayed is replayed whole later. A link-up during ABORT
+does not stop the walk of the TLPs queued before it. Link changes during DOWN
+other than link-up change nothing.
 
-The timeout counts from the edge that enters FROZEN, in units of 64 cycles
-while ``SCALE`` is 0 and of 4,096 cycles while it is 1. The port enters ABORT
-between ``U * TIMEOUT`` and ``U * TIMEOUT + 70`` cycles later, where ``U`` is
-the unit. The longest timeouts are 4,194,240 cycles (4.19 ms at 1 GHz) with
-``SCALE`` 0 and 268,431,360 cycles (268 ms) with ``SCALE`` 1, which covers a
-retrain that falls back through Detect.
+The timeout counts the cycles spent in FROZEN, in units of 64 cycles while
+``SCALE`` is 0 and of 4,096 cycles while it is 1. The count starts from zero at
+a freeze from RUN, and at a freeze from REPLAY only if a TLP was wholly
+accepted during that REPLAY. Otherwise it goes on from the time already
+counted, and the time in REPLAY is not counted. The port enters ABORT when
+between ``U * TIMEOUT`` and ``U * TIMEOUT + 70`` cycles have been counted,
+where ``U`` is the unit. The longest timeouts are 4,194,240 cycles (4.19 ms at
+1 GHz) with ``SCALE`` 0 and 268,431,360 cycles (268 ms) with ``SCALE`` 1, which
+covers a retrain that falls back through Detect.
 
-The port counts the cycles spent in FROZEN in both units at once, from the
-same edge, and neither count saturates below the longest timeout of its
-scale. ``TIMEOUT`` and ``SCALE`` are read at every cycle, so a write of either
-during the outage takes effect at once and is compared with the time already
-spent, not with the time since the write. A timeout at or below the time
-already spent aborts within 70 cycles. For example, a port that froze with
-``SCALE`` 0 and ``TIMEOUT`` 0x400, and gets ``SCALE`` 1 and ``TIMEOUT`` 5,860
-40 us later, enters ABORT 24.0 ms after the freeze. A ``TIMEOUT`` of 0 never
-aborts, at either scale.
+The port keeps the count in both units at once, from the same start, and
+neither count saturates below the longest timeout of its scale. ``TIMEOUT`` and
+``SCALE`` are read at every cycle, so a write of either during the outage takes
+effect at once and is compared with the time already counted, not with the time
+since the write. A timeout at or below the time already counted aborts within
+70 cycles. For example, a port that froze with ``SCALE`` 0 and ``TIMEOUT``
+0x400, and gets ``SCALE`` 1 and ``TIMEOUT`` 5,860 40 us later, enters ABORT
+24.0 ms after the freeze. A ``TIMEOUT`` of 0 never aborts, at either scale.
 
 The hold queue holds 512 flits and ``INDEX_SLOTS`` TLPs (16 in this design).
 A TLP of 258 flits always fits an empty queue.
@@ -452,7 +461,8 @@ non-posted request's header and placed in one flit:
      - ``3'b000``
    * - ``[28:24]``
      - Type
-     - ``5'b01010`` (Cpl)
+     - ``5'b01011`` (CplLk) for a locked memory read (request Type
+       ``5'b00001``), else ``5'b01010`` (Cpl)
    * - ``[23]``, ``[19]``
      - T9, T8
      - request ``DW0[23]``, ``DW0[19]``
@@ -476,19 +486,49 @@ non-posted request's header and placed in one flit:
      - 0
    * - ``[43:32]``
      - Byte count
-     - 4
+     - by request (table below)
    * - ``[95:80]``
      - Requester ID
      - request ``DW1[31:16]``
    * - ``[79:72]``
      - Tag
      - request ``DW1[15:8]``
-   * - ``[71:64]``
-     - Reserved, Lower address
+   * - ``[71]``
+     - Reserved
      - 0
+   * - ``[70:64]``
+     - Lower address
+     - by request (table below)
    * - ``[127:96]``
      - unused
      - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Request
+     - Byte count
+     - Lower address
+   * - Memory read, MRd or MRdLk (Fmt ``3'b000`` or ``3'b001``, Type
+       ``5'b00000`` or ``5'b00001``)
+     - the bytes requested, from Length, First DW BE and Last DW BE,
+       with 4,096 coded as 0
+     - ``[6:2]`` from request address bits ``[6:2]`` (``DW2`` of a 3DW
+       header, ``DW3`` of a 4DW one), ``[1:0]`` the offset of the first
+       enabled byte in First DW BE (0 when none is enabled)
+   * - FetchAdd, Swap (Type ``5'b01100``, ``5'b01101``)
+     - ``4 * Length``, the operand size
+     - 0
+   * - CAS (Type ``5'b01110``)
+     - ``2 * Length``, the operand size
+     - 0
+   * - I/O and configuration requests
+     - 4
+     - 0
+
+The byte count of a memory read follows the PCIe Base Specification, Completion
+Rules and Data Return for Read Requests.
 
 Completions to the crossbar (north, shared)
 -------------------------------------------
@@ -688,7 +728,7 @@ stalled.
      - freezes (entries to FROZEN)
    * - 1
      - TLPs sent from the hold queue in REPLAY and wholly accepted,
-       including TLPs that arrived during REPLAY
+       including TLPs that arrived during REPLAY and late TLPs from ABORT
    * - 2
      - timeouts (entries to ABORT from FROZEN)
    * - 3
@@ -738,12 +778,17 @@ Where requests meet
      - Taken. A resume restores only consumed counts and the next transmit
        sequence number, never limits or the acknowledged sequence number.
    * - Link drop during REPLAY
-     - FROZEN, new snapshot, new timeout. The unfinished replayed TLP is
+     - FROZEN and a new snapshot. The timeout count starts again only if a TLP
+       was wholly accepted in that REPLAY. The unfinished replayed TLP is
        replayed whole later.
-   * - Link-up during ABORT
-     - The walk continues to an empty queue, then RUN. Posted TLPs that arrive
-       after the link-up are still dropped until the queue is empty at a TLP
-       boundary.
+   * - Link-up during ABORT, the pin rising before edge ``e``
+     - A start flit taken from the crossbar at edge ``e + 3`` or later is late
+       and reaches the port after the TLPs ahead of it are resolved. One taken
+       at edge ``e - 1`` or earlier is aborted. Either outcome is legal for
+       one taken at ``e``, ``e + 1`` or ``e + 2``. Later arrivals never keep
+       the port in ABORT.
+   * - Link drop during ABORT after a link-up, before the hand-over
+     - Every queued TLP, late ones included, is aborted.
    * - Timeout expiry and registered link-up with a valid snapshot on the same
        edge
      - REPLAY.
@@ -756,7 +801,7 @@ Where requests meet
    * - AHB write to ``TIMEOUT`` of a port that is timing out, including a
        change of ``SCALE``
      - Takes effect at the next ``core_clk`` edge after the write's data
-       phase, against the time spent since the freeze. The port aborts
+       phase, against the time already counted. The port aborts
        within 70 cycles if the new timeout, in the new unit, is at or below
        that time. A port that has entered ABORT stays in ABORT. A write that
        takes effect inside the abort window of the old value may find the
@@ -764,7 +809,7 @@ Where requests meet
    * - ``hrst_n`` alone while a port is FROZEN
      - ``TIMEOUT`` returns to 0x400 and ``SCALE`` to 0, and the port's timer
        goes on counting. The port aborts within 70 cycles of the reset if 1,024
-       units of 64 cycles have already passed since the freeze.
+       units of 64 cycles have already been counted.
    * - Counter read in the cycle it increments
      - The old or the new value, never a mix of the two (the order is free).
    * - Counter clear and an event on the same ``core_clk`` edge

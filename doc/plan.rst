@@ -140,8 +140,13 @@ states. The transitions are:
      - every queued TLP sent and ingress at a TLP boundary
      - RUN
    * - ABORT
-     - queue empty and ingress at a TLP boundary, link up
+     - registered link up, synced, no UR completion pending, queue empty and
+       no flit at ingress
      - RUN
+   * - ABORT
+     - registered link up, synced, no UR completion pending, first late TLP at
+       the head
+     - REPLAY
    * - ABORT
      - queue empty and ingress at a TLP boundary, link down
      - DOWN
@@ -152,15 +157,17 @@ states. The transitions are:
      - registered link up
      - RUN
 
-The timeout counts cycles in FROZEN from the freeze edge. A 6-bit prescaler
-steps a 16-bit count of 64-cycle units, which saturates at 0xFFFF (4.19 ms at
-1 GHz). Since ECO 1 a second 6-bit prescaler, stepped by the first, steps a
-16-bit count of 4,096-cycle units, which saturates at 0xFFFF (268 ms). Both
-counts clear on the freeze edge and run together, and ``SCALE`` only picks
+The timeout counts cycles in FROZEN. A 6-bit prescaler steps a 16-bit count of
+64-cycle units, which saturates at 0xFFFF (4.19 ms at 1 GHz). Since ECO 1 a
+second 6-bit prescaler, stepped by the first, steps a 16-bit count of
+4,096-cycle units, which saturates at 0xFFFF (268 ms). Both counts clear on a
+freeze from RUN, and on a freeze from REPLAY only if the port wholly accepted a
+TLP during that REPLAY, so a link that keeps dropping before a replayed TLP
+gets through still times out. The counts run together, and ``SCALE`` only picks
 which one is compared with ``TIMEOUT``, so a write of ``SCALE`` during an
-outage is compared with the time already spent. Keeping the release 1.0 count
-as it was made the change an addition of 22 flops and their logic per port,
-and the only release 1.0 pins that change nets are the next state of
+outage is compared with the time already counted. Keeping the release 1.0 count
+as it was made the change an addition of 22 flops and their logic per port, and
+the only release 1.0 pins that change nets are the next state of
 ``timeout_expired``, one input of the read-back of bit 16 and the scan inputs
 where the new flops join the chains.
 
@@ -194,12 +201,13 @@ drives only multiplexer selects (see Budgets), and their bank loads one edge
 after the freeze edge, when that acceptance has reached them. During that one
 cycle, resume and read-back take the live values.
 
-A snapshot-valid flop is set by the load, and REPLAY may start only on an edge
-after it is set. With a link pulse of one cycle, the registered link-up can come
-back on the same edge as the load; the valid flop makes REPLAY wait one edge, so
-it never restores an older snapshot or the random contents of banks that have
-never been loaded. The snapshot clock gates are held open while ``core_rst_n``
-is low, so the banks and the valid flop are cleared by every core reset.
+A snapshot-valid flop is set by the load, and a resume from FROZEN may start
+only on an edge after it is set. With a link pulse of one cycle, the registered
+link-up can come back on the same edge as the load; the valid flop makes REPLAY
+wait one edge, so it never restores an older snapshot or the random contents of
+banks that have never been loaded. The snapshot clock gates are held open while
+``core_rst_n`` is low, so the banks and the valid flop are cleared by every
+core reset.
 
 On resume the head slot is read at the first edge, its start address reaches
 the macros' address register at the second, the macros sample it at the third,
@@ -219,11 +227,11 @@ edge, so a port that timed out earlier cannot restore its old snapshot on a
 link pulse; DOWN goes to RUN only after the sync update; the credit check
 counts a TLP whose end flit is taken on the same edge; and a start flit is
 never queued on the edge where the port hands over to RUN, where it would sit
-behind a bypass that never sends it. ABORT and REPLAY hand over only in a cycle
-where the ingress has no flit to pass on, and DOWN makes the ingress hold its
-flit for that one cycle. The fifth showed that the resume limit of seven cycles needs the snapshot
-loaded before the registered link-up and the head TLP's start flit in the
-macros, and the interface states both figures.
+behind a bypass that never sends it. ABORT and REPLAY hand over to RUN only in
+a cycle where the ingress has no flit to pass on, and DOWN makes the ingress
+hold its flit for that one cycle. The fifth showed that the resume limit of
+seven cycles needs the snapshot loaded before the registered link-up and the
+head TLP's start flit in the macros, and the interface states both figures.
 
 The abort walk drops or answers a TLP only once its end flit is in the queue.
 An end flit at an even address is written alone on the next write cycle rather
@@ -277,9 +285,15 @@ ABORT walks the queue from the head slot. A posted TLP or a completion is
 dropped in one cycle. For a non-posted TLP the walk reads its start flit from
 the queue through the replay read path, ``lfu_ur_gen`` builds the UR completion
 from the header, and the slot is released when the completion arbiter's output
-is taken by the crossbar. Arrivals continue to be written and are walked in
-turn. The unfinished TLP cut by the freeze is aborted like any other, so no
-credit is lost with it.
+is taken by the crossbar. Arrivals are written and walked in turn until the
+registered link comes up. The first start flit that enters the queue after that
+marks its TLP as late, with every TLP behind it, and the walk stops there. Once
+the TLPs ahead of the mark are resolved, the port hands over to REPLAY, which
+sends the late TLPs from the queue, or to RUN if the queue is empty. The wait
+is therefore bounded by what was queued at the link-up, whatever the crossbar
+sends afterwards. A registered link drop before the hand-over clears the mark,
+and the walk goes on through every queued TLP. The unfinished TLP cut by the
+freeze is aborted like any other, so no credit is lost with it.
 
 Resets
 ------
