@@ -90,7 +90,9 @@ Crossbar TLPs in (north, per port)
      - A flit is presented.
    * - ``xbar{p}_data[127:0]``
      - in
-     - Flit. DW0 is ``data[31:0]``, DW1 ``data[63:32]`` and so on.
+     - Flit. DW0 is ``data[31:0]``, DW1 ``data[63:32]`` and so on. The
+       crossbar sends no TLP prefix, so DW0 of a start flit is the first DW
+       of the header.
    * - ``xbar{p}_sop``
      - in
      - First flit of a TLP (carries the header).
@@ -153,8 +155,10 @@ edge ``k`` they equal ``(limit - consumed - held) mod 2^N`` (``N`` is 8 for
 headers and 12 for data), where ``limit`` and ``consumed`` are the port's
 non-posted limit and consumed count after edge ``k - 1``, and ``held`` is the
 total cost of the non-posted TLPs whose start flit was accepted at edge
-``k - 1`` or earlier and that have not yet been consumed or aborted. When this
-value has its top bit set (the reservations exceed the limit) the output is 0.
+``k - 1`` or earlier and that have not yet been consumed or aborted. A
+non-posted TLP counts as aborted at the edge where the crossbar takes its UR
+completion. When this value has its top bit set (the reservations exceed the
+limit) the output is 0.
 
 The crossbar may present the start flit of a non-posted TLP only when its cost
 fits in the last value it saw, less the cost of the non-posted start flits that
@@ -177,9 +181,9 @@ Port TLPs out (south, per port)
    * - ``egr{p}_data[127:0]``, ``egr{p}_sop``, ``egr{p}_eop``,
        ``egr{p}_class[1:0]``, ``egr{p}_last_dw[1:0]``, ``egr{p}_poison``
      - out
-     - The flit, in the format of the crossbar stream. ``class`` and
-       ``poison`` are driven on every flit of the TLP, ``last_dw`` on the end
-       flit. Registered.
+     - The flit, in the format of the crossbar stream. ``class`` (the
+       crossbar's code, 3 included) and ``poison`` are driven on every flit of
+       the TLP, ``last_dw`` on the end flit. Registered.
    * - ``egr{p}_ready``
      - in
      - The egress port accepts the flit at this edge.
@@ -188,7 +192,9 @@ A flit is transferred at a rising edge where ``valid`` and ``ready`` are both
 high. The unit holds ``valid`` and the flit stable until transfer, with one
 exception: a freeze or a core reset may take ``valid`` low in the middle of a
 TLP. Idle cycles may occur between the flits of a TLP. A flit presented before
-the first edge of a core reset may be transferred on that edge.
+the first edge of a core reset may be transferred on that edge. In RUN a flit
+accepted from the crossbar at edge ``k`` is presented after edge ``k + 2`` when
+egress is free.
 
 The egress port keeps these rules:
 
@@ -200,8 +206,8 @@ The egress port keeps these rules:
   the middle of it (after a freeze or a core reset) is *unfinished*. The port
   discards every flit of it that it has taken. The unit later sends that TLP
   again from its start flit, or aborts it.
-* The port holds ``egr{p}_ready`` low while its link is down, or accepts and
-  discards flits as it chooses. Either way, nothing depends on it.
+* While its link is down the port may hold ``egr{p}_ready`` low. A TLP whose
+  end flit it takes is kept, as the first rule says.
 
 The unit sends a TLP only when its cost fits the port's credits, counting
 the TLPs it has started that are not yet wholly accepted as consumed. With ``limit``
@@ -334,7 +340,8 @@ again is handled as the two timelines give, one after the other:
 
 * In FROZEN, the registered link-up starts REPLAY on the next edge, and the
   registered drop that follows is a link drop during REPLAY. The port freezes
-  again with a new snapshot and a new timeout, and counter 0 counts the freeze.
+  again with a new snapshot, counter 0 counts the freeze, and the timeout count
+  goes on unless a TLP was wholly accepted in that REPLAY.
   Counted from the pin's rise, egress stops on edge ``n + 4`` and the first
   replayed flit reaches the egress register on edge 7 at the earliest, so no flit
   leaves when ``n`` is 3 or less. With a longer link-up the flits that leave
@@ -354,7 +361,9 @@ and edge 5 loads the snapshot. ``egr{p}_valid`` stays low throughout, and the
 three TLPs are replayed on the next resume.
 
 When ``FREEZE_ENABLE[p]`` is 0, a link drop does not freeze the port and
-traffic keeps passing.
+traffic keeps passing. Nothing is then held for the port, and a port that holds
+``egr{p}_ready`` low while its link is down holds the crossbar back, with no
+timeout.
 
 Port states
 -----------
@@ -371,53 +380,66 @@ Each port is in one of five states, readable in ``PORT_STATUS``.
    * - RUN
      - 0
      - Bypass. Each TLP goes straight to egress and is also kept in the hold
-       queue until it is wholly accepted.
+       queue until it is wholly accepted. An egress stall holds the crossbar
+       back, since the queue absorbs outages only.
    * - FROZEN
      - 1
-     - Entered on a registered link drop. Egress stops. Arrivals go to the
-       queue. After ``TIMEOUT`` the port aborts.
+     - Entered from RUN or REPLAY while the registered link is down and
+       ``FREEZE_ENABLE[p]`` is 1. Egress stops. Arrivals go to the queue.
+       After ``TIMEOUT`` the port aborts.
    * - REPLAY
      - 2
-     - Entered on a registered link-up while FROZEN. The queued TLPs are sent
-       in order, starting with the oldest one not wholly accepted. Arrivals
-       are queued behind them. When every queued TLP has been sent and no TLP
-       is half-arrived, the port returns to RUN.
+     - Entered on a registered link-up while FROZEN, or from ABORT. The queued
+       TLPs are sent in order, starting with the oldest one not wholly
+       accepted. Arrivals are queued behind them. A TLP counts as sent once its
+       last flit has been read out of the queue into the egress stage. The port
+       enters RUN at the first edge where every queued TLP is sent, no TLP is
+       half-arrived and no flit waits at ingress, so under sustained arrivals
+       it stays in REPLAY and sends from the queue at the full rate.
    * - ABORT
      - 3
      - Entered from FROZEN when the timeout expires, and from DOWN when a TLP
        arrives. The queue is emptied from the head: a posted TLP or a
        completion is dropped, and a non-posted TLP is answered with one
        Unsupported Request completion on ``xbar_cpl_*``. Arrivals are queued
-       and treated the same way. When the queue is empty and no TLP is
-       half-arrived, the port goes to RUN if its link is up, else DOWN.
+       and treated the same way, except a *late* TLP, whose start flit enters
+       the queue while the registered link is up. Late TLPs are never
+       aborted. The port hands over once the registered link is up, the port
+       is synced, no UR completion is pending, and either the queue is empty
+       with no flit at ingress (to RUN) or the first late TLP is at the head
+       (to REPLAY, which sends the late TLPs). After a registered link drop
+       before the hand-over, every queued TLP is aborted, late ones included.
+       With the link down the port goes to DOWN when the queue is empty and no
+       TLP is half-arrived.
    * - DOWN
      - 4
      - The link is down or the port is unsynced, and the queue is empty. A TLP
        that arrives moves the port to ABORT. A registered link-up while synced
        moves it to RUN. This is the state after a core reset.
 
-A link drop during REPLAY returns the port to FROZEN with a new snapshot and a
-new timeout, and the TLP that was being replayed is replayed whole later. A
-link-up during ABORT does not stop the walk; the port returns to RUN once the
-queue is empty. Link changes during DOWN other than link-up, and link drops
-during ABORT, change nothing.
+A link drop during REPLAY returns the port to FROZEN with a new snapshot, and
+the TLP that was being replayed is replayed whole later. A link-up during ABORT
+does not stop the walk of the TLPs queued before it. Link changes during DOWN
+other than link-up change nothing.
 
-The timeout counts from the edge that enters FROZEN, in units of 64 cycles
-while ``SCALE`` is 0 and of 4,096 cycles while it is 1. The port enters ABORT
-between ``U * TIMEOUT`` and ``U * TIMEOUT + 70`` cycles later, where ``U`` is
-the unit. The longest timeouts are 4,194,240 cycles (4.19 ms at 1 GHz) with
-``SCALE`` 0 and 268,431,360 cycles (268 ms) with ``SCALE`` 1, which covers a
-retrain that falls back through Detect.
+The timeout counts the cycles spent in FROZEN, in units of 64 cycles while
+``SCALE`` is 0 and of 4,096 cycles while it is 1. The count starts from zero at
+a freeze from RUN, and at a freeze from REPLAY only if a TLP was wholly
+accepted during that REPLAY. Otherwise it goes on from the time already
+counted, and the time in REPLAY is not counted. The port enters ABORT when
+between ``U * TIMEOUT`` and ``U * TIMEOUT + 70`` cycles have been counted,
+where ``U`` is the unit. The longest timeouts are 4,194,240 cycles (4.19 ms at
+1 GHz) with ``SCALE`` 0 and 268,431,360 cycles (268 ms) with ``SCALE`` 1, which
+covers a retrain that falls back through Detect.
 
-The port counts the cycles spent in FROZEN in both units at once, from the
-same edge, and neither count saturates below the longest timeout of its
-scale. ``TIMEOUT`` and ``SCALE`` are read at every cycle, so a write of either
-during the outage takes effect at once and is compared with the time already
-spent, not with the time since the write. A timeout at or below the time
-already spent aborts within 70 cycles. For example, a port that froze with
-``SCALE`` 0 and ``TIMEOUT`` 0x400, and gets ``SCALE`` 1 and ``TIMEOUT`` 5,860
-40 us later, enters ABORT 24.0 ms after the freeze. A ``TIMEOUT`` of 0 never
-aborts, at either scale.
+The port keeps the count in both units at once, from the same start, and
+neither count saturates below the longest timeout of its scale. ``TIMEOUT`` and
+``SCALE`` are read at every cycle, so a write of either during the outage takes
+effect at once and is compared with the time already counted, not with the time
+since the write. A timeout at or below the time already counted aborts within
+70 cycles. For example, a port that froze with ``SCALE`` 0 and ``TIMEOUT``
+0x400, and gets ``SCALE`` 1 and ``TIMEOUT`` 5,860 40 us later, enters ABORT
+24.0 ms after the freeze. A ``TIMEOUT`` of 0 never aborts, at either scale.
 
 The hold queue holds 512 flits and ``INDEX_SLOTS`` TLPs (16 in this design).
 A TLP of 258 flits always fits an empty queue.
@@ -439,7 +461,8 @@ non-posted request's header and placed in one flit:
      - ``3'b000``
    * - ``[28:24]``
      - Type
-     - ``5'b01010`` (Cpl)
+     - ``5'b01011`` (CplLk) for a locked memory read (request Type
+       ``5'b00001``), else ``5'b01010`` (Cpl)
    * - ``[23]``, ``[19]``
      - T9, T8
      - request ``DW0[23]``, ``DW0[19]``
@@ -463,19 +486,49 @@ non-posted request's header and placed in one flit:
      - 0
    * - ``[43:32]``
      - Byte count
-     - 4
+     - by request (table below)
    * - ``[95:80]``
      - Requester ID
      - request ``DW1[31:16]``
    * - ``[79:72]``
      - Tag
      - request ``DW1[15:8]``
-   * - ``[71:64]``
-     - Reserved, Lower address
+   * - ``[71]``
+     - Reserved
      - 0
+   * - ``[70:64]``
+     - Lower address
+     - by request (table below)
    * - ``[127:96]``
      - unused
      - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Request
+     - Byte count
+     - Lower address
+   * - Memory read, MRd or MRdLk (Fmt ``3'b000`` or ``3'b001``, Type
+       ``5'b00000`` or ``5'b00001``)
+     - the bytes requested, from Length, First DW BE and Last DW BE,
+       with 4,096 coded as 0
+     - ``[6:2]`` from request address bits ``[6:2]`` (``DW2`` of a 3DW
+       header, ``DW3`` of a 4DW one), ``[1:0]`` the offset of the first
+       enabled byte in First DW BE (0 when none is enabled)
+   * - FetchAdd, Swap (Type ``5'b01100``, ``5'b01101``)
+     - ``4 * Length``, the operand size
+     - 0
+   * - CAS (Type ``5'b01110``)
+     - ``2 * Length``, the operand size
+     - 0
+   * - I/O and configuration requests
+     - 4
+     - 0
+
+The byte count of a memory read follows the PCIe Base Specification, Completion
+Rules and Data Return for Read Requests.
 
 Completions to the crossbar (north, shared)
 -------------------------------------------
@@ -503,7 +556,7 @@ Completions to the crossbar (north, shared)
 The four ports share the stream by round robin. Once presented, a completion is
 held stable until accepted. A port waits for at most three other completions
 while it has one pending. The completions of one port leave in the order of its
-requests.
+requests. ``xbar_cpl_ready`` must not depend on any ``xbar{p}_ready``.
 
 AHB-Lite slave (north)
 ----------------------
@@ -561,7 +614,8 @@ ignored. Port ``p``'s block starts at ``0x100 + 0x80 * p``.
      - RW
      - hclk
      - 0x0000000F
-     - ``[3:0]`` port ``p`` freezes on a link drop
+     - ``[3:0]`` port ``p`` freezes while its registered link is down and
+       this bit is 1
    * - 0x008
      - ``LINK_STATUS``
      - RO
@@ -593,7 +647,10 @@ ignored. Port ``p``'s block starts at ``0x100 + 0x80 * p``.
      - WO
      - core
      - 0
-     - ``[5:0]`` a 1 clears that counter; reads 0
+     - ``[5:0]`` a 1 clears that counter; reads 0. A clear takes effect at
+       the third ``core_clk`` edge after the ``hclk`` edge that ends the
+       write's data phase, so a read issued directly behind the write may
+       return the count from before the clear.
    * - p + 0x10 to p + 0x24
      - ``COUNTER0`` to ``COUNTER5``
      - RO
@@ -647,7 +704,8 @@ ignored. Port ``p``'s block starts at ``0x100 + 0x80 * p``.
      - RO
      - core
      - 0
-     - ``[8:0]`` head flit pointer (start flit of the oldest held TLP),
+     - ``[8:0]`` head flit pointer (start flit of the oldest held TLP, equal
+       to the tail pointer when no TLP is held),
        ``[24:16]`` tail flit pointer (where the next flit will be written),
        ``[31:26]`` TLPs held
 
@@ -669,7 +727,8 @@ stalled.
    * - 0
      - freezes (entries to FROZEN)
    * - 1
-     - replayed TLPs wholly accepted by the port
+     - TLPs sent from the hold queue in REPLAY and wholly accepted,
+       including TLPs that arrived during REPLAY and late TLPs from ABORT
    * - 2
      - timeouts (entries to ABORT from FROZEN)
    * - 3
@@ -719,12 +778,17 @@ Where requests meet
      - Taken. A resume restores only consumed counts and the next transmit
        sequence number, never limits or the acknowledged sequence number.
    * - Link drop during REPLAY
-     - FROZEN, new snapshot, new timeout. The unfinished replayed TLP is
+     - FROZEN and a new snapshot. The timeout count starts again only if a TLP
+       was wholly accepted in that REPLAY. The unfinished replayed TLP is
        replayed whole later.
-   * - Link-up during ABORT
-     - The walk continues to an empty queue, then RUN. Posted TLPs that arrive
-       after the link-up are still dropped until the queue is empty at a TLP
-       boundary.
+   * - Link-up during ABORT, the pin rising before edge ``e``
+     - A start flit taken from the crossbar at edge ``e + 3`` or later is late
+       and reaches the port after the TLPs ahead of it are resolved. One taken
+       at edge ``e - 1`` or earlier is aborted. Either outcome is legal for
+       one taken at ``e``, ``e + 1`` or ``e + 2``. Later arrivals never keep
+       the port in ABORT.
+   * - Link drop during ABORT after a link-up, before the hand-over
+     - Every queued TLP, late ones included, is aborted.
    * - Timeout expiry and registered link-up with a valid snapshot on the same
        edge
      - REPLAY.
@@ -737,7 +801,7 @@ Where requests meet
    * - AHB write to ``TIMEOUT`` of a port that is timing out, including a
        change of ``SCALE``
      - Takes effect at the next ``core_clk`` edge after the write's data
-       phase, against the time spent since the freeze. The port aborts
+       phase, against the time already counted. The port aborts
        within 70 cycles if the new timeout, in the new unit, is at or below
        that time. A port that has entered ABORT stays in ABORT. A write that
        takes effect inside the abort window of the old value may find the
@@ -745,7 +809,7 @@ Where requests meet
    * - ``hrst_n`` alone while a port is FROZEN
      - ``TIMEOUT`` returns to 0x400 and ``SCALE`` to 0, and the port's timer
        goes on counting. The port aborts within 70 cycles of the reset if 1,024
-       units of 64 cycles have already passed since the freeze.
+       units of 64 cycles have already been counted.
    * - Counter read in the cycle it increments
      - The old or the new value, never a mix of the two (the order is free).
    * - Counter clear and an event on the same ``core_clk`` edge
