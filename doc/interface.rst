@@ -424,8 +424,8 @@ other than link-up change nothing.
 
 The timeout counts the cycles spent in FROZEN, in units of 64 cycles while
 ``SCALE`` is 0 and of 4,096 cycles while it is 1. The count starts from zero at
-a freeze from RUN, and at a freeze from REPLAY only if a TLP was wholly
-accepted during that REPLAY. Otherwise it goes on from the time already
+a freeze from RUN, at the hand-over from ABORT to REPLAY, and at a freeze from
+REPLAY only if a TLP was wholly accepted during that REPLAY. Otherwise it goes on from the time already
 counted, and the time in REPLAY is not counted. The port enters ABORT when
 between ``U * TIMEOUT`` and ``U * TIMEOUT + 70`` cycles have been counted,
 where ``U`` is the unit. The longest timeouts are 4,194,240 cycles (4.19 ms at
@@ -523,7 +523,7 @@ non-posted request's header and placed in one flit:
    * - CAS (Type ``5'b01110``)
      - ``2 * Length``, the operand size
      - 0
-   * - I/O and configuration requests
+   * - I/O, configuration and every other non-posted request
      - 4
      - 0
 

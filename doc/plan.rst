@@ -161,8 +161,8 @@ The timeout counts cycles in FROZEN. A 6-bit prescaler steps a 16-bit count of
 64-cycle units, which saturates at 0xFFFF (4.19 ms at 1 GHz). Since ECO 1 a
 second 6-bit prescaler, stepped by the first, steps a 16-bit count of
 4,096-cycle units, which saturates at 0xFFFF (268 ms). Both counts clear on a
-freeze from RUN, and on a freeze from REPLAY only if the port wholly accepted a
-TLP during that REPLAY, so a link that keeps dropping before a replayed TLP
+freeze from RUN, on the hand-over from ABORT to REPLAY, and on a freeze from
+REPLAY only if the port wholly accepted a TLP during that REPLAY, so a link that keeps dropping before a replayed TLP
 gets through still times out. The counts run together, and ``SCALE`` only picks
 which one is compared with ``TIMEOUT``, so a write of ``SCALE`` during an
 outage is compared with the time already counted. Keeping the release 1.0 count
@@ -232,6 +232,8 @@ a cycle where the ingress has no flit to pass on, and DOWN makes the ingress
 hold its flit for that one cycle. The fifth showed that the resume limit of
 seven cycles needs the snapshot loaded before the registered link-up and the
 head TLP's start flit in the macros, and the interface states both figures.
+The hand-over from ABORT to REPLAY at the first late TLP came after the models
+and is checked by the testbench only.
 
 The abort walk drops or answers a TLP only once its end flit is in the queue.
 An end flit at an even address is written alone on the next write cycle rather

@@ -135,6 +135,8 @@ What the models leave out
   the macros in ABORT is not modelled.
 * The freeze enable of the port is always set, and the timeout is an input that can
   expire on any edge in FROZEN after the snapshot load.
+* ABORT ends only with an empty queue. The hand-over to REPLAY at the first TLP that
+  starts after the link-up is not modelled.
 * The credit check works on the consumed counts, with an end flit taken on the same
   edge added. The unit's issued counts and its registered plenty flag are not
   modelled.
