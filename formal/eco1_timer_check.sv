@@ -1,9 +1,9 @@
-// ECO 1 timer: the count of 4,096-cycle units equals the time spent in FROZEN
-// and never wraps. Bound into the port controller of the patched copy.
+// Timeout counts: the count of 4,096-cycle units equals the 64-cycle count
+// and never wraps. Bound into the port controller.
 module eco1_timer_check (
   input logic        clk,
   input logic        rst_n,
-  input logic        freeze_start,
+  input logic        timer_clear,
   input logic [15:0] ticks,
   input logic [5:0]  long_prescale,
   input logic [15:0] long_ticks
@@ -37,7 +37,7 @@ module eco1_timer_check (
 
   // saturation of the long count
   always_ff @(posedge clk) begin
-    if (started && $past(rst_n) && !$past(freeze_start) && $past(long_ticks) == 16'hFFFF) begin
+    if (started && $past(rst_n) && !$past(timer_clear) && $past(long_ticks) == 16'hFFFF) begin
       assert (long_ticks == 16'hFFFF);
     end
   end
@@ -47,7 +47,7 @@ endmodule
 bind lfu_port_ctrl eco1_timer_check check (
   .clk           (clk),
   .rst_n         (rst_n),
-  .freeze_start  (freeze_start),
+  .timer_clear  (timer_clear),
   .ticks         (ticks),
   .long_prescale (long_prescale),
   .long_ticks    (long_ticks)
