@@ -109,8 +109,7 @@ module lfu_ref_model
     bit          doomed;       // held when an abort became certain, link down
     int          replay;       // 0 bypass, 1 maybe replayed, 2 replayed
     longint      arrived;
-    logic [31:0] dw0;
-    logic [31:0] dw1;
+    logic [127:0] header;
   } entry_t;
 
   // credit types in update order: posted, non-posted, completion (header, data)
@@ -130,12 +129,60 @@ module lfu_ref_model
     return (length + 3) / 4;
   endfunction
 
-  function automatic logic [127:0] ur_completion(logic [31:0] dw0, logic [31:0] dw1,
-                                                 logic [15:0] completer);
+  // Byte count of a memory read from its Length and byte enables
+  function automatic int read_byte_count(logic [9:0] length, logic [3:0] first_be,
+                                         logic [3:0] last_be);
+    int bytes;
+    int low;
+    int high;
+    if (length == 1) begin
+      if (first_be == 0)
+        return 1;
+      low  = 0;
+      high = 3;
+      while (!first_be[low])
+        low++;
+      while (!first_be[high])
+        high--;
+      return high - low + 1;
+    end
+    bytes = (length == 0 ? 1024 : int'(length)) * 4;
+    for (int i = 0; i < 3 && !first_be[i]; i++)
+      bytes--;
+    for (int i = 3; i > 0 && !last_be[i]; i--)
+      bytes--;
+    return bytes;
+  endfunction
+
+  // first enabled byte of the first DW
+  function automatic logic [1:0] first_byte(logic [3:0] first_be);
+    if (first_be[0] || first_be == 0)
+      return 2'd0;
+    if (first_be[1])
+      return 2'd1;
+    if (first_be[2])
+      return 2'd2;
+    return 2'd3;
+  endfunction
+
+  function automatic bit memory_read(logic [31:0] dw0);
+    return !dw0[30] && dw0[28:25] == 4'b0000;
+  endfunction
+
+  function automatic logic [127:0] ur_completion(logic [127:0] request, logic [15:0] completer);
     logic [127:0] cpl;
+    logic [31:0]  dw0;
+    logic [31:0]  dw1;
+    logic [31:0]  address;
+    int           length;
+    int           bytes;
+    dw0     = request[31:0];
+    dw1     = request[63:32];
+    address = dw0[29] ? request[127:96] : request[95:64];
+    length  = dw0[9:0] == 0 ? 1024 : int'(dw0[9:0]);
     cpl = '0;
     cpl[31:29] = 3'b000;
-    cpl[28:24] = 5'b01010;
+    cpl[28:24] = memory_read(dw0) && dw0[24] ? 5'b01011 : 5'b01010;
     cpl[23]    = dw0[23];
     cpl[22:20] = dw0[22:20];
     cpl[19]    = dw0[19];
@@ -143,10 +190,28 @@ module lfu_ref_model
     cpl[63:48] = completer;
     cpl[47:45] = 3'b001;
     cpl[44]    = 1'b0;
-    cpl[43:32] = 12'd4;
     cpl[95:80] = dw1[31:16];
     cpl[79:72] = dw1[15:8];
+
+    // byte count and lower address by request type
+    if (memory_read(dw0)) begin
+      bytes = read_byte_count(dw0[9:0], dw1[3:0], dw1[7:4]);
+      cpl[70:64] = {address[6:2], first_byte(dw1[3:0])};
+    end else if (dw0[28:24] == 5'b01100 || dw0[28:24] == 5'b01101)
+      bytes = length * 4;
+    else if (dw0[28:24] == 5'b01110)
+      bytes = length * 2;
+    else
+      bytes = 4;
+    cpl[43:32] = 12'(bytes);
     return cpl;
+  endfunction
+
+  function automatic string request_text(logic [127:0] request);
+    return $sformatf("Fmt %03b Type %05b Length %0d, First DW BE %04b, Last DW BE %04b, address bits [6:2] %02h",
+                     request[31:29], request[28:24], request[9:0], request[35:32],
+                     request[39:36], request[31:29] == 3'b001 || request[31:29] == 3'b011 ?
+                     request[102:98] : request[70:66]);
   endfunction
 
   // ------------------------------------------------------------------
@@ -507,8 +572,7 @@ module lfu_ref_model
       entry.cost_data   = cost_data_of(xbar_data[p][31:0]);
       entry.abortable   = abort_mode[p];
       entry.doomed      = abort_sure[p] && !stage2[p] && !stage1[p];
-      entry.dw0         = xbar_data[p][31:0];
-      entry.dw1         = xbar_data[p][63:32];
+      entry.header      = xbar_data[p];
       entry.replay      = 0;
       entry.arrived     = cyc;
       if (state[p] == FROZEN)
@@ -1065,10 +1129,12 @@ module lfu_ref_model
       end else begin
         logic [127:0] expect_cpl;
         drop_prefix(q, match);
-        expect_cpl = ur_completion(entries[q][0].dw0, entries[q][0].dw1, completer_reg[q]);
+        expect_cpl = ur_completion(entries[q][0].header, completer_reg[q]);
         if (cpl_data != expect_cpl)
-          fail($sformatf("UR completion for port %0d is %h, expected %h", q, cpl_data,
-                         expect_cpl));
+          fail($sformatf("UR completion for port %0d is %h, expected %h (Type %05b, Byte Count %0d, Lower Address 0x%02h, expected %05b, %0d, 0x%02h) for a request of %s",
+                         q, cpl_data, expect_cpl, cpl_data[28:24], cpl_data[43:32],
+                         cpl_data[70:64], expect_cpl[28:24], expect_cpl[43:32],
+                         expect_cpl[70:64], request_text(entries[q][0].header)));
         count(q, 4, 1);
         model_urs[q]++;
         pop_head(q);

@@ -1771,6 +1771,62 @@ module coniston_lfu_tb;
     end
     for (int p = 0; p < PORTS; p++)
       xbar_tlp_gap[p] = 0;
+
+    ur_fields(1);
+  endtask
+
+  function automatic tlp_t request(int p, logic [2:0] fmt, logic [4:0] kind_type, int length_dw,
+                                   logic [3:0] first_be, logic [3:0] last_be,
+                                   logic [4:0] address);
+    return make_request(STREAM_TEST, p, fmt, kind_type, length_dw, first_be, last_be, address);
+  endfunction
+
+  // UR completions of every request type with 3DW and 4DW headers, checked
+  // field by field by the model
+  task automatic ur_fields(int p);
+    tlp_t        requests [$];
+    int unsigned urs_before;
+
+    // MRd and MRdLk: byte count from Length and byte enables, lower address
+    requests.push_back(request(p, 3'b000, 5'b00000, 1, 4'b1101, 4'b0000, 5'h1E));
+    requests.push_back(request(p, 3'b000, 5'b00000, 16, 4'b1110, 4'b0111, 5'h15));
+    requests.push_back(request(p, 3'b001, 5'b00000, 1, 4'b0100, 4'b0000, 5'h0B));
+    requests.push_back(request(p, 3'b001, 5'b00000, 0, 4'b1111, 4'b1111, 5'h1F));
+    requests.push_back(request(p, 3'b000, 5'b00000, 2, 4'b1100, 4'b0011, 5'h01));
+    requests.push_back(request(p, 3'b000, 5'b00000, 1, 4'b0000, 4'b0000, 5'h12));
+    requests.push_back(request(p, 3'b001, 5'b00000, 1024, 4'b1000, 4'b0001, 5'h07));
+    requests.push_back(request(p, 3'b000, 5'b00001, 1, 4'b0110, 4'b0000, 5'h0E));
+    requests.push_back(request(p, 3'b001, 5'b00001, 8, 4'b1000, 4'b0001, 5'h19));
+    requests.push_back(request(p, 3'b000, 5'b00001, 3, 4'b0010, 4'b1111, 5'h1A));
+
+    // AtomicOps: operand size
+    requests.push_back(request(p, 3'b010, 5'b01100, 1, 4'b0000, 4'b0000, 5'h11));
+    requests.push_back(request(p, 3'b011, 5'b01100, 2, 4'b0000, 4'b0000, 5'h12));
+    requests.push_back(request(p, 3'b010, 5'b01101, 1, 4'b0000, 4'b0000, 5'h13));
+    requests.push_back(request(p, 3'b011, 5'b01101, 2, 4'b0000, 4'b0000, 5'h14));
+    requests.push_back(request(p, 3'b010, 5'b01110, 2, 4'b0000, 4'b0000, 5'h15));
+    requests.push_back(request(p, 3'b011, 5'b01110, 4, 4'b0000, 4'b0000, 5'h16));
+    requests.push_back(request(p, 3'b011, 5'b01110, 8, 4'b0000, 4'b0000, 5'h17));
+
+    // I/O and configuration: always 4 bytes at lower address 0
+    requests.push_back(request(p, 3'b000, 5'b00010, 1, 4'b0011, 4'b0000, 5'h1D));
+    requests.push_back(request(p, 3'b010, 5'b00010, 1, 4'b1000, 4'b0000, 5'h1C));
+    requests.push_back(request(p, 3'b000, 5'b00100, 1, 4'b1111, 4'b0000, 5'h1B));
+    requests.push_back(request(p, 3'b010, 5'b00100, 1, 4'b0010, 4'b0000, 5'h0A));
+    requests.push_back(request(p, 3'b000, 5'b00101, 1, 4'b1110, 4'b0000, 5'h09));
+    requests.push_back(request(p, 3'b010, 5'b00101, 1, 4'b0001, 4'b0000, 5'h08));
+
+    reg_write(port_addr(p, TIMEOUT_REG), 1);
+    wait_resolved(p);
+    set_link(p, 0, 0.3);
+    urs_before = model_urs[p];
+    foreach (requests[i])
+      send(p, requests[i]);
+    wait_urs(p, urs_before + requests.size(), 8000);
+    set_link(p, 1, 0.3);
+    wait_resolved(p);
+    wait_state(p, 0, 400);
+    reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
   endtask
 
   // S3 and S4: non-posted credits exhausted, rule broken, a limit granted

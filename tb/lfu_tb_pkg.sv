@@ -205,6 +205,14 @@ package lfu_tb_pkg;
     dw0[9:0]   = 10'(length_dw);
     dw1 = random_word(stream);
 
+    // a request longer than one DW enables a byte in its first and last DW
+    if (kind != 1 && kind < 5 && length_dw != 1) begin
+      if (dw1[3:0] == 0)
+        dw1[3:0] = 4'b1111;
+      if (dw1[7:4] == 0)
+        dw1[7:4] = 4'b1111;
+    end
+
     tlp.serial    = xbar_serial[port]++;
     tlp.port      = port;
     tlp.tlp_class = tlp_class;
@@ -213,6 +221,24 @@ package lfu_tb_pkg;
     tlp.flits     = (total_dw + 3) / 4;
     tlp.last_dw   = 2'((total_dw - 1) % 4);
     tlp.decoy     = 0;
+    return tlp;
+  endfunction
+
+  // A non-posted request of any Fmt and Type, with the byte enables and
+  // address bits [6:2] given. The address sits in DW2 of a 3DW header and in
+  // DW3 of a 4DW one.
+  function automatic tlp_t make_request(int stream, int port, logic [2:0] fmt,
+                                        logic [4:0] kind_type, int length_dw,
+                                        logic [3:0] first_be, logic [3:0] last_be,
+                                        logic [4:0] address);
+    tlp_t tlp;
+    tlp = make_tlp(stream, port, 2'd1, fmt[1] ? 5 : 2, length_dw, fmt[0], 0, 0);
+    tlp.header[28:24] = kind_type;
+    tlp.header[39:32] = {last_be, first_be};
+    if (fmt[0])
+      tlp.header[102:98] = address;
+    else
+      tlp.header[70:66] = address;
     return tlp;
   endfunction
 
