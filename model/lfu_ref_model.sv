@@ -290,6 +290,15 @@ module lfu_ref_model
   longint last_clear   [PORTS][6];
   longint abort_since  [PORTS];
 
+  // FROZEN time already counted towards the timeout, as a range, and what
+  // decides whether the next drop keeps it
+  longint spent_lo     [PORTS];
+  longint spent_hi     [PORTS];
+  int     replay_taken [PORTS];   // TLPs wholly accepted in this REPLAY: 0 none, 1 maybe, 2 sure
+  int     resume_left  [PORTS];   // TLPs held at the last resume and still queued
+  bit     replay_maybe [PORTS];   // link-up in the timeout window: REPLAY or ABORT
+  bit     snap_either  [PORTS];   // snapshot and its valid bit may or may not be new
+
   // non-posted reservation export expected after the previous edge
   int     avail_h_expect [PORTS];
   int     avail_d_expect [PORTS];
@@ -363,6 +372,8 @@ module lfu_ref_model
       void'(flits[p].pop_front());
     head_pointer[p] = (head_pointer[p] + n) & 9'h1FF;
     void'(entries[p].pop_front());
+    if (resume_left[p] > 0)
+      resume_left[p]--;
     last_resolve[p] = cyc;
   endfunction
 
@@ -408,6 +419,7 @@ module lfu_ref_model
 
   function automatic void end_abort(int p);
     abort_mode[p]   = 0;
+    replay_maybe[p] = 0;
     abort_sure[p]   = 0;
     abort_hinted[p] = 0;
     foreach (entries[p][i])
@@ -446,6 +458,12 @@ module lfu_ref_model
     snap_loading[p] = 0;
     snap_valid[p]   = 0;
     freeze_uncertain[p] = 0;
+    spent_lo[p]     = 0;
+    spent_hi[p]     = 0;
+    replay_taken[p] = 0;
+    resume_left[p]  = 0;
+    replay_maybe[p] = 0;
+    snap_either[p]  = 0;
     abort_mode[p]   = 1;
     abort_since[p]  = cyc;
     abort_sure[p]   = 0;
@@ -676,8 +694,12 @@ module lfu_ref_model
         return;
       end
       drop_prefix(p, match);
-      // a TLP on its way out means the abort walk is over
-      if (state[p] == ABORT || state[p] == DOWN) begin
+      // A TLP on its way out means the abort walk is over, or that the link
+      // came up before the timeout. In that case the unit replays with its
+      // timeout count kept, so the held TLPs stay abortable.
+      if (state[p] == ABORT && replay_maybe[p]) begin
+        state[p] = REPLAY;
+      end else if (state[p] == ABORT || state[p] == DOWN) begin
         state[p] = RUN;
         run_since[p] = cyc;
         end_abort(p);
@@ -728,6 +750,10 @@ module lfu_ref_model
       consumed[p][th + 1] = (consumed[p][th + 1] + entries[p][0].cost_data) & 12'hFFF;
       next_seq[p] = (next_seq[p] + 1) & 12'hFFF;
       count(p, 5, 1);
+      if (state[p] == REPLAY)
+        replay_taken[p] = freezing[p] ? (replay_taken[p] == 2 ? 2 : 1) : 2;
+      else if (state[p] == FROZEN && freezing[p])
+        spent_lo[p] = 0;
       // A TLP taken up to the edge that stops egress left by bypass, even when
       // a short pulse has already marked the queue for replay.
       if (entries[p][0].replay == 2 && cyc > freeze_edge1[p] + 3)
@@ -849,6 +875,42 @@ module lfu_ref_model
   // Link, freeze, resume and timeout
   // ------------------------------------------------------------------
 
+  // FROZEN time up to the edge that leaves FROZEN. The unit may count one
+  // cycle more or less at either end.
+  function automatic void count_frozen(int p, longint leaving);
+    longint frozen_time;
+    frozen_time = leaving - frozen_edge[p];
+    spent_lo[p] += frozen_time > 1 ? frozen_time - 1 : 0;
+    spent_hi[p] += frozen_time + 1;
+    replay_taken[p] = 0;
+    resume_left[p]  = entries[p].size();
+  endfunction
+
+  // More flits of the TLPs held at the resume are still to go than the
+  // egress pipeline holds, so the unit cannot have left REPLAY.
+  function automatic bit replay_held(int p);
+    int left;
+    left = -egress_count[p];
+    for (int i = 0; i < resume_left[p] && i < entries[p].size(); i++)
+      left += entries[p][i].flits;
+    return left > 8;
+  endfunction
+
+  // A freeze from RUN starts the timeout count again, and so does one from a
+  // REPLAY in which a TLP was wholly accepted. Otherwise the count goes on.
+  function automatic void keep_timeout(int p);
+    if (state[p] == RUN) begin
+      spent_lo[p] = 0;
+      if (cyc - run_since[p] >= 16)
+        spent_hi[p] = 0;
+      return;
+    end
+    if (replay_taken[p] == 2)
+      spent_hi[p] = 0;
+    if (replay_taken[p] != 0 || !replay_held(p))
+      spent_lo[p] = 0;
+  endfunction
+
   function automatic void link_edge(int p);
     bit was1;
     bit was2;
@@ -866,6 +928,8 @@ module lfu_ref_model
       if (state[p] == FROZEN) begin
         if (abort_mode[p]) begin
           state[p] = ABORT;
+          replay_maybe[p] = !abort_sure[p];
+          count_frozen(p, cyc + 1);
           foreach (entries[p][i])
             entries[p][i].replay = 1;
         end else begin
@@ -879,6 +943,7 @@ module lfu_ref_model
               (entries[p].size() > 0 && cyc - entries[p][0].arrived < STAGING_EDGES))
             resume_limit[p] = RESUME_LATE;
           replay_start[p] = cyc + 1 > freeze_edge1[p] + 4 ? cyc + 1 : freeze_edge1[p] + 4;
+          count_frozen(p, replay_start[p]);
           state[p] = REPLAY;
           foreach (entries[p][i])
             entries[p][i].replay = 2;
@@ -899,6 +964,7 @@ module lfu_ref_model
       freeze_count[p] = 1;
       resume_wait[p]  = 0;
       snap_loading[p] = 1;
+      snap_either[p]  = 0;
     end
 
     // a drop while an abort walk may or may not have ended
@@ -908,31 +974,39 @@ module lfu_ref_model
       freeze_count[p] = 1;
       abort_sure[p]   = 0;
       freeze_uncertain[p] = 1;
+      snap_either[p]  = 1;
       count(p, 0, 0);
     end
 
-    // registered link down
-    if (was2 && !stage2[p] && (state[p] == RUN || state[p] == REPLAY) && freezing[p] &&
-        cyc == freeze_edge1[p] + 1) begin
+    // Registered link down. Where the unit may have replayed since a link-up
+    // in the timeout window, it is FROZEN again or still in ABORT, and the
+    // model follows the timeout as if FROZEN.
+    if (was2 && !stage2[p] && freezing[p] && cyc == freeze_edge1[p] + 1 &&
+        (state[p] == RUN || state[p] == REPLAY || (state[p] == ABORT && replay_maybe[p]))) begin
+      if (state[p] == ABORT)
+        count(p, 0, 0);
+      else
+        count(p, 0, 1);
+      keep_timeout(p);
+      freeze_uncertain[p] = state[p] == ABORT;
       state[p]       = FROZEN;
       frozen_edge[p] = cyc + 1;
-      freeze_uncertain[p] = 0;
       abort_hinted[p] = 0;
-      count(p, 0, 1);
     end
 
     // timeout while frozen, in units of 64 or 4,096 cycles
     if (state[p] == FROZEN && timeout_reg[p] != 0) begin
       timeout_cycles = (scale_reg[p] ? 4096 : 64) * longint'(timeout_reg[p]);
-      if (cyc >= frozen_edge[p] + timeout_cycles - 2 && !abort_hinted[p]) begin
+      if (spent_hi[p] + cyc - frozen_edge[p] >= timeout_cycles - 2 && !abort_hinted[p]) begin
         abort_hinted[p] = 1;
         mark_abortable(p);
         count(p, 2, 0);
       end
-      if (cyc >= frozen_edge[p] + timeout_cycles + TIMEOUT_SLACK &&
+      if (spent_lo[p] + cyc - frozen_edge[p] >= timeout_cycles + TIMEOUT_SLACK &&
           cyc >= timeout_write[p] + TIMEOUT_SLACK) begin
         state[p]      = ABORT;
         abort_sure[p] = 1;
+        replay_maybe[p] = 0;
         foreach (entries[p][i])
           entries[p][i].doomed = 1;
         if (cyc >= clear_until[p][2] && last_clear[p][2] < abort_since[p])
@@ -971,6 +1045,7 @@ module lfu_ref_model
         !ingress_open[p] && cyc - last_arrival[p] > 8 && cyc - last_resolve[p] > 8) begin
       state[p] = RUN;
       run_since[p] = cyc;
+      end_abort(p);
     end
 
     // an abort walk ends with an empty queue
@@ -1173,7 +1248,7 @@ module lfu_ref_model
       status[25:16] = 10'(queued_flits(p));
       if (!core_rst_n || reset_last[p] || cyc - reset_release[p] < 4)
         status_dc[3] = 1;
-      if (freeze_uncertain[p])
+      if (freeze_uncertain[p] || snap_either[p])
         status_dc[4] = 1;
       if (!core_rst_n || reset_last[p])
         status_dc = 32'hFFFF_FFF8;
@@ -1214,7 +1289,8 @@ module lfu_ref_model
       // snapshot
       for (int i = 0; i < 8; i++) begin
         hist_val[base + 7 + i][slot] = snap_val[p][i];
-        hist_dc[base + 7 + i][slot]  = snap_loading[p] ? 32'hFFFF_FFFF : snap_dc[p][i];
+        hist_dc[base + 7 + i][slot]  = snap_loading[p] || snap_either[p] ? 32'hFFFF_FFFF :
+                                       snap_dc[p][i];
         hist_hi[base + 7 + i][slot]  = 0;
       end
     end

@@ -1583,6 +1583,8 @@ module coniston_lfu_tb;
       wait_state(p, 0, 400);
     traffic(1);
     cycles(300);
+
+    short_link_ups();
   endtask
 
   // Timeouts and aborts: UR fields, round robin, the 4 KB write cut twice,
@@ -2608,6 +2610,80 @@ module coniston_lfu_tb;
     end
     for (int p = 0; p < PORTS; p++)
       reg_write(port_addr(p, TIMEOUT_REG), 32'h0400);
+  endtask
+
+  // A link that comes back for too short a time to send the head TLP. The
+  // pin is low for 50 - high cycles and high for `high`, and the time it has
+  // been low stands for the time in FROZEN. With no TLP wholly accepted the
+  // timeout count goes on over the drops, so the first UR must come within
+  // the abort window of that time, plus a cycle per outage at either end and
+  // the walk to the first non-posted TLP.
+  localparam int PULSE_PERIOD = 50;
+
+  task automatic pulsed_outage(int p, logic [31:0] setting, int high, bit long_head);
+    longint      timeout;
+    longint      fall;
+    longint      low_cycles;
+    int          outages;
+    int unsigned urs_before;
+    timeout = (setting[16] ? UNIT_LONG : UNIT_SHORT) * longint'(setting[15:0]);
+    reg_write(port_addr(p, TIMEOUT_REG), setting);
+    wait_resolved(p);
+    set_link(p, 0, 0.4);
+    fall = longint'(core_cycle);
+    wait_state(p, 1, 40);
+
+    // six TLPs held, the head posted
+    urs_before = model_urs[p];
+    send(p, long_head ? posted(p, 156) : posted(p, 5));
+    send(p, read_request(p, 4));
+    send(p, posted(p, 12));
+    send(p, make_tlp(STREAM_TEST, p, 2'd1, 3, 1, 0, 0, 0));
+    send(p, posted(p, 8));
+    send(p, read_request(p, 1));
+
+    low_cycles = longint'(core_cycle) - fall;
+    outages    = 1;
+    for (int i = int'(low_cycles); model_urs[p] == urs_before; i++) begin
+      @(posedge core_clk);
+      #(0.4 * period);
+      if (i % PULSE_PERIOD == PULSE_PERIOD - high - 1) begin
+        link_up[p] = 1;
+      end else if (i % PULSE_PERIOD == PULSE_PERIOD - 1) begin
+        link_up[p] = 0;
+        outages++;
+      end
+      if (!link_up[p])
+        low_cycles++;
+      if (low_cycles > timeout + TIMEOUT_SLACK + 2 * outages + 40) begin
+        fail($sformatf("port %0d: no abort after %0d cycles in FROZEN over %0d outages with the link up %0d cycles in %0d, timeout %0d cycles, %0d flits and %0d TLPs cut at egress",
+                       p, low_cycles, outages, high, PULSE_PERIOD, timeout,
+                       port_flits[p] - flits_before[p], port_discarded[p] - cut_before[p]));
+        break;
+      end
+    end
+    $display("port %0d: first UR after %0d cycles in FROZEN over %0d outages, timeout %0d cycles",
+             p, low_cycles, outages, timeout);
+    set_link(p, 1, 0.4);
+    wait_resolved(p);
+    wait_state(p, 0, 400);
+    read_port(p);
+  endtask
+
+  task automatic short_link_ups();
+    traffic(0);
+    for (int p = 0; p < PORTS; p++)
+      wait_resolved(p);
+    for (int p = 0; p < PORTS; p++) begin
+      flits_before[p] = port_flits[p];
+      cut_before[p]   = port_discarded[p];
+    end
+    pulsed_outage(1, 1, 2, 0);
+    pulsed_outage(2, 1, 12, 1);
+    pulsed_outage(3, SCALE_BIT | 1, 2, 0);
+    pulsed_outage(0, SCALE_BIT | 1, 12, 1);
+    for (int p = 0; p < PORTS; p++)
+      reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
   endtask
 
   // Outages past 65,535 units of 64 cycles (4.19 ms), where a 16-bit count
