@@ -108,6 +108,7 @@ module lfu_ref_model
     bit          abortable;
     bit          doomed;       // held when an abort became certain, link down
     int          replay;       // 0 bypass, 1 maybe replayed, 2 replayed
+    int          late;         // queued in ABORT with the link up: 0 no, 1 maybe, 2 sure
     longint      arrived;
     logic [127:0] header;
   } entry_t;
@@ -560,6 +561,40 @@ module lfu_ref_model
   // Crossbar side
   // ------------------------------------------------------------------
 
+  // A start flit that the crossbar hands over three edges or more after the
+  // pin rose, with the link still up, is queued after the registered link-up
+  // and is never aborted. One taken on the edge after the pin rose or the two
+  // that follow may be either.
+  function automatic int late_arrival(int p);
+    if (stage2[p] && cyc - link_rise[p] >= 2)
+      return 2;
+    if (stage2[p] || stage1[p] || link_pin[p])
+      return 1;
+    return 0;
+  endfunction
+
+  // The unit's queue surely holds a TLP now, so the port is still in ABORT
+  // or has handed over to REPLAY. A non-posted TLP waiting for its UR holds
+  // it there, and so does a late TLP that came in while it was held.
+  function automatic bit surely_queued(int p);
+    foreach (entries[p][i])
+      if ((entries[p][i].late == 2 && entries[p][i].replay == 2) ||
+          (entries[p][i].tlp_class == 2'd1 && entries[p][i].abortable))
+        return 1;
+    return 0;
+  endfunction
+
+  // first late TLP with only TLPs that the walk drops ahead of it, or -1
+  function automatic int late_head(int p);
+    foreach (entries[p][i]) begin
+      if (entries[p][i].late == 2)
+        return i;
+      if (!droppable(p, i))
+        return -1;
+    end
+    return -1;
+  endfunction
+
   function automatic void ingress_edge(int p);
     entry_t entry;
     flit_t  flit;
@@ -588,8 +623,9 @@ module lfu_ref_model
       entry.poison      = xbar_poison[p];
       entry.cost_header = 1;
       entry.cost_data   = cost_data_of(xbar_data[p][31:0]);
-      entry.abortable   = abort_mode[p];
-      entry.doomed      = abort_sure[p] && !stage2[p] && !stage1[p];
+      entry.late        = abort_mode[p] ? late_arrival(p) : 0;
+      entry.abortable   = abort_mode[p] && entry.late != 2;
+      entry.doomed      = abort_sure[p] && !stage2[p] && !stage1[p] && !link_pin[p];
       entry.header      = xbar_data[p];
       entry.replay      = 0;
       entry.arrived     = cyc;
@@ -599,6 +635,13 @@ module lfu_ref_model
         entry.replay = 1;
       else if (cyc - replay_start[p] < 12)
         entry.replay = 1;
+
+      // A late TLP leaves in REPLAY, unless the queue empties ahead of it and
+      // the port hands over to RUN on the edge that takes it.
+      if (entry.late != 0) begin
+        entry.replay   = entry.late == 2 && surely_queued(p) ? 2 : 1;
+        snap_either[p] = 1;
+      end
       entries[p].push_back(entry);
       flits[p].push_back(flit);
       tail_pointer[p] = (tail_pointer[p] + 1) & 9'h1FF;
@@ -606,7 +649,7 @@ module lfu_ref_model
       last_arrival[p] = cyc;
       if (state[p] == DOWN) begin
         state[p] = ABORT;
-        if (!stage2[p] && !stage1[p]) begin
+        if (!stage2[p] && !stage1[p] && !link_pin[p]) begin
           abort_sure[p] = 1;
           entries[p][entries[p].size() - 1].doomed = 1;
         end
@@ -699,6 +742,9 @@ module lfu_ref_model
       // timeout count kept, so the held TLPs stay abortable.
       if (state[p] == ABORT && replay_maybe[p]) begin
         state[p] = REPLAY;
+      end else if (state[p] == ABORT && entries[p][0].late != 0) begin
+        state[p] = REPLAY;
+        end_abort(p);
       end else if (state[p] == ABORT || state[p] == DOWN) begin
         state[p] = RUN;
         run_since[p] = cyc;
@@ -774,6 +820,7 @@ module lfu_ref_model
 
   function automatic void egress_edge(int p);
     logic [135:0] now;
+    int           late;
     now = {egr_data[p], egr_sop[p], egr_eop[p], egr_class[p], egr_poison[p],
            egr_eop[p] ? egr_last_dw[p] : 2'b00, 1'b0};
 
@@ -830,17 +877,26 @@ module lfu_ref_model
     if (egress_stall[p])
       egress_held[p] = cyc;
 
-    // egress must not sit idle while it has a TLP it is allowed to send
-    if (!egr_valid[p] && synced[p] && !reset_last[p] && core_rst_n &&
-        (state[p] == RUN || state[p] == REPLAY) && !freezing[p] && !resume_wait[p] &&
-        entries[p].size() > 0 && !entries[p][0].abortable &&
-        egress_count[p] < entries[p][0].flits &&
-        credit_fits(p, entries[p][0].tlp_class, entries[p][0].cost_header,
-                    entries[p][0].cost_data))
+    // Egress must not sit idle while it has a TLP it is allowed to send. In
+    // ABORT with the link up that is a late TLP behind TLPs the walk drops.
+    late = state[p] == ABORT && stage2[p] && !replay_maybe[p] ? late_head(p) : -1;
+    if (!egr_valid[p] && synced[p] && !reset_last[p] && core_rst_n && !freezing[p] &&
+        ((late >= 0 &&
+          credit_fits(p, entries[p][late].tlp_class, entries[p][late].cost_header,
+                      entries[p][late].cost_data)) ||
+         ((state[p] == RUN || state[p] == REPLAY) && !resume_wait[p] &&
+          entries[p].size() > 0 && !entries[p][0].abortable &&
+          egress_count[p] < entries[p][0].flits &&
+          credit_fits(p, entries[p][0].tlp_class, entries[p][0].cost_header,
+                      entries[p][0].cost_data))))
       egress_idle[p]++;
     else
       egress_idle[p] = 0;
-    if (egress_idle[p] == STALL_LIMIT)
+    if (egress_idle[p] == STALL_LIMIT && late >= 0)
+      fail($sformatf("%s: still in ABORT %0d cycles after late TLP %h could be sent with the link up (%0d TLPs held, %0d dropped ahead of it)",
+                     port_text(p), STALL_LIMIT, flits[p][entry_base(p, late)].data[95:64],
+                     entries[p].size(), late));
+    else if (egress_idle[p] == STALL_LIMIT)
       fail($sformatf("%s: egress idle for %0d cycles with TLP %h ready to send", port_text(p),
                      STALL_LIMIT, flits[p][0].data[95:64]));
   endfunction
@@ -977,6 +1033,13 @@ module lfu_ref_model
       snap_either[p]  = 1;
       count(p, 0, 0);
     end
+
+    // a drop before the hand-over clears the mark of the late TLPs
+    if (was2 && !stage2[p] && state[p] == ABORT)
+      foreach (entries[p][i]) begin
+        entries[p][i].late      = 0;
+        entries[p][i].abortable = 1;
+      end
 
     // Registered link down. Where the unit may have replayed since a link-up
     // in the timeout window, it is FROZEN again or still in ABORT, and the
@@ -1173,6 +1236,14 @@ module lfu_ref_model
   // Completions to the crossbar
   // ------------------------------------------------------------------
 
+  // first late non-posted TLP, or -1
+  function automatic int late_request(int q);
+    foreach (entries[q][i])
+      if (entries[q][i].tlp_class == 2'd1 && entries[q][i].late == 2)
+        return i;
+    return -1;
+  endfunction
+
   function automatic void completion_edge();
     logic [129:0] now;
     now = {cpl_data, cpl_port};
@@ -1199,7 +1270,11 @@ module lfu_ref_model
         if (!droppable(q, i))
           break;
       end
-      if (match < 0) begin
+      if (match < 0 && late_request(q) >= 0) begin
+        fail($sformatf("UR completion for port %0d answers late TLP %h, queued %0d cycles after the registered link-up with the link still up",
+                       q, entries[q][late_request(q)].header[95:64],
+                       entries[q][late_request(q)].arrived - link_rise[q]));
+      end else if (match < 0) begin
         fail($sformatf("UR completion for port %0d with no aborted non-posted TLP waiting", q));
       end else begin
         logic [127:0] expect_cpl;

@@ -579,6 +579,7 @@ module coniston_lfu_tb;
       xbar_break_np[p]  = 0;
       xbar_decoy_pct[p] = 0;
       xbar_tlp_gap[p]   = 0;
+      xbar_posted_dw[p] = 0;
       port_ready_pct[p]       = 100;
       port_ready_down_low[p]  = 0;
       port_ready_force_low[p] = 0;
@@ -1775,6 +1776,74 @@ module coniston_lfu_tb;
       xbar_tlp_gap[p] = 0;
 
     ur_fields(1);
+
+    // ABORT with the link back up while the crossbar keeps sending: one-flit
+    // TLPs in every cycle, four-flit ones, and one-flit ones at 95% load
+    port_infinite[3] = 1;
+    late_stream(3, 1, 0);
+    late_stream(3, 13, 0);
+    late_stream(3, 1, 5);
+  endtask
+
+  // TLPs whose start flit the crossbar hands over after the registered
+  // link-up are not aborted: they reach the port in crossbar order, a
+  // non-posted one among them too, and the port leaves ABORT.
+  localparam int LATE_LIMIT = 200;
+
+  task automatic late_traffic(int p, int length_dw, int gap_pct);
+    xbar_posted_dw[p] = length_dw;
+    xbar_gap_pct[p]   = gap_pct;
+    xbar_auto[p]      = 1;
+  endtask
+
+  task automatic late_check(int p, int length_dw, int gap_pct);
+    int unsigned flits_start;
+    logic [31:0] replayed;
+    logic [31:0] value;
+    flits_start = port_flits[p];
+    reg_read(port_addr(p, COUNTER_BASE + 4), replayed);
+    cycles(30);
+    send(p, read_request(p, 2));
+    for (int i = 0; i < LATE_LIMIT && port_flits[p] == flits_start; i++)
+      @(posedge core_clk);
+    if (port_flits[p] == flits_start)
+      fail($sformatf("port %0d: no flit at egress %0d cycles after the link came back in ABORT, posted writes of %0d DW with %0d%% gaps",
+                     p, LATE_LIMIT + 30, length_dw, gap_pct));
+    cycles(1500);
+    reg_read(port_addr(p, PORT_STATUS), value);
+    if (value[2:0] == 3'd3)
+      fail($sformatf("port %0d: PORT_STATUS %h, still in ABORT with the link up 1,500 cycles on",
+                     p, value));
+    reg_read(port_addr(p, COUNTER_BASE + 4), value);
+    if (gap_pct == 0 && value == replayed)
+      fail($sformatf("port %0d: COUNTER1 still %0d after the late TLPs left", p, value));
+    xbar_auto[p]      = 0;
+    xbar_posted_dw[p] = 0;
+    xbar_gap_pct[p]   = 0;
+    wait_resolved(p);
+    wait_state(p, 0, 400);
+    read_port(p);
+  endtask
+
+  // The timeout aborts four held TLPs and the port goes to DOWN. The first
+  // start flit of the stream moves it to ABORT and the link comes back 20
+  // cycles later.
+  task automatic late_stream(int p, int length_dw, int gap_pct);
+    reg_write(port_addr(p, TIMEOUT_REG), 1);
+    wait_resolved(p);
+    set_link(p, 0, 0.3);
+    wait_state(p, 1, 40);
+    send(p, posted(p, 1));
+    send(p, posted(p, 5));
+    send(p, posted(p, 9));
+    send(p, posted(p, 4));
+    wait_state(p, 4, 600);
+    late_traffic(p, length_dw, gap_pct);
+    wait_state(p, 3, 100);
+    cycles(20);
+    set_link(p, 1, 0.3);
+    late_check(p, length_dw, gap_pct);
+    reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
   endtask
 
   function automatic tlp_t request(int p, logic [2:0] fmt, logic [4:0] kind_type, int length_dw,
@@ -2120,6 +2189,24 @@ module coniston_lfu_tb;
     cycles(300);
     for (int p = 0; p < PORTS; p++)
       read_port(p);
+
+    // A core reset that finds the link down, with the crossbar sending in
+    // every cycle from the sync on. The arrivals move DOWN to ABORT and are
+    // dropped until the link comes up 100 cycles after the reset.
+    traffic(0);
+    for (int p = 0; p < PORTS; p++) begin
+      port_ready_pct[p] = 100;
+      xbar_gap_pct[p]   = 0;
+      wait_resolved(p);
+    end
+    set_link(2, 0, 0.6);
+    cycles(40);
+    late_traffic(2, 1, 0);
+    core_reset(8);
+    cycles(100);
+    expect_state(2, 3);
+    set_link(2, 1, 0.6);
+    late_check(2, 1, 0);
   endtask
 
   // Random start state, then the resets at their minimum lengths, alone and

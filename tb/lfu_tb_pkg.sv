@@ -28,6 +28,7 @@ package lfu_tb_pkg;
   bit          xbar_break_np  [PORTS];
   int          xbar_decoy_pct [PORTS];
   int          xbar_tlp_gap   [PORTS];  // up to this many idle cycles after each TLP
+  int          xbar_posted_dw [PORTS];  // if set, every TLP is a posted write this long
   tlp_t        xbar_todo      [PORTS][$];
   int unsigned xbar_serial    [PORTS];
   bit          xbar_busy      [PORTS];

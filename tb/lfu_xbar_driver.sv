@@ -113,8 +113,11 @@ module lfu_xbar_driver
         end
       end else if (xbar_auto[PORT] && random_range(STREAM_XBAR + PORT, 0, 99) >= xbar_gap_pct[PORT]) begin
         logic [1:0] choice;
-        choice = pick_class();
-        current = random_tlp(STREAM_XBAR + PORT, PORT, choice, xbar_length[PORT]);
+        choice = xbar_posted_dw[PORT] > 0 ? 2'd0 : pick_class();
+        if (xbar_posted_dw[PORT] > 0)
+          current = make_tlp(STREAM_XBAR + PORT, PORT, 2'd0, 0, xbar_posted_dw[PORT], 0, 0, 0);
+        else
+          current = random_tlp(STREAM_XBAR + PORT, PORT, choice, xbar_length[PORT]);
         if (choice == 2'd1 && !np_fits(current) && !xbar_break_np[PORT])
           current = random_tlp(STREAM_XBAR + PORT, PORT, random_range(STREAM_XBAR + PORT, 0, 1) ? 2'd0 : 2'd2, xbar_length[PORT]);
         if (xbar_decoy_pct[PORT] > 0)
