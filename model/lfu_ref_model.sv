@@ -108,9 +108,9 @@ module lfu_ref_model
     bit          abortable;
     bit          doomed;       // held when an abort became certain, link down
     int          replay;       // 0 bypass, 1 maybe replayed, 2 replayed
+    int          late;         // queued in ABORT with the link up: 0 no, 1 maybe, 2 sure
     longint      arrived;
-    logic [31:0] dw0;
-    logic [31:0] dw1;
+    logic [127:0] header;
   } entry_t;
 
   // credit types in update order: posted, non-posted, completion (header, data)
@@ -130,12 +130,60 @@ module lfu_ref_model
     return (length + 3) / 4;
   endfunction
 
-  function automatic logic [127:0] ur_completion(logic [31:0] dw0, logic [31:0] dw1,
-                                                 logic [15:0] completer);
+  // Byte count of a memory read from its Length and byte enables
+  function automatic int read_byte_count(logic [9:0] length, logic [3:0] first_be,
+                                         logic [3:0] last_be);
+    int bytes;
+    int low;
+    int high;
+    if (length == 1) begin
+      if (first_be == 0)
+        return 1;
+      low  = 0;
+      high = 3;
+      while (!first_be[low])
+        low++;
+      while (!first_be[high])
+        high--;
+      return high - low + 1;
+    end
+    bytes = (length == 0 ? 1024 : int'(length)) * 4;
+    for (int i = 0; i < 3 && !first_be[i]; i++)
+      bytes--;
+    for (int i = 3; i > 0 && !last_be[i]; i--)
+      bytes--;
+    return bytes;
+  endfunction
+
+  // first enabled byte of the first DW
+  function automatic logic [1:0] first_byte(logic [3:0] first_be);
+    if (first_be[0] || first_be == 0)
+      return 2'd0;
+    if (first_be[1])
+      return 2'd1;
+    if (first_be[2])
+      return 2'd2;
+    return 2'd3;
+  endfunction
+
+  function automatic bit memory_read(logic [31:0] dw0);
+    return !dw0[30] && dw0[28:25] == 4'b0000;
+  endfunction
+
+  function automatic logic [127:0] ur_completion(logic [127:0] request, logic [15:0] completer);
     logic [127:0] cpl;
+    logic [31:0]  dw0;
+    logic [31:0]  dw1;
+    logic [31:0]  address;
+    int           length;
+    int           bytes;
+    dw0     = request[31:0];
+    dw1     = request[63:32];
+    address = dw0[29] ? request[127:96] : request[95:64];
+    length  = dw0[9:0] == 0 ? 1024 : int'(dw0[9:0]);
     cpl = '0;
     cpl[31:29] = 3'b000;
-    cpl[28:24] = 5'b01010;
+    cpl[28:24] = memory_read(dw0) && dw0[24] ? 5'b01011 : 5'b01010;
     cpl[23]    = dw0[23];
     cpl[22:20] = dw0[22:20];
     cpl[19]    = dw0[19];
@@ -143,10 +191,28 @@ module lfu_ref_model
     cpl[63:48] = completer;
     cpl[47:45] = 3'b001;
     cpl[44]    = 1'b0;
-    cpl[43:32] = 12'd4;
     cpl[95:80] = dw1[31:16];
     cpl[79:72] = dw1[15:8];
+
+    // byte count and lower address by request type
+    if (memory_read(dw0)) begin
+      bytes = read_byte_count(dw0[9:0], dw1[3:0], dw1[7:4]);
+      cpl[70:64] = {address[6:2], first_byte(dw1[3:0])};
+    end else if (dw0[28:24] == 5'b01100 || dw0[28:24] == 5'b01101)
+      bytes = length * 4;
+    else if (dw0[28:24] == 5'b01110)
+      bytes = length * 2;
+    else
+      bytes = 4;
+    cpl[43:32] = 12'(bytes);
     return cpl;
+  endfunction
+
+  function automatic string request_text(logic [127:0] request);
+    return $sformatf("Fmt %03b Type %05b Length %0d, First DW BE %04b, Last DW BE %04b, address bits [6:2] %02h",
+                     request[31:29], request[28:24], request[9:0], request[35:32],
+                     request[39:36], request[31:29] == 3'b001 || request[31:29] == 3'b011 ?
+                     request[102:98] : request[70:66]);
   endfunction
 
   // ------------------------------------------------------------------
@@ -225,6 +291,15 @@ module lfu_ref_model
   longint last_clear   [PORTS][6];
   longint abort_since  [PORTS];
 
+  // FROZEN time already counted towards the timeout, as a range, and what
+  // decides whether the next drop keeps it
+  longint spent_lo     [PORTS];
+  longint spent_hi     [PORTS];
+  int     replay_taken [PORTS];   // TLPs wholly accepted in this REPLAY: 0 none, 1 maybe, 2 sure
+  int     resume_left  [PORTS];   // TLPs held at the last resume and still queued
+  bit     replay_maybe [PORTS];   // link-up in the timeout window: REPLAY or ABORT
+  bit     snap_either  [PORTS];   // snapshot and its valid bit may or may not be new
+
   // non-posted reservation export expected after the previous edge
   int     avail_h_expect [PORTS];
   int     avail_d_expect [PORTS];
@@ -298,6 +373,8 @@ module lfu_ref_model
       void'(flits[p].pop_front());
     head_pointer[p] = (head_pointer[p] + n) & 9'h1FF;
     void'(entries[p].pop_front());
+    if (resume_left[p] > 0)
+      resume_left[p]--;
     last_resolve[p] = cyc;
   endfunction
 
@@ -343,6 +420,7 @@ module lfu_ref_model
 
   function automatic void end_abort(int p);
     abort_mode[p]   = 0;
+    replay_maybe[p] = 0;
     abort_sure[p]   = 0;
     abort_hinted[p] = 0;
     foreach (entries[p][i])
@@ -381,6 +459,12 @@ module lfu_ref_model
     snap_loading[p] = 0;
     snap_valid[p]   = 0;
     freeze_uncertain[p] = 0;
+    spent_lo[p]     = 0;
+    spent_hi[p]     = 0;
+    replay_taken[p] = 0;
+    resume_left[p]  = 0;
+    replay_maybe[p] = 0;
+    snap_either[p]  = 0;
     abort_mode[p]   = 1;
     abort_since[p]  = cyc;
     abort_sure[p]   = 0;
@@ -477,6 +561,40 @@ module lfu_ref_model
   // Crossbar side
   // ------------------------------------------------------------------
 
+  // A start flit that the crossbar hands over three edges or more after the
+  // pin rose, with the link still up, is queued after the registered link-up
+  // and is never aborted. One taken on the edge after the pin rose or the two
+  // that follow may be either.
+  function automatic int late_arrival(int p);
+    if (stage2[p] && cyc - link_rise[p] >= 2)
+      return 2;
+    if (stage2[p] || stage1[p] || link_pin[p])
+      return 1;
+    return 0;
+  endfunction
+
+  // The unit's queue surely holds a TLP now, so the port is still in ABORT
+  // or has handed over to REPLAY. A non-posted TLP waiting for its UR holds
+  // it there, and so does a late TLP that came in while it was held.
+  function automatic bit surely_queued(int p);
+    foreach (entries[p][i])
+      if ((entries[p][i].late == 2 && entries[p][i].replay == 2) ||
+          (entries[p][i].tlp_class == 2'd1 && entries[p][i].abortable))
+        return 1;
+    return 0;
+  endfunction
+
+  // first late TLP with only TLPs that the walk drops ahead of it, or -1
+  function automatic int late_head(int p);
+    foreach (entries[p][i]) begin
+      if (entries[p][i].late == 2)
+        return i;
+      if (!droppable(p, i))
+        return -1;
+    end
+    return -1;
+  endfunction
+
   function automatic void ingress_edge(int p);
     entry_t entry;
     flit_t  flit;
@@ -505,10 +623,10 @@ module lfu_ref_model
       entry.poison      = xbar_poison[p];
       entry.cost_header = 1;
       entry.cost_data   = cost_data_of(xbar_data[p][31:0]);
-      entry.abortable   = abort_mode[p];
-      entry.doomed      = abort_sure[p] && !stage2[p] && !stage1[p];
-      entry.dw0         = xbar_data[p][31:0];
-      entry.dw1         = xbar_data[p][63:32];
+      entry.late        = abort_mode[p] ? late_arrival(p) : 0;
+      entry.abortable   = abort_mode[p] && entry.late != 2;
+      entry.doomed      = abort_sure[p] && !stage2[p] && !stage1[p] && !link_pin[p];
+      entry.header      = xbar_data[p];
       entry.replay      = 0;
       entry.arrived     = cyc;
       if (state[p] == FROZEN)
@@ -517,6 +635,13 @@ module lfu_ref_model
         entry.replay = 1;
       else if (cyc - replay_start[p] < 12)
         entry.replay = 1;
+
+      // A late TLP leaves in REPLAY, unless the queue empties ahead of it and
+      // the port hands over to RUN on the edge that takes it.
+      if (entry.late != 0) begin
+        entry.replay   = entry.late == 2 && surely_queued(p) ? 2 : 1;
+        snap_either[p] = 1;
+      end
       entries[p].push_back(entry);
       flits[p].push_back(flit);
       tail_pointer[p] = (tail_pointer[p] + 1) & 9'h1FF;
@@ -524,7 +649,7 @@ module lfu_ref_model
       last_arrival[p] = cyc;
       if (state[p] == DOWN) begin
         state[p] = ABORT;
-        if (!stage2[p] && !stage1[p]) begin
+        if (!stage2[p] && !stage1[p] && !link_pin[p]) begin
           abort_sure[p] = 1;
           entries[p][entries[p].size() - 1].doomed = 1;
         end
@@ -612,8 +737,15 @@ module lfu_ref_model
         return;
       end
       drop_prefix(p, match);
-      // a TLP on its way out means the abort walk is over
-      if (state[p] == ABORT || state[p] == DOWN) begin
+      // A TLP on its way out means the abort walk is over, or that the link
+      // came up before the timeout. In that case the unit replays with its
+      // timeout count kept, so the held TLPs stay abortable.
+      if (state[p] == ABORT && replay_maybe[p]) begin
+        state[p] = REPLAY;
+      end else if (state[p] == ABORT && entries[p][0].late != 0) begin
+        state[p] = REPLAY;
+        end_abort(p);
+      end else if (state[p] == ABORT || state[p] == DOWN) begin
         state[p] = RUN;
         run_since[p] = cyc;
         end_abort(p);
@@ -664,6 +796,10 @@ module lfu_ref_model
       consumed[p][th + 1] = (consumed[p][th + 1] + entries[p][0].cost_data) & 12'hFFF;
       next_seq[p] = (next_seq[p] + 1) & 12'hFFF;
       count(p, 5, 1);
+      if (state[p] == REPLAY)
+        replay_taken[p] = freezing[p] ? (replay_taken[p] == 2 ? 2 : 1) : 2;
+      else if (state[p] == FROZEN && freezing[p])
+        spent_lo[p] = 0;
       // A TLP taken up to the edge that stops egress left by bypass, even when
       // a short pulse has already marked the queue for replay.
       if (entries[p][0].replay == 2 && cyc > freeze_edge1[p] + 3)
@@ -684,6 +820,7 @@ module lfu_ref_model
 
   function automatic void egress_edge(int p);
     logic [135:0] now;
+    int           late;
     now = {egr_data[p], egr_sop[p], egr_eop[p], egr_class[p], egr_poison[p],
            egr_eop[p] ? egr_last_dw[p] : 2'b00, 1'b0};
 
@@ -740,17 +877,26 @@ module lfu_ref_model
     if (egress_stall[p])
       egress_held[p] = cyc;
 
-    // egress must not sit idle while it has a TLP it is allowed to send
-    if (!egr_valid[p] && synced[p] && !reset_last[p] && core_rst_n &&
-        (state[p] == RUN || state[p] == REPLAY) && !freezing[p] && !resume_wait[p] &&
-        entries[p].size() > 0 && !entries[p][0].abortable &&
-        egress_count[p] < entries[p][0].flits &&
-        credit_fits(p, entries[p][0].tlp_class, entries[p][0].cost_header,
-                    entries[p][0].cost_data))
+    // Egress must not sit idle while it has a TLP it is allowed to send. In
+    // ABORT with the link up that is a late TLP behind TLPs the walk drops.
+    late = state[p] == ABORT && stage2[p] && !replay_maybe[p] ? late_head(p) : -1;
+    if (!egr_valid[p] && synced[p] && !reset_last[p] && core_rst_n && !freezing[p] &&
+        ((late >= 0 &&
+          credit_fits(p, entries[p][late].tlp_class, entries[p][late].cost_header,
+                      entries[p][late].cost_data)) ||
+         ((state[p] == RUN || state[p] == REPLAY) && !resume_wait[p] &&
+          entries[p].size() > 0 && !entries[p][0].abortable &&
+          egress_count[p] < entries[p][0].flits &&
+          credit_fits(p, entries[p][0].tlp_class, entries[p][0].cost_header,
+                      entries[p][0].cost_data))))
       egress_idle[p]++;
     else
       egress_idle[p] = 0;
-    if (egress_idle[p] == STALL_LIMIT)
+    if (egress_idle[p] == STALL_LIMIT && late >= 0)
+      fail($sformatf("%s: still in ABORT %0d cycles after late TLP %h could be sent with the link up (%0d TLPs held, %0d dropped ahead of it)",
+                     port_text(p), STALL_LIMIT, flits[p][entry_base(p, late)].data[95:64],
+                     entries[p].size(), late));
+    else if (egress_idle[p] == STALL_LIMIT)
       fail($sformatf("%s: egress idle for %0d cycles with TLP %h ready to send", port_text(p),
                      STALL_LIMIT, flits[p][0].data[95:64]));
   endfunction
@@ -785,6 +931,42 @@ module lfu_ref_model
   // Link, freeze, resume and timeout
   // ------------------------------------------------------------------
 
+  // FROZEN time up to the edge that leaves FROZEN. The unit may count one
+  // cycle more or less at either end.
+  function automatic void count_frozen(int p, longint leaving);
+    longint frozen_time;
+    frozen_time = leaving - frozen_edge[p];
+    spent_lo[p] += frozen_time > 1 ? frozen_time - 1 : 0;
+    spent_hi[p] += frozen_time + 1;
+    replay_taken[p] = 0;
+    resume_left[p]  = entries[p].size();
+  endfunction
+
+  // More flits of the TLPs held at the resume are still to go than the
+  // egress pipeline holds, so the unit cannot have left REPLAY.
+  function automatic bit replay_held(int p);
+    int left;
+    left = -egress_count[p];
+    for (int i = 0; i < resume_left[p] && i < entries[p].size(); i++)
+      left += entries[p][i].flits;
+    return left > 8;
+  endfunction
+
+  // A freeze from RUN starts the timeout count again, and so does one from a
+  // REPLAY in which a TLP was wholly accepted. Otherwise the count goes on.
+  function automatic void keep_timeout(int p);
+    if (state[p] == RUN) begin
+      spent_lo[p] = 0;
+      if (cyc - run_since[p] >= 16)
+        spent_hi[p] = 0;
+      return;
+    end
+    if (replay_taken[p] == 2)
+      spent_hi[p] = 0;
+    if (replay_taken[p] != 0 || !replay_held(p))
+      spent_lo[p] = 0;
+  endfunction
+
   function automatic void link_edge(int p);
     bit was1;
     bit was2;
@@ -802,6 +984,8 @@ module lfu_ref_model
       if (state[p] == FROZEN) begin
         if (abort_mode[p]) begin
           state[p] = ABORT;
+          replay_maybe[p] = !abort_sure[p];
+          count_frozen(p, cyc + 1);
           foreach (entries[p][i])
             entries[p][i].replay = 1;
         end else begin
@@ -815,6 +999,7 @@ module lfu_ref_model
               (entries[p].size() > 0 && cyc - entries[p][0].arrived < STAGING_EDGES))
             resume_limit[p] = RESUME_LATE;
           replay_start[p] = cyc + 1 > freeze_edge1[p] + 4 ? cyc + 1 : freeze_edge1[p] + 4;
+          count_frozen(p, replay_start[p]);
           state[p] = REPLAY;
           foreach (entries[p][i])
             entries[p][i].replay = 2;
@@ -835,6 +1020,7 @@ module lfu_ref_model
       freeze_count[p] = 1;
       resume_wait[p]  = 0;
       snap_loading[p] = 1;
+      snap_either[p]  = 0;
     end
 
     // a drop while an abort walk may or may not have ended
@@ -844,31 +1030,46 @@ module lfu_ref_model
       freeze_count[p] = 1;
       abort_sure[p]   = 0;
       freeze_uncertain[p] = 1;
+      snap_either[p]  = 1;
       count(p, 0, 0);
     end
 
-    // registered link down
-    if (was2 && !stage2[p] && (state[p] == RUN || state[p] == REPLAY) && freezing[p] &&
-        cyc == freeze_edge1[p] + 1) begin
+    // a drop before the hand-over clears the mark of the late TLPs
+    if (was2 && !stage2[p] && state[p] == ABORT)
+      foreach (entries[p][i]) begin
+        entries[p][i].late      = 0;
+        entries[p][i].abortable = 1;
+      end
+
+    // Registered link down. Where the unit may have replayed since a link-up
+    // in the timeout window, it is FROZEN again or still in ABORT, and the
+    // model follows the timeout as if FROZEN.
+    if (was2 && !stage2[p] && freezing[p] && cyc == freeze_edge1[p] + 1 &&
+        (state[p] == RUN || state[p] == REPLAY || (state[p] == ABORT && replay_maybe[p]))) begin
+      if (state[p] == ABORT)
+        count(p, 0, 0);
+      else
+        count(p, 0, 1);
+      keep_timeout(p);
+      freeze_uncertain[p] = state[p] == ABORT;
       state[p]       = FROZEN;
       frozen_edge[p] = cyc + 1;
-      freeze_uncertain[p] = 0;
       abort_hinted[p] = 0;
-      count(p, 0, 1);
     end
 
     // timeout while frozen, in units of 64 or 4,096 cycles
     if (state[p] == FROZEN && timeout_reg[p] != 0) begin
       timeout_cycles = (scale_reg[p] ? 4096 : 64) * longint'(timeout_reg[p]);
-      if (cyc >= frozen_edge[p] + timeout_cycles - 2 && !abort_hinted[p]) begin
+      if (spent_hi[p] + cyc - frozen_edge[p] >= timeout_cycles - 2 && !abort_hinted[p]) begin
         abort_hinted[p] = 1;
         mark_abortable(p);
         count(p, 2, 0);
       end
-      if (cyc >= frozen_edge[p] + timeout_cycles + TIMEOUT_SLACK &&
+      if (spent_lo[p] + cyc - frozen_edge[p] >= timeout_cycles + TIMEOUT_SLACK &&
           cyc >= timeout_write[p] + TIMEOUT_SLACK) begin
         state[p]      = ABORT;
         abort_sure[p] = 1;
+        replay_maybe[p] = 0;
         foreach (entries[p][i])
           entries[p][i].doomed = 1;
         if (cyc >= clear_until[p][2] && last_clear[p][2] < abort_since[p])
@@ -907,6 +1108,7 @@ module lfu_ref_model
         !ingress_open[p] && cyc - last_arrival[p] > 8 && cyc - last_resolve[p] > 8) begin
       state[p] = RUN;
       run_since[p] = cyc;
+      end_abort(p);
     end
 
     // an abort walk ends with an empty queue
@@ -1034,6 +1236,14 @@ module lfu_ref_model
   // Completions to the crossbar
   // ------------------------------------------------------------------
 
+  // first late non-posted TLP, or -1
+  function automatic int late_request(int q);
+    foreach (entries[q][i])
+      if (entries[q][i].tlp_class == 2'd1 && entries[q][i].late == 2)
+        return i;
+    return -1;
+  endfunction
+
   function automatic void completion_edge();
     logic [129:0] now;
     now = {cpl_data, cpl_port};
@@ -1060,15 +1270,21 @@ module lfu_ref_model
         if (!droppable(q, i))
           break;
       end
-      if (match < 0) begin
+      if (match < 0 && late_request(q) >= 0) begin
+        fail($sformatf("UR completion for port %0d answers late TLP %h, queued %0d cycles after the registered link-up with the link still up",
+                       q, entries[q][late_request(q)].header[95:64],
+                       entries[q][late_request(q)].arrived - link_rise[q]));
+      end else if (match < 0) begin
         fail($sformatf("UR completion for port %0d with no aborted non-posted TLP waiting", q));
       end else begin
         logic [127:0] expect_cpl;
         drop_prefix(q, match);
-        expect_cpl = ur_completion(entries[q][0].dw0, entries[q][0].dw1, completer_reg[q]);
+        expect_cpl = ur_completion(entries[q][0].header, completer_reg[q]);
         if (cpl_data != expect_cpl)
-          fail($sformatf("UR completion for port %0d is %h, expected %h", q, cpl_data,
-                         expect_cpl));
+          fail($sformatf("UR completion for port %0d is %h, expected %h (Type %05b, Byte Count %0d, Lower Address 0x%02h, expected %05b, %0d, 0x%02h) for a request of %s",
+                         q, cpl_data, expect_cpl, cpl_data[28:24], cpl_data[43:32],
+                         cpl_data[70:64], expect_cpl[28:24], expect_cpl[43:32],
+                         expect_cpl[70:64], request_text(entries[q][0].header)));
         count(q, 4, 1);
         model_urs[q]++;
         pop_head(q);
@@ -1107,7 +1323,7 @@ module lfu_ref_model
       status[25:16] = 10'(queued_flits(p));
       if (!core_rst_n || reset_last[p] || cyc - reset_release[p] < 4)
         status_dc[3] = 1;
-      if (freeze_uncertain[p])
+      if (freeze_uncertain[p] || snap_either[p])
         status_dc[4] = 1;
       if (!core_rst_n || reset_last[p])
         status_dc = 32'hFFFF_FFF8;
@@ -1148,7 +1364,8 @@ module lfu_ref_model
       // snapshot
       for (int i = 0; i < 8; i++) begin
         hist_val[base + 7 + i][slot] = snap_val[p][i];
-        hist_dc[base + 7 + i][slot]  = snap_loading[p] ? 32'hFFFF_FFFF : snap_dc[p][i];
+        hist_dc[base + 7 + i][slot]  = snap_loading[p] || snap_either[p] ? 32'hFFFF_FFFF :
+                                       snap_dc[p][i];
         hist_hi[base + 7 + i][slot]  = 0;
       end
     end

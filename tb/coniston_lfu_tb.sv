@@ -579,6 +579,7 @@ module coniston_lfu_tb;
       xbar_break_np[p]  = 0;
       xbar_decoy_pct[p] = 0;
       xbar_tlp_gap[p]   = 0;
+      xbar_posted_dw[p] = 0;
       port_ready_pct[p]       = 100;
       port_ready_down_low[p]  = 0;
       port_ready_force_low[p] = 0;
@@ -1583,6 +1584,8 @@ module coniston_lfu_tb;
       wait_state(p, 0, 400);
     traffic(1);
     cycles(300);
+
+    short_link_ups();
   endtask
 
   // Timeouts and aborts: UR fields, round robin, the 4 KB write cut twice,
@@ -1771,6 +1774,130 @@ module coniston_lfu_tb;
     end
     for (int p = 0; p < PORTS; p++)
       xbar_tlp_gap[p] = 0;
+
+    ur_fields(1);
+
+    // ABORT with the link back up while the crossbar keeps sending: one-flit
+    // TLPs in every cycle, four-flit ones, and one-flit ones at 95% load
+    port_infinite[3] = 1;
+    late_stream(3, 1, 0);
+    late_stream(3, 13, 0);
+    late_stream(3, 1, 5);
+  endtask
+
+  // TLPs whose start flit the crossbar hands over after the registered
+  // link-up are not aborted: they reach the port in crossbar order, a
+  // non-posted one among them too, and the port leaves ABORT.
+  localparam int LATE_LIMIT = 200;
+
+  task automatic late_traffic(int p, int length_dw, int gap_pct);
+    xbar_posted_dw[p] = length_dw;
+    xbar_gap_pct[p]   = gap_pct;
+    xbar_auto[p]      = 1;
+  endtask
+
+  task automatic late_check(int p, int length_dw, int gap_pct);
+    int unsigned flits_start;
+    logic [31:0] replayed;
+    logic [31:0] value;
+    flits_start = port_flits[p];
+    reg_read(port_addr(p, COUNTER_BASE + 4), replayed);
+    cycles(30);
+    send(p, read_request(p, 2));
+    for (int i = 0; i < LATE_LIMIT && port_flits[p] == flits_start; i++)
+      @(posedge core_clk);
+    if (port_flits[p] == flits_start)
+      fail($sformatf("port %0d: no flit at egress %0d cycles after the link came back in ABORT, posted writes of %0d DW with %0d%% gaps",
+                     p, LATE_LIMIT + 30, length_dw, gap_pct));
+    cycles(1500);
+    reg_read(port_addr(p, PORT_STATUS), value);
+    if (value[2:0] == 3'd3)
+      fail($sformatf("port %0d: PORT_STATUS %h, still in ABORT with the link up 1,500 cycles on",
+                     p, value));
+    reg_read(port_addr(p, COUNTER_BASE + 4), value);
+    if (gap_pct == 0 && value == replayed)
+      fail($sformatf("port %0d: COUNTER1 still %0d after the late TLPs left", p, value));
+    xbar_auto[p]      = 0;
+    xbar_posted_dw[p] = 0;
+    xbar_gap_pct[p]   = 0;
+    wait_resolved(p);
+    wait_state(p, 0, 400);
+    read_port(p);
+  endtask
+
+  // The timeout aborts four held TLPs and the port goes to DOWN. The first
+  // start flit of the stream moves it to ABORT and the link comes back 20
+  // cycles later.
+  task automatic late_stream(int p, int length_dw, int gap_pct);
+    reg_write(port_addr(p, TIMEOUT_REG), 1);
+    wait_resolved(p);
+    set_link(p, 0, 0.3);
+    wait_state(p, 1, 40);
+    send(p, posted(p, 1));
+    send(p, posted(p, 5));
+    send(p, posted(p, 9));
+    send(p, posted(p, 4));
+    wait_state(p, 4, 600);
+    late_traffic(p, length_dw, gap_pct);
+    wait_state(p, 3, 100);
+    cycles(20);
+    set_link(p, 1, 0.3);
+    late_check(p, length_dw, gap_pct);
+    reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
+  endtask
+
+  function automatic tlp_t request(int p, logic [2:0] fmt, logic [4:0] kind_type, int length_dw,
+                                   logic [3:0] first_be, logic [3:0] last_be,
+                                   logic [4:0] address);
+    return make_request(STREAM_TEST, p, fmt, kind_type, length_dw, first_be, last_be, address);
+  endfunction
+
+  // UR completions of every request type with 3DW and 4DW headers, checked
+  // field by field by the model
+  task automatic ur_fields(int p);
+    tlp_t        requests [$];
+    int unsigned urs_before;
+
+    // MRd and MRdLk: byte count from Length and byte enables, lower address
+    requests.push_back(request(p, 3'b000, 5'b00000, 1, 4'b1101, 4'b0000, 5'h1E));
+    requests.push_back(request(p, 3'b000, 5'b00000, 16, 4'b1110, 4'b0111, 5'h15));
+    requests.push_back(request(p, 3'b001, 5'b00000, 1, 4'b0100, 4'b0000, 5'h0B));
+    requests.push_back(request(p, 3'b001, 5'b00000, 0, 4'b1111, 4'b1111, 5'h1F));
+    requests.push_back(request(p, 3'b000, 5'b00000, 2, 4'b1100, 4'b0011, 5'h01));
+    requests.push_back(request(p, 3'b000, 5'b00000, 1, 4'b0000, 4'b0000, 5'h12));
+    requests.push_back(request(p, 3'b001, 5'b00000, 1024, 4'b1000, 4'b0001, 5'h07));
+    requests.push_back(request(p, 3'b000, 5'b00001, 1, 4'b0110, 4'b0000, 5'h0E));
+    requests.push_back(request(p, 3'b001, 5'b00001, 8, 4'b1000, 4'b0001, 5'h19));
+    requests.push_back(request(p, 3'b000, 5'b00001, 3, 4'b0010, 4'b1111, 5'h1A));
+
+    // AtomicOps: operand size
+    requests.push_back(request(p, 3'b010, 5'b01100, 1, 4'b0000, 4'b0000, 5'h11));
+    requests.push_back(request(p, 3'b011, 5'b01100, 2, 4'b0000, 4'b0000, 5'h12));
+    requests.push_back(request(p, 3'b010, 5'b01101, 1, 4'b0000, 4'b0000, 5'h13));
+    requests.push_back(request(p, 3'b011, 5'b01101, 2, 4'b0000, 4'b0000, 5'h14));
+    requests.push_back(request(p, 3'b010, 5'b01110, 2, 4'b0000, 4'b0000, 5'h15));
+    requests.push_back(request(p, 3'b011, 5'b01110, 4, 4'b0000, 4'b0000, 5'h16));
+    requests.push_back(request(p, 3'b011, 5'b01110, 8, 4'b0000, 4'b0000, 5'h17));
+
+    // I/O and configuration: always 4 bytes at lower address 0
+    requests.push_back(request(p, 3'b000, 5'b00010, 1, 4'b0011, 4'b0000, 5'h1D));
+    requests.push_back(request(p, 3'b010, 5'b00010, 1, 4'b1000, 4'b0000, 5'h1C));
+    requests.push_back(request(p, 3'b000, 5'b00100, 1, 4'b1111, 4'b0000, 5'h1B));
+    requests.push_back(request(p, 3'b010, 5'b00100, 1, 4'b0010, 4'b0000, 5'h0A));
+    requests.push_back(request(p, 3'b000, 5'b00101, 1, 4'b1110, 4'b0000, 5'h09));
+    requests.push_back(request(p, 3'b010, 5'b00101, 1, 4'b0001, 4'b0000, 5'h08));
+
+    reg_write(port_addr(p, TIMEOUT_REG), 1);
+    wait_resolved(p);
+    set_link(p, 0, 0.3);
+    urs_before = model_urs[p];
+    foreach (requests[i])
+      send(p, requests[i]);
+    wait_urs(p, urs_before + requests.size(), 8000);
+    set_link(p, 1, 0.3);
+    wait_resolved(p);
+    wait_state(p, 0, 400);
+    reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
   endtask
 
   // S3 and S4: non-posted credits exhausted, rule broken, a limit granted
@@ -2062,6 +2189,24 @@ module coniston_lfu_tb;
     cycles(300);
     for (int p = 0; p < PORTS; p++)
       read_port(p);
+
+    // A core reset that finds the link down, with the crossbar sending in
+    // every cycle from the sync on. The arrivals move DOWN to ABORT and are
+    // dropped until the link comes up 100 cycles after the reset.
+    traffic(0);
+    for (int p = 0; p < PORTS; p++) begin
+      port_ready_pct[p] = 100;
+      xbar_gap_pct[p]   = 0;
+      wait_resolved(p);
+    end
+    set_link(2, 0, 0.6);
+    cycles(40);
+    late_traffic(2, 1, 0);
+    core_reset(8);
+    cycles(100);
+    expect_state(2, 3);
+    set_link(2, 1, 0.6);
+    late_check(2, 1, 0);
   endtask
 
   // Random start state, then the resets at their minimum lengths, alone and
@@ -2552,6 +2697,80 @@ module coniston_lfu_tb;
     end
     for (int p = 0; p < PORTS; p++)
       reg_write(port_addr(p, TIMEOUT_REG), 32'h0400);
+  endtask
+
+  // A link that comes back for too short a time to send the head TLP. The
+  // pin is low for 50 - high cycles and high for `high`, and the time it has
+  // been low stands for the time in FROZEN. With no TLP wholly accepted the
+  // timeout count goes on over the drops, so the first UR must come within
+  // the abort window of that time, plus a cycle per outage at either end and
+  // the walk to the first non-posted TLP.
+  localparam int PULSE_PERIOD = 50;
+
+  task automatic pulsed_outage(int p, logic [31:0] setting, int high, bit long_head);
+    longint      timeout;
+    longint      fall;
+    longint      low_cycles;
+    int          outages;
+    int unsigned urs_before;
+    timeout = (setting[16] ? UNIT_LONG : UNIT_SHORT) * longint'(setting[15:0]);
+    reg_write(port_addr(p, TIMEOUT_REG), setting);
+    wait_resolved(p);
+    set_link(p, 0, 0.4);
+    fall = longint'(core_cycle);
+    wait_state(p, 1, 40);
+
+    // six TLPs held, the head posted
+    urs_before = model_urs[p];
+    send(p, long_head ? posted(p, 156) : posted(p, 5));
+    send(p, read_request(p, 4));
+    send(p, posted(p, 12));
+    send(p, make_tlp(STREAM_TEST, p, 2'd1, 3, 1, 0, 0, 0));
+    send(p, posted(p, 8));
+    send(p, read_request(p, 1));
+
+    low_cycles = longint'(core_cycle) - fall;
+    outages    = 1;
+    for (int i = int'(low_cycles); model_urs[p] == urs_before; i++) begin
+      @(posedge core_clk);
+      #(0.4 * period);
+      if (i % PULSE_PERIOD == PULSE_PERIOD - high - 1) begin
+        link_up[p] = 1;
+      end else if (i % PULSE_PERIOD == PULSE_PERIOD - 1) begin
+        link_up[p] = 0;
+        outages++;
+      end
+      if (!link_up[p])
+        low_cycles++;
+      if (low_cycles > timeout + TIMEOUT_SLACK + 2 * outages + 40) begin
+        fail($sformatf("port %0d: no abort after %0d cycles in FROZEN over %0d outages with the link up %0d cycles in %0d, timeout %0d cycles, %0d flits and %0d TLPs cut at egress",
+                       p, low_cycles, outages, high, PULSE_PERIOD, timeout,
+                       port_flits[p] - flits_before[p], port_discarded[p] - cut_before[p]));
+        break;
+      end
+    end
+    $display("port %0d: first UR after %0d cycles in FROZEN over %0d outages, timeout %0d cycles",
+             p, low_cycles, outages, timeout);
+    set_link(p, 1, 0.4);
+    wait_resolved(p);
+    wait_state(p, 0, 400);
+    read_port(p);
+  endtask
+
+  task automatic short_link_ups();
+    traffic(0);
+    for (int p = 0; p < PORTS; p++)
+      wait_resolved(p);
+    for (int p = 0; p < PORTS; p++) begin
+      flits_before[p] = port_flits[p];
+      cut_before[p]   = port_discarded[p];
+    end
+    pulsed_outage(1, 1, 2, 0);
+    pulsed_outage(2, 1, 12, 1);
+    pulsed_outage(3, SCALE_BIT | 1, 2, 0);
+    pulsed_outage(0, SCALE_BIT | 1, 12, 1);
+    for (int p = 0; p < PORTS; p++)
+      reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
   endtask
 
   // Outages past 65,535 units of 64 cycles (4.19 ms), where a 16-bit count
