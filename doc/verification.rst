@@ -51,10 +51,14 @@ What the model checks
 Each TLP that the unit accepts from the crossbar must end exactly once, in
 crossbar order: wholly accepted by the egress port, dropped by an abort
 (posted and completions), answered by one UR completion (non-posted), or lost
-to a core reset. Each egress flit is compared with the flit the crossbar sent,
-with ``class`` and ``poison`` on every flit and ``last_dw`` on the end flit.
-A UR completion is compared field by field with the table of the interface,
-including the port's ``COMPLETER_ID``.
+to a core reset. A late TLP, whose start flit the crossbar hands over three
+edges or more after the pin rose with the link still up, is never aborted, and
+a UR for a late request is reported as such. Each egress flit is compared with
+the flit the crossbar sent, with ``class`` and ``poison`` on every flit and
+``last_dw`` on the end flit. A UR completion is compared field by field with
+*Unsupported Request completions* in the interface. Its Type, Byte Count and
+Lower Address are worked out from the whole request header, and its Completer
+ID is the port's ``COMPLETER_ID``.
 
 Every cycle the model also checks:
 
@@ -67,15 +71,18 @@ Every cycle the model also checks:
   port has not held ``egr{p}_ready`` low on a flit in the last 8 cycles;
 * ``egr{p}_valid`` held with a stable flit until taken, low after a reset edge,
   while unsynced, and from the sixth edge of a freeze until the resume, and
-  never idle for 40 cycles while a TLP is ready with credits;
+  never idle for 40 cycles while a TLP is ready with credits, or in ABORT with
+  the link up while a late TLP with credits has only TLPs that the walk drops
+  ahead of it;
 * the snapshot registers after every freeze, with a TLP whose end flit is
   taken on the load edge already out of the SNAP_QUEUE head pointer and TLP
   count;
 * freeze cycles at most 5 on every freeze, and resume cycles at most 7, or 9
   after a one- or two-cycle pulse or a start flit taken in the 8 cycles before
   the registered link-up;
-* the timeout window: no UR before ``64 * TIMEOUT`` cycles, and the state out
-  of FROZEN by ``64 * TIMEOUT + 70``;
+* the timeout window: no UR before ``U * TIMEOUT`` cycles of FROZEN time
+  have been counted, and the state out of FROZEN by ``U * TIMEOUT + 70``, with
+  ``U`` 64, or 4,096 when ``SCALE`` is 1;
 * ``xbar_cpl_*`` held until taken, and no UR without an aborted non-posted
   TLP waiting;
 * every AHB transfer: response, wait states (none on writes, at least one on
@@ -84,10 +91,16 @@ Every cycle the model also checks:
 * ``fte_ctrl`` two edges behind ``ftw_ctrl``, ``fte_data`` on valid beats and
   held otherwise.
 
+The FROZEN time is counted over every spell in FROZEN, from the edge that
+enters it to the edge that leaves it. The count starts again at a freeze from
+RUN and at a freeze from a REPLAY in which a TLP was wholly accepted, and a
+drop in a REPLAY that got no TLP through carries it on.
+
 Register reads that cross into ``core_clk`` are checked against the values the
 model held in the cycles around the transfer. Counters are kept as a range,
 because the interface leaves some events free (a COUNTER_CLEAR landing, a
-replay boundary, a drop that only a later TLP shows).
+replay boundary, a drop that only a later TLP shows, a late TLP that may leave
+by bypass).
 
 Runs
 ----
@@ -149,7 +162,12 @@ Runs
        frozen ports (port 0 with an empty queue, the others with a backlog and
        arrivals continuing), then on ports in DOWN after an abort. After each
        one PORT_STATUS must read FROZEN, and the snapshot of one port is read
-       back.
+       back. Last, ``pulsed_outage`` on every port: six TLPs held with
+       ``TIMEOUT`` 1 (``SCALE`` 0 on ports 1 and 2, 1 on ports 3 and 0), and
+       the pin low and high in a 50-cycle period, high for 2 cycles (nothing
+       leaves) or for 12 with a 40-flit head that is cut and replayed every
+       time. The first UR must come within the abort window of the time spent
+       low, plus a cycle per outage at either end and 40 cycles for the walk.
    * - ``abort``
      - Six non-posted TLPs aborted on every port at once behind a slow crossbar,
        with the completion grants checked for round robin; S4: a 4 KB write
@@ -159,7 +177,16 @@ Runs
        Then on every port, non-posted TLPs of two and three flits whose data
        flits read as headers, aborted between other TLPs, every index slot
        filled before the timeout with a non-posted TLP at the head, and the
-       same TLPs replayed after a short outage.
+       same TLPs replayed after a short outage. ``ur_fields``: 23 requests of
+       every non-posted type, with 3DW and 4DW headers, aborted on port 1 and
+       answered. ``late_stream`` on port 3: four posted TLPs time out and the
+       port goes to DOWN, posted writes from the crossbar move it to ABORT,
+       and the link comes back 20 cycles later with a read request among the
+       writes. It runs with one-flit writes in every cycle, four-flit writes,
+       and one-flit writes at 95% load. A flit must reach egress within 230
+       cycles, PORT_STATUS must be out of ABORT 1,500 cycles on, and COUNTER1
+       must have counted the late TLPs (not checked at 95% load). Last, the
+       ``SCALE`` part (`The SCALE bit of TIMEOUT`_).
    * - ``credits``
      - S3: non-posted credits exhausted while posted TLPs and completions flow,
        then a crossbar that breaks the reservation rule; the last posted header
@@ -174,7 +201,10 @@ Runs
        busy and an access in the first cycle after; core reset with the link up
        and the sync held back across a link drop; ``hrst_n`` in a write data
        phase, in a read wait state and with an address phase taken during it;
-       all three resets together.
+       all three resets together. Last, the checks of ``late_stream`` after a
+       core reset that finds port 2's link down, with the crossbar sending
+       one-flit writes in every cycle and the link up 100 cycles after the
+       reset.
    * - ``reset_min``
      - From a random state (seeded), each reset alone and all together at the
        minimum length, then ``core_rst_n`` asserted in each of 12 cycles after
@@ -200,7 +230,7 @@ Figures
 
    * - Figure
      - Measured as
-     - Result on the frozen RTL
+     - Result at 2d8fdfa
    * - ``bypass_gbps``
      - Flits taken by all four ports in 2000 cycles of bypass, times 128 bits
      - 512
@@ -215,12 +245,10 @@ Figures
      - Worst resume under the 7-cycle limit's conditions
      - 6
 
-All twelve runs take about 2.7 s together, against 2.0 s before the parts for
-short link-ups, long stalls and a full queue were added. The sign-off bench,
-coverage and mutant checks (``signoff run`` with ``--only
-lock,design,bench,coverage,mutants -j 4``) took 7 min 24 s, against 6 min 41 s
-for the same checks without ``lock`` on the bench before those parts. They
-gave:
+The figures and the results below come from ``signoff run
+signoff/coniston_lfu.toml --only lock,design,bench,coverage -j 8`` on commit
+2d8fdfa, the only run so far on the mended RTL. Its bench check passed 17 of
+17 items in 153 s.
 
 .. list-table::
    :header-rows: 1
@@ -232,21 +260,49 @@ gave:
      - 12 of 12
      - every run
    * - Line coverage
-     - 99.7% (756 of 758)
+     - 99.76% (820 of 822)
      - 90%
    * - Branch coverage
-     - 99.7% (357 of 358)
+     - 99.75% (403 of 404)
      - 90%
    * - Mutants caught, all modules
-     - 30 of 30 (one more proved equivalent)
+     - *pending: mutant check on 2d8fdfa*
      - 26
    * - Mutants caught, control logic
-     - 19 of 20 (one more set aside), the survivor proved equivalent by
-       ``formal/index_cost.sby``
+     - *pending: mutant check on 2d8fdfa*
      - 14
+   * - ``make scale-long``
+     - *pending: run on 2d8fdfa*
+     - BENCH PASS
 
-The lines not reached are one case item of the port controller
-(``lfu_port_ctrl.sv`` lines 133 and 134).
+The line and branch not reached are the case default of the port controller
+(``lfu_port_ctrl.sv`` lines 154 and 155). Four points in constant functions or
+in code that constants switch off are not counted.
+
+The cases for late TLPs, the carried timeout count and the UR fields were also
+run on the RTL before its mends (commit 693d602 with the present bench):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Case
+     - 693d602
+     - 2d8fdfa
+   * - ``ur_fields``
+     - Fails at the first UR of a read, Lower Address 0x00 where 0x78 is due
+       (Byte Count 4) for a Length 1 MRd with First DW BE 1101b
+     - Passes
+   * - ``pulsed_outage``, ports 1, 2, 3 and 0
+     - Fails on all four, no abort after 183, 185, 4,391 and 4,441
+       cycles in FROZEN over 4, 5, 92 and 117 outages
+     - First UR after 76, 75, 4,108 and 4,103 cycles over 2, 2, 86 and 108
+       outages
+   * - ``late_stream``, ``late_check``
+     - Fail, the port still in ABORT 40 cycles after a late TLP could be sent,
+       a UR for a late read, PORT_STATUS 0002023b (0007072b after the core
+       reset)
+     - Pass
 
 Where the bench reads the specification
 ---------------------------------------
@@ -261,8 +317,14 @@ Where the bench reads the specification
 * An egress port whose consumed counts and next transmit sequence number are
   still zero may send the sync update alone and its limits after it, since
   every load would write the value that the reset left.
-* A posted TLP that sits complete at the head of a port in ABORT with its link
-  up, credits available and egress idle for 64 cycles is taken as dropped.
+* A posted TLP that is not late and sits complete at the head of a port in
+  ABORT with its link up, credits available and egress idle for 64 cycles is
+  taken as dropped.
+* A start flit taken on the edge after the pin rose or on either of the two
+  that follow may make a late TLP or an aborted one, as *Where requests meet*
+  allows for edges ``e`` to ``e + 2``. A late TLP leaves in REPLAY, or by
+  bypass when the queue empties ahead of it and the port hands over to RUN on
+  the edge that takes it.
 * In RUN the stream waits for egress, so a port that holds ``egr{p}_ready``
   low may stop the crossbar for as long as it likes. ``xbar{p}_ready`` is
   judged for liveness only while egress moves.
@@ -643,30 +705,50 @@ Known weaknesses
   equivalence. Slot storage has no reset, and a start where it holds other
   values (the same in both copies) is not covered by a proof, although the
   argument is the same.
+* The model allows the unit one cycle more or less of FROZEN time at either
+  end of every spell in FROZEN. The slack adds up over the outages of one
+  timeout (about 90 in the ``SCALE`` 1 cases of ``pulsed_outage``), so the
+  model alone would not catch a count that restarts at every drop. The
+  bench's own check of the first UR in ``pulsed_outage`` does.
+* The model takes the count as carried over a drop in REPLAY only while more
+  than 8 flits of the TLPs held at the resume are still unsent, since with
+  fewer the unit may already be in RUN. Otherwise it also accepts a restart.
+* After a link-up in the timeout window the model accepts either REPLAY or
+  ABORT until a flit at egress or the next drop tells them apart.
+* The snapshot-valid bit and the snapshot registers are not checked after a
+  late TLP arrives, nor after a drop that may or may not have frozen the port,
+  until the next certain freeze.
+* COUNTER1 is checked exactly for a late TLP only when the queue surely held a
+  TLP as it arrived. Otherwise the TLP may have left by bypass, and the count
+  is a range.
+* The 40 cycles within which a port in ABORT must send a late TLP that has
+  only dropped TLPs ahead of it are the bench's own bound. The interface gives
+  none.
+* The generator makes no request longer than one DW with a First or Last DW
+  BE of 0000, whose byte count is undefined, so no UR of such a request is
+  checked.
 
-ECO 1: the SCALE bit
---------------------
+The SCALE bit of TIMEOUT
+------------------------
 
-ECO 1 adds ``SCALE``, bit 16 of each port's ``TIMEOUT``, which makes the
-freeze timeout count in units of 4,096 ``core_clk`` cycles instead of 64 (see
-*Port states* and *Where requests meet* in *Coniston-LFU interface*). The
-bench and the model of release 1.0 stay as they are in ``tb/`` and
-``model/``. Their ECO changes are ``eco/bench.patch``, which ``make
-eco1-src`` applies to the copy under ``build/eco1/src`` along with the RTL
-patch. The ECO bench was written from the interface alone. The two patched
-RTL files ``lfu_port_ctrl.sv`` and ``lfu_ahb_regs.sv`` were read only after
-it was finished, to write the planted faults below.
+``SCALE``, bit 16 of each port's ``TIMEOUT``, makes the freeze timeout count
+in units of 4,096 ``core_clk`` cycles instead of 64 (*Port states* and *Where
+requests meet* in *Coniston-LFU interface*). It came in as ECO 1 on release
+1.0 and is now part of ``rtl/``, ``tb/`` and ``model/``. The files of ECO 1
+in ``eco/`` are its record on release 1.0 and take no part in the build. The
+``SCALE`` cases were written from the interface alone, and
+``lfu_port_ctrl.sv`` and ``lfu_ahb_regs.sv`` were read only afterwards, to
+write the planted faults.
 
 The model keeps ``SCALE`` per port. It is written from ``ahb_hwdata[16]``
 with ``TIMEOUT``, read back as bit 16 and cleared by ``hrst_n``, and a core
-reset leaves it alone. Every cycle the model takes the time since the freeze
-edge against ``TIMEOUT`` in the unit then in force, so a write during an
-outage moves the window at once. A UR or a PORT_STATUS read of ABORT is an
-error up to 2 cycles before ``U * TIMEOUT`` (``U`` is 64 or 4,096), and the
-port counts as aborted 70 cycles after the later of ``U * TIMEOUT`` and the
-last write or ``hrst_n``. Because ``hrst_n`` brings ``TIMEOUT`` back to
-0x400, the model also takes the reset as a write. With ``SCALE`` at 0 the
-model behaves as before, and every run of release 1.0 passes unchanged.
+reset leaves it alone. Every cycle the model takes the FROZEN time counted
+(`What the model checks`_) against ``TIMEOUT`` in the unit then in force, so a
+write during an outage moves the window at once. A UR or a PORT_STATUS read of
+ABORT is an error up to 2 cycles before ``U * TIMEOUT``, and the port counts
+as aborted 70 cycles after the later of ``U * TIMEOUT`` and the last write or
+``hrst_n``. Because ``hrst_n`` brings ``TIMEOUT`` back to 0x400, the model
+also takes the reset as a write.
 
 Directed part
 ~~~~~~~~~~~~~
@@ -682,8 +764,8 @@ so the first UR of the port marks its abort. The bench takes the freeze edge
 pins in three ways. A PORT_STATUS read issued 24 cycles before the window
 opens must show FROZEN. One issued a cycle after it closes (71 cycles after
 it opens) must not, since its address phase comes at least 5 cycles later and
-no core-side read samples more than 3 cycles before its address phase. The first UR must come at or
-after ``U * TIMEOUT``.
+no core-side read samples more than 3 cycles before its address phase. The
+first UR must come at or after ``U * TIMEOUT``.
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +795,9 @@ Port 2 is the example of *Port states* scaled down in time. The interface
 example writes ``TIMEOUT`` 5,860 after 40 us and aborts at 24.0 ms, and the
 bench writes ``TIMEOUT`` 2 after 1,280 cycles, which still tells a timer that
 carries its count or restarts from one that counts from the freeze edge. The
-freezes are 200 cycles apart, so the reads around the windows never overlap. Then ``SCALE`` is written on every port and read back, a core reset
+freezes are 200 cycles apart, so the reads around the windows never overlap.
+
+Then ``SCALE`` is written on every port and read back, a core reset
 alone is applied, and bit 16 must still read 1. Ports 0 to 2 freeze again,
 and ``hrst_n`` alone is applied 1,500 cycles into the outage. ``TIMEOUT`` must
 then read 0x400 with bit 16 at 0 on every port. The timers run on through the
@@ -724,8 +808,8 @@ write would abort at least 1,500 cycles late. Port 2 holds ``TIMEOUT`` 0 with
 ``SCALE`` 1 (written again after the reset), must still be FROZEN at the end,
 and replays its TLPs on link-up.
 
-The part adds about 15,000 cycles, which brings the ``abort`` run to 22,216
-core cycles, less than ``freeze_edge``.
+The part takes about 15,000 cycles. The whole ``abort`` run took 28,584 core
+cycles at 2d8fdfa, against 29,024 for ``freeze_edge``.
 
 Outages past 4.19 ms
 ~~~~~~~~~~~~~~~~~~~~
@@ -760,21 +844,23 @@ edge and a watchdog of 4,400,000 cycles:
      - Abort within 70 cycles of the reset, since 1,024 units of 64 cycles
        have passed.
 
-The run simulates 4,200,724 core cycles, which took between 55 s and 85 s at
-RTL in three runs on this machine. At the gate-level speed of the release runs
-(about 1,500 cycles per second on the final netlist) it would take close to an
-hour for each of the eight netlist runs. It therefore cannot be one of the
-command's runs, whose limit is 40 s each. It has its own target, ``make
-eco1-scale-long``, which runs a sign-off bench check with ``+test=scale_long``
-as its only run.
+The run simulated 4,200,724 core cycles in 55 s to 85 s at RTL, in three
+runs on this machine with ECO 1 on release 1.0. At the gate-level speed of the
+release runs (about 1,500 cycles per second on the final netlist) it would take
+close to an hour for each of the eight netlist runs. It therefore cannot be one
+of the command's runs, whose limit is 40 s each. ``make scale-long`` runs it on
+``rtl/`` as the only run of a sign-off bench check with a limit of 180 s, and
+``make ci`` runs that target.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each fault in ``eco/faults/`` patches the copy under ``build/eco1/src/rtl``.
-Each was applied to a copy of the patched RTL, and the twelve runs and
-``+test=scale`` were run on it with the bench of ``eco/bench.patch``. The
-unpatched copy passes every run.
+The four faults in ``tests/faults/`` are patches of ``rtl/``. The sign-off
+configuration lists each as a ``[[fault]]`` with ``fails = "bench"``, so the
+``faults`` check of every ``signoff run`` of ``signoff/coniston_lfu.toml``
+applies it and requires the bench to fail. When the faults were written they
+were applied to release 1.0 with ECO 1, and the twelve runs and
+``+test=scale`` gave the failures below. Without a fault every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -782,7 +868,7 @@ unpatched copy passes every run.
 
    * - Patch
      - Fault
-     - Runs that fail, and the first error
+     - Runs that failed with ECO 1 on release 1.0, and the first error
    * - ``scale_ignored.patch``
      - The timer ignores ``SCALE``
      - ``abort`` and ``scale``: UR completion for port 1 with no aborted
@@ -799,15 +885,15 @@ unpatched copy passes every run.
      - ``SCALE`` stuck at 1
      - 9 of the 12 runs and ``scale``
 
-Four more timers were built in scratch copies to check that each case catches
-the fault it is meant for. They are not kept as faults.
+Four more timers were built in scratch copies of the same RTL to check that
+each case catches the fault it is meant for. They are not kept as faults.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Timer
-     - Result
+     - Result with ECO 1 on release 1.0
    * - One count that goes on in the unit in force
      - ``abort`` and ``scale`` fail, port 2 sends its UR right after the write
    * - Both counts restart when ``SCALE`` changes
@@ -818,64 +904,23 @@ the fault it is meant for. They are not kept as faults.
    * - 16-bit count of 64-cycle units that wraps
      - the 12 runs and ``scale`` pass, ``scale_long`` fails on port 1
 
-Results
-~~~~~~~
+The results of the ``SCALE`` cases at 2d8fdfa are those of the twelve runs
+and ``make scale-long`` under `Figures`_.
 
-The figures below come from ``signoff run signoff/coniston_lfu_eco1.toml``
-with ``--only design,bench,coverage`` and then with ``--only mutants``, both
-with ``-j 4`` on the final patches. They took 8 min 0 s and 6 min 37 s. The
-twelve runs took 4.2 s together, of which the ``abort`` run took 0.6 s.
-``make eco1-scale-long`` passed separately, and fails with the saturating
-16-bit timer above. The gate-level runs of the ECO netlists were not run here;
-the whole sign-off runs of runs ``eco1`` and ``eco1b`` ran them on each one's
-routed netlist (``gatesim`` 24 of 24 in both, and ``faults`` 4 of 4, bench 17
-of 17 and mutants passing in ``eco1b``, on the list of commit 47c8091).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-     - Bar
-   * - Runs passed
-     - 12 of 12
-     - every run
-   * - Line coverage
-     - 99.7% (771 of 773)
-     - 90%
-   * - Branch coverage
-     - 99.7% (366 of 367)
-     - 90%
-   * - Mutants caught, all modules
-     - 30 of 30 (one more proved equivalent)
-     - 26
-   * - Mutants caught, control logic
-     - 19 of 20 (one more set aside)
-     - 14
-   * - ``+test=scale_long``
-     - BENCH PASS
-     - its own target
-
-The uncovered line and branch is the same case default of the port controller
-as in release 1.0. The control survivor is again the index writing a TLP's
-cost on every flit (``lfu_index.sv`` line 86), which ``formal/index_cost.sby``
-proves harmless. A mutant of the new 4,096-cycle count (``long_ticks !=
-16'hFFFF`` inverted) was drawn and caught by ``abort``.
-
-Known weaknesses of the ECO bench
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Known weaknesses of the SCALE cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The outages past 4.19 ms are outside the sign-off command, so neither the
-  bench check nor gatesim, coverage or mutants run them. ``make
-  eco1-scale-long`` runs them on RTL only.
+  bench check nor gatesim, coverage or mutants run them. ``make scale-long``
+  runs them on RTL only.
 * The late edge of each window is checked through a PORT_STATUS read, whose
   sampling point inside the read is not given by the interface. The bench
   assumes that no core-side read samples more than 3 cycles before its
   address phase, as the model does for every register read.
-* The ABORT entry cycle is not seen at the pins. The first UR came 8 or 9
-  cycles after ``U * TIMEOUT`` in every outage that ran to its timeout, but
-  the interface does not bound the time from ABORT to the first UR, so the
-  bench checks only that it is not early.
+* The ABORT entry cycle is not seen at the pins. In the ``abort`` run at
+  2d8fdfa the first UR came 8 cycles after ``U * TIMEOUT`` in every outage
+  that ran to its timeout, but the interface does not bound the time from
+  ABORT to the first UR, so the bench checks only that it is not early.
 * The timeouts with ``SCALE`` 1 in the twelve runs are 1 and 2 units. Larger
   values are only in ``scale_long``.
 * The ``random`` runs keep ``SCALE`` at 0.
