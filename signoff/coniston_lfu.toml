@@ -41,3 +41,30 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/scale_stuck.patch"
 fails = "bench"
+
+# Planted faults that undo the mends of the abort hand-over, the timeout count and
+# the UR completion fields, each of which the bench must catch
+
+[[fault]]
+patch = "tests/faults/late_walked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_restarts.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/handover_keeps_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ur_byte_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ur_lower_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ur_cpllk.patch"
+fails = "bench"
