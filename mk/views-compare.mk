@@ -45,3 +45,13 @@ $(addprefix views-compare-,$(VIEWS_SETS)): views-compare-%:
 	grep -E "^[A-Za-z_0-9]+: |^MISS|^FAIL|^Error" $(VIEWS_COMPARE_WORK)/compare_$*_model.log; \
 	echo "views_compare_$*_seconds: $$(( middle - start )) flat, $$(( $$(date +%s) - middle )) model"; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# The scan_gate_chain case of tests/cases: shift timing and views of two scan flops
+# behind a clock gate, as plain OpenSTA and as the scripts read the SDC (under two
+# minutes, outside CI)
+# ------------------------------------------------------------------------------
+
+.PHONY: scan-gate-case
+scan-gate-case:
+	CASE_DIR=$(abspath $(BUILD))/scan_gate FLOW_HOME=$(FLOW_HOME) tests/cases/scan_gate_chain.sh

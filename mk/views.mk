@@ -30,8 +30,11 @@ VIEWS_FILES := $(VIEWS)/coniston_lfu.gds $(VIEWS)/coniston_lfu.lef $(VIEWS)/coni
 	$(foreach set,$(VIEWS_SETS),$(VIEWS)/coniston_lfu_$(set).sdc $(VIEWS)/coniston_lfu_$(set)_max.lib \
 		$(VIEWS)/coniston_lfu_$(set)_min.lib)
 
+# VIEWS_FUNC_SDC and VIEWS_SHIFT_SDC replace the project SDCs, as tests/cases does.
+VIEWS_FUNC_SDC ?= constraints/coniston_lfu_func.sdc
+VIEWS_SHIFT_SDC ?= constraints/coniston_lfu_shift.sdc
 VIEWS_ENV := ODB=$(abspath $(VIEWS_ODB)) SPEF=$(abspath $(VIEWS_SPEF_IN)) \
-	FUNC_SDC=$(CURDIR)/constraints/coniston_lfu_func.sdc SHIFT_SDC=$(CURDIR)/constraints/coniston_lfu_shift.sdc \
+	FUNC_SDC=$(abspath $(VIEWS_FUNC_SDC)) SHIFT_SDC=$(abspath $(VIEWS_SHIFT_SDC)) \
 	LIBS_SS='$(call corner_libs,SS)' LIBS_FF='$(call corner_libs,FF)' FLOW_HOME=$(FLOW_HOME) \
 	CHECK_WORK_DIR=$(abspath $(VIEWS_WORK)) VIEWS_WORK=$(abspath $(VIEWS_WORK))
 
@@ -69,7 +72,7 @@ $(VIEWS)/coniston_lfu.lef $(VIEWS)/coniston_lfu.v $(VIEWS)/coniston_lfu_pwr.v &:
 
 # integrator SDC, port budgets resolved at the corner
 $(VIEWS)/coniston_lfu_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF_IN) $(VIEWS_SCRIPTS)/sdc.tcl scripts/check_session.tcl \
-		constraints/coniston_lfu_func.sdc constraints/coniston_lfu_shift.sdc
+		$(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC)
 	@mkdir -p $(VIEWS_WORK)
 	env $(VIEWS_ENV) VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
 		VIEWS_SDC_OUT=$(abspath $@) \

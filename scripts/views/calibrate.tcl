@@ -100,9 +100,9 @@ if {[info exists ::env(VIEWS_CALIBRATE_PASS)]} {
   }
 
   # Constraints as the top applies them
-  # The SDC without driving cells, current_design and the derates on library cells
-  # inside the block. The block's own arcs already carry its OCV, so the instance
-  # is excluded from the SDC's derates.
+  # The SDC without driving cells, current_design, and the derates on library cells
+  # and case analysis on pins inside the block. The block's own arcs already carry
+  # its OCV, so the instance is excluded from the SDC's derates.
   set constraints [check_file [check_env VIEWS_SDC]]
   set stream [open $constraints]
   set text [string map [list "\\\n" " "] [read $stream]]
@@ -110,7 +110,7 @@ if {[info exists ::env(VIEWS_CALIBRATE_PASS)]} {
   set kept {}
   foreach line [split $text "\n"] {
     if {[string match "set_driving_cell *" $line] || [string match "current_design *" $line]
-        || [string match "*get_lib_cells*" $line]} {
+        || [string match "*get_lib_cells*" $line] || [string match "set_case_analysis * \\\[get_pins *" $line]} {
       continue
     }
     lappend kept $line

@@ -37,7 +37,8 @@ proc complaints {label script} {
 # liberty.tcl writes the models without set_driving_cell, so their checks are scalar
 # and their output tables depend on the load only. Both sides drop the driving cells
 # and see ideal edges at every input and clock pin. The model side also drops
-# current_design and the derates on library cells that are inside the block.
+# current_design, the derates on library cells and the case analysis on pins, which
+# are all inside the block.
 set constraints [check_file [check_env VIEWS_SDC]]
 set stream [open $constraints]
 set text [string map [list "\\\n" " "] [read $stream]]
@@ -47,7 +48,8 @@ foreach line [split $text "\n"] {
   if {[string match "set_driving_cell *" $line]} {
     continue
   }
-  if {$side eq "model" && ([string match "current_design *" $line] || [string match "*get_lib_cells*" $line])} {
+  if {$side eq "model" && ([string match "current_design *" $line] || [string match "*get_lib_cells*" $line]
+                           || [string match "set_case_analysis * \\\[get_pins *" $line])} {
     continue
   }
   lappend kept $line
@@ -75,6 +77,7 @@ if {$side eq "flat"} {
   }
   # As in the layout checks, the SPEF is read again after the loads of the SDC.
   read_spef $spef
+  check_clock_gates views_compare_${view}_flat
 }
 
 # Model: the late and early pair, the cell in a wrapper with one port per model pin
@@ -91,6 +94,40 @@ if {$side eq "model"} {
   if {$cell eq "NULL" || $cell eq ""} {
     check_fail "$model has no cell coniston_lfu"
   }
+
+  # Pins that an arc of each model starts or ends on, bus bits by name
+  array set arc_pins {}
+  foreach file [list $model $early_model] role {late early} {
+    set found ""
+    set libraries [sta::liberty_library_iterator]
+    while {[$libraries has_next]} {
+      set library [$libraries next]
+      if {[file normalize [get_property $library filename]] eq [file normalize $file]} {
+        set found [$library find_liberty_cell coniston_lfu]
+      }
+    }
+    $libraries finish
+    if {$found eq "" || $found eq "NULL"} {
+      check_fail "no cell coniston_lfu read from $file"
+    }
+    set arc_pins($role) {}
+    foreach arc_set [$found timing_arc_sets] {
+      foreach port [list [$arc_set from] [$arc_set to]] {
+        if {$port eq "NULL" || $port eq ""} {
+          continue
+        }
+        dict set arc_pins($role) [get_name $port] 1
+        if {[$port is_bus]} {
+          set members [$port member_iterator]
+          while {[$members has_next]} {
+            dict set arc_pins($role) [get_name [$members next]] 1
+          }
+          $members finish
+        }
+      }
+    }
+  }
+
   set names {}
   set declarations {}
   set connections {}
@@ -214,7 +251,9 @@ if {$side eq "flat"} {
 
 # Comparison
 # Difference is the model's slack less the block's, so a positive figure means that
-# the model is optimistic.
+# the model is optimistic. A port with a setup slack in flat timing must be the pin of
+# an arc in the late model, and one with a hold slack in the early model, whatever
+# slack the model gives it: without an arc the top leaves its paths untimed.
 set tolerance [check_env VIEWS_COMPARE_TOLERANCE]
 if {![string is double -strict $tolerance]} {
   check_fail "VIEWS_COMPARE_TOLERANCE is not a number: $tolerance"
@@ -258,6 +297,7 @@ foreach group {all input output inout} {
 set compared 0
 array set count {input 0 output 0 inout 0}
 set unconstrained {}
+set without_arc {}
 array set skipped {clock {} constant {} path_delay {}}
 dict for {name values} $ports {
   if {![dict exists $flat $name]} {
@@ -282,7 +322,17 @@ dict for {name values} $ports {
     lassign {INF INF} flat_setup flat_hold
   }
   set constrained 0
-  foreach check {setup hold} model_slack [list $setup $hold] flat_slack [list $flat_setup $flat_hold] {
+  set timed 0
+  foreach check {setup hold} model_slack [list $setup $hold] flat_slack [list $flat_setup $flat_hold] \
+      role {late early} {
+    if {$model_slack ne "INF" || $flat_slack ne "INF"} {
+      set timed 1
+    }
+    if {$flat_slack ne "INF" && ![dict exists $arc_pins($role) $name]} {
+      miss [format "%s %s is timed in the block (%.2f ps) and has no arc in the %s model" $name $check $flat_slack $role]
+      lappend without_arc $name
+      continue
+    }
     if {($model_slack eq "INF") != ($flat_slack eq "INF")} {
       miss "$name $check is [expr {$flat_slack eq "INF" ? "unconstrained" : "constrained"}] in the block and [expr {$model_slack eq "INF" ? "unconstrained" : "constrained"}] in the model"
       continue
@@ -306,7 +356,7 @@ dict for {name values} $ports {
   } elseif {$constrained} {
     incr compared
     incr count($direction)
-  } else {
+  } elseif {!$timed} {
     lappend unconstrained $name
   }
 }
@@ -319,6 +369,8 @@ proc largest_text {group check} {
 puts "views_compare_${view}_skipped: clock pins [lsort $skipped(clock)], held constant [lsort $skipped(constant)],\
   bounded only from an unclocked pin [lsort $skipped(path_delay)]"
 puts "views_compare_${view}_unconstrained: [llength $unconstrained] ports in both (first [join [lrange [lsort -dictionary $unconstrained] 0 3] {, }])"
+set without_arc [lsort -unique -dictionary $without_arc]
+puts "views_compare_${view}_timed_without_arc: [llength $without_arc] ports (first [join [lrange $without_arc 0 3] {, }])"
 foreach group {input output} {
   puts "views_compare_${view}_${group}s: $count($group) compared, [largest_text $group setup], [largest_text $group hold]"
 }

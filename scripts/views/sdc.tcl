@@ -58,16 +58,25 @@ if {[regexp -- {-reference_pin} [join $resolved "\n"]]} {
 }
 
 # One command per budget
-# write_sdc gives each port its own line; ports that share a command are joined.
+# write_sdc gives each port and each held pin its own line; those that share a
+# command are joined.
 set body {}
+set held_pins 0
 foreach line $resolved {
   if {[regexp {^(set_input_delay|set_output_delay|set_load|set_driving_cell) (.*) \[get_ports \{([^\}]+)\}\]$} \
          $line -> command options port]} {
     set key "$command $options"
     if {![info exists members($key)]} {
-      lappend body [list group $key]
+      lappend body [list group $key get_ports]
     }
     lappend members($key) $port
+  } elseif {[regexp {^set_case_analysis (\S+) \[get_pins \{([^\}]+)\}\]$} $line -> value pin]} {
+    set key "set_case_analysis $value"
+    if {![info exists members($key)]} {
+      lappend body [list group $key get_pins]
+    }
+    lappend members($key) $pin
+    incr held_pins
   } elseif {[regexp {^#} $line] || [string trim $line] eq ""} {
     continue
   } else {
@@ -77,7 +86,7 @@ foreach line $resolved {
 
 set stream [open $output.part w]
 puts $stream "# coniston_lfu, $mode mode, [string toupper $corner] corner (times in ps, loads in fF)"
-puts $stream "# Written by scripts/views/sdc.tcl from constraints/coniston_lfu_$mode.sdc on the routed block."
+puts $stream "# Written by scripts/views/sdc.tcl from [file tail [check_env [string toupper $mode]_SDC]] on the routed block."
 puts $stream "# Port budgets count from the clock edge at the block's clock port. Each one that the"
 puts $stream "# project SDC counts from a register's clock arrival has that arrival added (inputs) or"
 puts $stream "# subtracted (outputs):"
@@ -86,21 +95,28 @@ foreach key [lsort [array names reference]] {
   lassign $reference($key) pin_name latency
   puts $stream "#   $clock $side: [format %.2f $latency] ps at $pin_name"
 }
+if {[llength $::check_moved_cases]} {
+  set held_ports [lsort -unique [lmap moved $::check_moved_cases {lindex $moved 0}]]
+  puts $stream "# OpenSTA passes no rising clock edge through a clock gate whose ENA or SE is held"
+  puts $stream "# at 1. The project SDC holds [join $held_ports {, }] at 1, so that value is held here on the"
+  puts $stream "# $held_pins register pins that it reaches instead, and the gates pass the clock. A top"
+  puts $stream "# that times the netlist flat must not hold it at 1 on its way into the block either."
+}
 puts $stream ""
 foreach item $body {
-  lassign $item kind content
+  lassign $item kind content getter
   if {$kind eq "line"} {
     puts $stream $content
     continue
   }
-  set ports $members($content)
-  if {[llength $ports] == 1} {
-    puts $stream "$content \[get_ports {[lindex $ports 0]}\]"
+  set objects $members($content)
+  if {[llength $objects] == 1} {
+    puts $stream "$content \[$getter {[lindex $objects 0]}\]"
     continue
   }
-  puts $stream "$content \[get_ports {\\"
-  for {set index 0} {$index < [llength $ports]} {incr index 8} {
-    puts $stream "  [join [lrange $ports $index [expr {$index + 7}]] { }] \\"
+  puts $stream "$content \[$getter {\\"
+  for {set index 0} {$index < [llength $objects]} {incr index 8} {
+    puts $stream "  [join [lrange $objects $index [expr {$index + 7}]] { }] \\"
   }
   puts $stream "}\]"
 }
