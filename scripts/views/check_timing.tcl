@@ -48,6 +48,7 @@ if {$problems} {
 }
 # As in the layout checks, the SPEF is read again after the loads of the SDC.
 read_spef $spef
+check_clock_gates sdc_$view
 
 set ports {}
 foreach port [get_ports *] {
