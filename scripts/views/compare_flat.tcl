@@ -370,7 +370,7 @@ puts "views_compare_${view}_skipped: clock pins [lsort $skipped(clock)], held co
   bounded only from an unclocked pin [lsort $skipped(path_delay)]"
 puts "views_compare_${view}_unconstrained: [llength $unconstrained] ports in both (first [join [lrange [lsort -dictionary $unconstrained] 0 3] {, }])"
 set without_arc [lsort -unique -dictionary $without_arc]
-puts "views_compare_${view}_timed_without_arc: [llength $without_arc] ports (first [join [lrange $without_arc 0 3] {, }])"
+puts "views_compare_${view}_timed_without_arc: [llength $without_arc] ports[expr {[llength $without_arc] ? " (first [join [lrange $without_arc 0 3] {, }])" : ""}]"
 foreach group {input output} {
   puts "views_compare_${view}_${group}s: $count($group) compared, [largest_text $group setup], [largest_text $group hold]"
 }
