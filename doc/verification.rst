@@ -93,8 +93,14 @@ Every cycle the model also checks:
 
 The FROZEN time is counted over every spell in FROZEN, from the edge that
 enters it to the edge that leaves it. The count starts again at a freeze from
-RUN and at a freeze from a REPLAY in which a TLP was wholly accepted, and a
-drop in a REPLAY that got no TLP through carries it on.
+RUN, at the hand-over from ABORT to REPLAY and at a freeze from a REPLAY in
+which a TLP was wholly accepted, and a drop in a REPLAY that got no TLP
+through carries it on. The model sees the hand-over when the first late TLP's
+start flit reaches egress, taken or held, or when PORT_STATUS reads REPLAY.
+Time in REPLAY is not counted, so the count is zero whichever edge the unit
+handed over on. A drop while the hand-over may have happened unseen leaves
+the port FROZEN with a new count or aborting every TLP in ABORT, and the
+model allows both.
 
 Register reads that cross into ``core_clk`` are checked against the values the
 model held in the cycles around the transfer. Counters are kept as a range,
@@ -185,8 +191,15 @@ Runs
        writes. It runs with one-flit writes in every cycle, four-flit writes,
        and one-flit writes at 95% load. A flit must reach egress within 230
        cycles, PORT_STATUS must be out of ABORT 1,500 cycles on, and COUNTER1
-       must have counted the late TLPs (not checked at 95% load). Last, the
-       ``SCALE`` part (`The SCALE bit of TIMEOUT`_).
+       must have counted the late TLPs (not checked at 95% load).
+       ``late_refreeze`` on port 3 with ``TIMEOUT`` 4: after an outage that
+       times out, a read request held in ABORT by a crossbar that refuses its
+       UR, three late TLPs queued behind it while ``egr3_ready`` is low, the
+       hand-over, and a second drop with the first late TLP waiting at egress.
+       PORT_STATUS must read FROZEN 24 cycles before 256 cycles in FROZEN and
+       not FROZEN 71 cycles after, and the first UR must come 256 to 366
+       cycles after the freeze. Last, the ``SCALE`` part (`The SCALE bit of
+       TIMEOUT`_).
    * - ``credits``
      - S3: non-posted credits exhausted while posted TLPs and completions flow,
        then a crossbar that breaks the reservation rule; the last posted header

@@ -298,6 +298,7 @@ module lfu_ref_model
   int     replay_taken [PORTS];   // TLPs wholly accepted in this REPLAY: 0 none, 1 maybe, 2 sure
   int     resume_left  [PORTS];   // TLPs held at the last resume and still queued
   bit     replay_maybe [PORTS];   // link-up in the timeout window: REPLAY or ABORT
+  bit     handed_maybe [PORTS];   // drop near an unseen hand-over: FROZEN or ABORT
   bit     snap_either  [PORTS];   // snapshot and its valid bit may or may not be new
 
   // non-posted reservation export expected after the previous edge
@@ -421,10 +422,23 @@ module lfu_ref_model
   function automatic void end_abort(int p);
     abort_mode[p]   = 0;
     replay_maybe[p] = 0;
+    handed_maybe[p] = 0;
     abort_sure[p]   = 0;
     abort_hinted[p] = 0;
     foreach (entries[p][i])
       entries[p][i].abortable = 0;
+  endfunction
+
+  // Hand-over from ABORT to REPLAY, seen some edges after it happened. The
+  // unit starts the timeout count from zero there and does not count the
+  // time in REPLAY, so the count is zero whatever the exact edge was.
+  function automatic void hand_over(int p);
+    state[p] = REPLAY;
+    end_abort(p);
+    spent_lo[p]     = 0;
+    spent_hi[p]     = 0;
+    replay_taken[p] = 0;
+    resume_left[p]  = entries[p].size();
   endfunction
 
   // ------------------------------------------------------------------
@@ -464,6 +478,7 @@ module lfu_ref_model
     replay_taken[p] = 0;
     resume_left[p]  = 0;
     replay_maybe[p] = 0;
+    handed_maybe[p] = 0;
     snap_either[p]  = 0;
     abort_mode[p]   = 1;
     abort_since[p]  = cyc;
@@ -595,6 +610,21 @@ module lfu_ref_model
     return -1;
   endfunction
 
+  // The same, with no TLP ahead that may also have been late, or -1
+  function automatic int sure_late_head(int p);
+    int index;
+    index = late_head(p);
+    for (int i = 0; i < index; i++)
+      if (entries[p][i].late != 0)
+        return -1;
+    return index;
+  endfunction
+
+  // The unit may have handed over to REPLAY without a sign at the pins yet
+  function automatic bit hand_over_open(int p);
+    return state[p] == ABORT && !replay_maybe[p] && synced[p] && late_head(p) >= 0;
+  endfunction
+
   function automatic void ingress_edge(int p);
     entry_t entry;
     flit_t  flit;
@@ -710,6 +740,18 @@ module lfu_ref_model
     endcase
   endfunction
 
+  // the held TLP that an egress start flit can be: the head, or one behind
+  // TLPs that the walk drops
+  function automatic int egress_match(int p);
+    for (int i = 0; i < entries[p].size(); i++) begin
+      if (flits[p][entry_base(p, i)].data == egr_data[p])
+        return i;
+      if (!droppable(p, i))
+        break;
+    end
+    return -1;
+  endfunction
+
   function automatic void egress_flit(int p);
     flit_t  expect_flit;
     int     index;
@@ -721,15 +763,7 @@ module lfu_ref_model
         fail($sformatf("%s: egress start flit inside a TLP that no freeze or reset cut",
                        port_text(p)));
       egress_count[p] = 0;
-      match = -1;
-      for (int i = 0; i < entries[p].size(); i++) begin
-        if (flits[p][entry_base(p, i)].data == egr_data[p]) begin
-          match = i;
-          break;
-        end
-        if (!droppable(p, i))
-          break;
-      end
+      match = egress_match(p);
       if (match < 0) begin
         fail($sformatf("%s: egress TLP %h is not the next one expected (%0d held, head %h)",
                        port_text(p), egr_data[p][95:64], entries[p].size(),
@@ -743,8 +777,7 @@ module lfu_ref_model
       if (state[p] == ABORT && replay_maybe[p]) begin
         state[p] = REPLAY;
       end else if (state[p] == ABORT && entries[p][0].late != 0) begin
-        state[p] = REPLAY;
-        end_abort(p);
+        hand_over(p);
       end else if (state[p] == ABORT || state[p] == DOWN) begin
         state[p] = RUN;
         run_since[p] = cyc;
@@ -868,6 +901,18 @@ module lfu_ref_model
       end
     end
 
+    // A late start flit waiting at egress shows the hand-over while the port
+    // holds egr_ready low, so that no TLP is wholly accepted.
+    if (egr_valid[p] && egr_sop[p] && !egr_ready[p] && state[p] == ABORT &&
+        !replay_maybe[p] && stage2[p] && egress_count[p] == 0) begin
+      int match;
+      match = egress_match(p);
+      if (match >= 0 && entries[p][match].late != 0) begin
+        drop_prefix(p, match);
+        hand_over(p);
+      end
+    end
+
     // idle cycles inside a TLP are allowed; only a freeze or a reset cuts one
     if (egr_valid[p] && egr_ready[p] && egress_allowed(p))
       egress_flit(p);
@@ -970,9 +1015,11 @@ module lfu_ref_model
   function automatic void link_edge(int p);
     bit was1;
     bit was2;
+    bit unseen;
     longint timeout_cycles;
     was1 = stage1[p];
     was2 = stage2[p];
+    unseen = hand_over_open(p);
     stage2[p] = stage1[p];
     stage1[p] = link_pin[p];
 
@@ -1043,14 +1090,22 @@ module lfu_ref_model
 
     // Registered link down. Where the unit may have replayed since a link-up
     // in the timeout window, it is FROZEN again or still in ABORT, and the
-    // model follows the timeout as if FROZEN.
+    // model follows the timeout as if FROZEN. Where it may have handed over
+    // to its late TLPs unseen, it is FROZEN with the count started at the
+    // hand-over, or aborts them all in ABORT.
     if (was2 && !stage2[p] && freezing[p] && cyc == freeze_edge1[p] + 1 &&
-        (state[p] == RUN || state[p] == REPLAY || (state[p] == ABORT && replay_maybe[p]))) begin
+        (state[p] == RUN || state[p] == REPLAY ||
+         (state[p] == ABORT && (replay_maybe[p] || unseen)))) begin
       if (state[p] == ABORT)
         count(p, 0, 0);
       else
         count(p, 0, 1);
-      keep_timeout(p);
+      if (state[p] == ABORT && unseen) begin
+        spent_lo[p]     = 0;
+        spent_hi[p]     = 0;
+        handed_maybe[p] = 1;
+      end else
+        keep_timeout(p);
       freeze_uncertain[p] = state[p] == ABORT;
       state[p]       = FROZEN;
       frozen_edge[p] = cyc + 1;
@@ -1072,7 +1127,10 @@ module lfu_ref_model
         replay_maybe[p] = 0;
         foreach (entries[p][i])
           entries[p][i].doomed = 1;
-        if (cyc >= clear_until[p][2] && last_clear[p][2] < abort_since[p])
+        // an abort in ABORT before the hand-over counts no timeout
+        if (handed_maybe[p])
+          handed_maybe[p] = 0;
+        else if (cyc >= clear_until[p][2] && last_clear[p][2] < abort_since[p])
           count_lo[p][2]++;
         else if (last_clear[p][2] >= abort_since[p]) begin
           count_hi[p][2]++;
@@ -1270,7 +1328,11 @@ module lfu_ref_model
         if (!droppable(q, i))
           break;
       end
-      if (match < 0 && late_request(q) >= 0) begin
+      if (match < 0 && state[q] == FROZEN && !abort_mode[q]) begin
+        fail($sformatf("UR completion for port %0d %0d cycles into FROZEN, before the timeout (%0d to %0d cycles counted at the freeze, TIMEOUT %0d, SCALE %0d)",
+                       q, cyc - frozen_edge[q], spent_lo[q], spent_hi[q], timeout_reg[q],
+                       scale_reg[q]));
+      end else if (match < 0 && late_request(q) >= 0) begin
         fail($sformatf("UR completion for port %0d answers late TLP %h, queued %0d cycles after the registered link-up with the link still up",
                        q, entries[q][late_request(q)].header[95:64],
                        entries[q][late_request(q)].arrived - link_rise[q]));
@@ -1504,6 +1566,22 @@ module lfu_ref_model
     return id >= 1 && id < REGS && (id - 1) % 16 == 0;
   endfunction
 
+  // A PORT_STATUS read of REPLAY while the model holds the port in ABORT
+  // with the link up shows the hand-over to its late TLPs, and that the TLPs
+  // the walk drops ahead of them are gone.
+  function automatic void status_read(int id, logic [31:0] data);
+    int p;
+    int index;
+    p = (id - 1) / 16;
+    if (int'(data[2:0]) != REPLAY || state[p] != ABORT || replay_maybe[p] || !stage2[p])
+      return;
+    index = sure_late_head(p);
+    if (index < 0)
+      return;
+    drop_prefix(p, index);
+    hand_over(p);
+  endfunction
+
   function automatic void check_core_read(int id, logic [31:0] data);
     longint first;
     bit     ok;
@@ -1543,6 +1621,8 @@ module lfu_ref_model
     end
     if (is_counter(id))
       ok = longint'(data) >= lo && longint'(data) <= hi;
+    if (ok && is_status(id))
+      status_read(id, data);
     if (!ok)
       fail($sformatf("AHB read of 0x%03h returned %h, expected %h (dc %h, state mask %b, counter range %0d to %0d)",
                      dp_addr, data, hist_val[id][int'(cyc % HISTORY)],

@@ -1783,6 +1783,7 @@ module coniston_lfu_tb;
     late_stream(3, 1, 0);
     late_stream(3, 13, 0);
     late_stream(3, 1, 5);
+    late_refreeze(3, 4);
   endtask
 
   // TLPs whose start flit the crossbar hands over after the registered
@@ -1843,6 +1844,82 @@ module coniston_lfu_tb;
     cycles(20);
     set_link(p, 1, 0.3);
     late_check(p, length_dw, gap_pct);
+    reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
+  endtask
+
+  // Late TLPs handed over to REPLAY while the port holds egr_ready low, so
+  // that none is wholly accepted, and then the link drops again. The count
+  // of the first outage has long expired, but the hand-over starts it from
+  // zero, so the port must stay FROZEN for a whole TIMEOUT and only then
+  // abort the late TLPs.
+  task automatic late_refreeze(int p, int units);
+    longint      timeout;
+    longint      frozen;
+    longint      first;
+    int unsigned urs_before;
+    timeout = 64 * longint'(units);
+    reg_write(port_addr(p, TIMEOUT_REG), units);
+    wait_resolved(p);
+
+    // first outage times out and the port goes to DOWN
+    set_link(p, 0, 0.3);
+    wait_state(p, 1, 40);
+    send(p, posted(p, 6));
+    wait_state(p, 4, int'(timeout) + 600);
+
+    // A read request moves the port to ABORT, and its UR, refused by the
+    // crossbar, holds the port there until the late TLPs are queued.
+    cpl_ready_pct = 0;
+    port_ready_force_low[p] = 1;
+    send(p, read_request(p, 4));
+    wait_state(p, 3, 100);
+    set_link(p, 1, 0.3);
+    cycles(10);
+    send(p, posted(p, 4));
+    send(p, read_request(p, 2));
+    send(p, posted(p, 9));
+    wait_sent(p);
+    cycles(20);
+    expect_state(p, 3);
+
+    // hand-over: the first late TLP waits at egress
+    urs_before = model_urs[p];
+    cpl_ready_pct = 100;
+    wait_urs(p, urs_before + 1, 200);
+    for (int i = 0; i < LATE_LIMIT && !(egr_valid[p] && egr_sop[p]); i++)
+      @(posedge core_clk);
+    if (!(egr_valid[p] && egr_sop[p]))
+      fail($sformatf("port %0d: no late TLP at egress %0d cycles after the UR ahead of it",
+                     p, LATE_LIMIT));
+    expect_state(p, 2);
+
+    // second drop: FROZEN for a whole timeout, then the late TLPs aborted
+    set_link(p, 0, 0.3);
+    wait_state(p, 1, 40);
+    frozen = longint'(model_frozen_edge[p]);
+    first  = -1;
+    fork
+      begin
+        frozen_before(p, timeout);
+        aborted_after(p, frozen + timeout);
+      end
+      while (first < 0 && longint'(core_cycle) < frozen + timeout + 200) begin
+        @(negedge core_clk);
+        if (xbar_cpl_valid && xbar_cpl_port == 2'(p))
+          first = longint'(core_cycle);
+      end
+    join
+    $display("port %0d: first UR for a late TLP %0d cycles after the second freeze, timeout %0d cycles",
+             p, first - frozen, timeout);
+    if (first < 0 || first - frozen < timeout || first - frozen > timeout + 70 + 40)
+      fail($sformatf("port %0d: first UR for a late TLP %0d cycles after the freeze that followed the hand-over, allowed from %0d to %0d",
+                     p, first < 0 ? -1 : first - frozen, timeout, timeout + 70 + 40));
+    wait_urs(p, urs_before + 2, 200);
+
+    port_ready_force_low[p] = 0;
+    set_link(p, 1, 0.3);
+    wait_state(p, 0, 400);
+    read_port(p);
     reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
   endtask
 
