@@ -29,25 +29,21 @@ names = [
   "xbar_cpl_data[4]", "xbar_cpl_data[5]", "xbar_cpl_data[6]", "xbar_cpl_data[7]",
   "xbar_cpl_data[8]", "xbar_cpl_data[9]", "xbar_cpl_data[10]", "xbar_cpl_data[11]",
   "xbar_cpl_data[14]", "xbar_cpl_data[15]", "xbar_cpl_data[16]", "xbar_cpl_data[17]",
-  "xbar_cpl_data[18]", "xbar_cpl_data[24]", "xbar_cpl_data[26]", "xbar_cpl_data[28]",
-  "xbar_cpl_data[29]", "xbar_cpl_data[30]", "xbar_cpl_data[31]", "xbar_cpl_data[32]",
-  "xbar_cpl_data[33]", "xbar_cpl_data[35]", "xbar_cpl_data[36]", "xbar_cpl_data[37]",
-  "xbar_cpl_data[38]", "xbar_cpl_data[39]", "xbar_cpl_data[40]", "xbar_cpl_data[41]",
-  "xbar_cpl_data[42]", "xbar_cpl_data[43]", "xbar_cpl_data[44]", "xbar_cpl_data[46]",
-  "xbar_cpl_data[47]", "xbar_cpl_data[64]", "xbar_cpl_data[65]", "xbar_cpl_data[66]",
-  "xbar_cpl_data[67]", "xbar_cpl_data[68]", "xbar_cpl_data[69]", "xbar_cpl_data[70]",
-  "xbar_cpl_data[71]", "xbar_cpl_data[96]", "xbar_cpl_data[97]", "xbar_cpl_data[98]",
-  "xbar_cpl_data[99]", "xbar_cpl_data[100]", "xbar_cpl_data[101]", "xbar_cpl_data[102]",
-  "xbar_cpl_data[103]", "xbar_cpl_data[104]", "xbar_cpl_data[105]",
-  "xbar_cpl_data[106]", "xbar_cpl_data[107]", "xbar_cpl_data[108]",
-  "xbar_cpl_data[109]", "xbar_cpl_data[110]", "xbar_cpl_data[111]",
-  "xbar_cpl_data[112]", "xbar_cpl_data[113]", "xbar_cpl_data[114]",
-  "xbar_cpl_data[115]", "xbar_cpl_data[116]", "xbar_cpl_data[117]",
-  "xbar_cpl_data[118]", "xbar_cpl_data[119]", "xbar_cpl_data[120]",
-  "xbar_cpl_data[121]", "xbar_cpl_data[122]", "xbar_cpl_data[123]",
-  "xbar_cpl_data[124]", "xbar_cpl_data[125]", "xbar_cpl_data[126]", "xbar_cpl_data[127]"
+  "xbar_cpl_data[18]", "xbar_cpl_data[26]", "xbar_cpl_data[28]", "xbar_cpl_data[29]",
+  "xbar_cpl_data[30]", "xbar_cpl_data[31]", "xbar_cpl_data[44]", "xbar_cpl_data[46]",
+  "xbar_cpl_data[47]", "xbar_cpl_data[71]", "xbar_cpl_data[96]", "xbar_cpl_data[97]",
+  "xbar_cpl_data[98]", "xbar_cpl_data[99]", "xbar_cpl_data[100]",
+  "xbar_cpl_data[101]", "xbar_cpl_data[102]", "xbar_cpl_data[103]",
+  "xbar_cpl_data[104]", "xbar_cpl_data[105]", "xbar_cpl_data[106]",
+  "xbar_cpl_data[107]", "xbar_cpl_data[108]", "xbar_cpl_data[109]",
+  "xbar_cpl_data[110]", "xbar_cpl_data[111]", "xbar_cpl_data[112]",
+  "xbar_cpl_data[113]", "xbar_cpl_data[114]", "xbar_cpl_data[115]",
+  "xbar_cpl_data[116]", "xbar_cpl_data[117]", "xbar_cpl_data[118]",
+  "xbar_cpl_data[119]", "xbar_cpl_data[120]", "xbar_cpl_data[121]",
+  "xbar_cpl_data[122]", "xbar_cpl_data[123]", "xbar_cpl_data[124]",
+  "xbar_cpl_data[125]", "xbar_cpl_data[126]", "xbar_cpl_data[127]"
 ]
-reason = "a UR completion has a fixed format, type, length, status, byte count and lower address, and its fourth header word is zero"
+reason = "a UR completion has a fixed format, length and status, its reserved fields are zero, and its fourth header word is zero"
 
 # scan stitched after placement
 [[inserted]]
