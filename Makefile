@@ -269,6 +269,13 @@ checks:
 	echo "checks: $$passed passed, failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
+# Spacing to the clock nets' non-default rule on the final database, which the
+# command's routing check does not judge (pending row routing_ndr_spacing); every
+# pair nearer than the rule counts, and the target fails on any.
+.PHONY: ndr-spacing
+ndr-spacing:
+	ODB=$(CHECK_ODB) $(subst @, ,$(OPENROAD_CHECK)) scripts/eco/ndr_spacing.tcl
+
 # landing checks, the README's test command
 # The bench runs beside the flow, which needs a serial make of its own.
 ci:
