@@ -118,6 +118,13 @@ exception                         modes     reason
 ``set_case_analysis 1 scan_en``   shift     shift is on for the whole mode
 ================================= ========= =====================================
 
+OpenSTA passes no rising clock edge through an ICG whose test enable is held at
+1, so the project's own checks and the hand-off views do not take the shift
+mode's case on ``scan_en`` as written. They move it to the scan enable pins of
+the registers, which holds shift on and leaves every clock gate open, and the
+standalone shift SDC of the views states it in that form (``scripts/README.rst``).
+The sign-off command times the gated registers in shift from the SDC as it is.
+
 The 250 ps bound is the specification's limit. Both
 synchroniser stages sit beside the link pins on the south edge, so the path is one
 port buffer and a few um of wire.
