@@ -8,15 +8,13 @@ M8 and M9 are free over the whole block for the switch's power grid. The
 crossbar is to the north, the four egress ports to the south, and the
 neighbouring cluster's bus crosses from west to east.
 
-Unless a figure says otherwise, it comes from run ``release-1.0``: ``make
-signoff`` from a clean checkout of commit 0178788 in one go, which is the flow,
-the ECO stage (four threshold-voltage swaps listed in ``flow/eco_changes.txt``),
-``signoff run``, ``make checks`` and ``make views``. The Liberty pairs and the
-figures of ``make views-compare`` come from the same database at commit 959fa07
-and later. Figures
-marked *measured for this note* were read from the same routed database with
-OpenROAD and OpenSTA, using the parasitics that the flow extracted from it at
-the end of the ECO stage.
+Unless a figure says otherwise, it comes from run ``release-2.0``: ``make
+signoff`` of commit 2feb6a7, which is the flow, the ECO stage (two cells sized
+from ``flow/eco_changes.txt``), ``signoff run``, ``make checks`` and ``make
+views``, followed by ``make views-compare`` on the same database. Figures
+marked *measured for this note* were read from the release-2.0 routed database
+with OpenROAD and OpenSTA, using the parasitics that the flow extracted from it
+at the end of the ECO stage.
 
 Outline and orientation
 -----------------------
@@ -201,11 +199,11 @@ with its figures and the analysis run again.
    * - Figure
      - Value
    * - Static IR drop, VDD
-     - 0.78% (5.43 mV of 0.70 V)
+     - 0.82% (5.70 mV of 0.70 V)
    * - Static IR drop, VSS
-     - 1.25% (8.76 mV)
+     - 0.77% (5.36 mV)
    * - Power in the analysis
-     - 74.9 mW, the bench's workload at TT in func
+     - 75.6 mW, the bench's workload at TT in func
    * - of which the eight SRAMs
      - 46.8 mW, including 3 mW added to each
    * - Leakage
@@ -237,27 +235,27 @@ late derates, and the latest arrival takes the late one (``make checks``,
      - Skew (ps)
    * - core_clk
      - SS / TT / FF
-     - 250.7 / 195.7 / 166.2
-     - 307.1 / 237.4 / 200.4
-     - 72.7 / 55.7 / 47.2
+     - 257.0 / 201.4 / 171.5
+     - 318.3 / 251.5 / 216.2
+     - 72.9 / 59.5 / 54.3
    * - hclk
      - SS / TT / FF
-     - 257.3 / 197.9 / 165.0
-     - 283.3 / 218.3 / 182.1
-     - 13.9 / 11.8 / 10.8
+     - 269.4 / 207.4 / 172.8
+     - 288.4 / 222.1 / 185.4
+     - 4.2 / 3.9 / 4.2
    * - ft_clk
      - SS / TT / FF
-     - 239.8 / 186.3 / 157.7
-     - 284.0 / 221.4 / 188.1
-     - 45.6 / 37.6 / 33.7
+     - 236.7 / 183.7 / 155.3
+     - 279.7 / 217.0 / 183.8
+     - 45.6 / 36.5 / 32.2
    * - scan_clk (shift)
      - SS / TT / FF
-     - 249.9 / 194.9 / 165.4
+     - 255.5 / 199.9 / 170.1
      -
      -
 
 The specification's limits are 80 ps of skew and 350 ps of insertion delay per
-domain. The figures come from ``make checks`` on ``release-1.0``. The
+domain. The figures come from ``make checks`` on ``release-2.0``. The
 scan_clk means are sign-off's own figures for the shift mode. Figures at FF
 rest on the SRAM's typical view where an SRAM clock pin is among the sinks,
 and are estimates there.
@@ -266,14 +264,14 @@ hclk is core_clk divided by 4 at the top, with each rising edge of hclk on a
 rising edge of core_clk. Paths between the two clocks are timed single cycle
 on the 1 ns edge pair, with no multicycle path, so the block assumes no offset
 between the two pins: both clocks are created without source latency. Inside,
-hclk's root carries a chain of eight ``BUFx4`` so that its mean arrival matches
-core_clk's, to within 6.5, 2.2 and -1.2 ps at SS, TT and FF (limit 30 ps).
+hclk's root carries a chain of nine ``BUFx4`` so that its mean arrival matches
+core_clk's, to within 12.4, 6.1 and 1.2 ps at SS, TT and FF (limit 30 ps).
 Whatever offset the switch leaves between the two pins comes out of the hold
-slack of the paths between them, which on this layout is at least +17.7 ps
-from hclk to core_clk and +24.1 ps from core_clk to hclk, both at FF and after
-the 8 ps hold uncertainty (measured for this note). The hclk edge at its pin
-may therefore be at most 17 ps early or 24 ps late against the core_clk edge.
-Setup on these paths has at least +111.9 ps at SS.
+slack of the register paths between them, which on this layout is at least
++18.8 ps from hclk to core_clk and +24.0 ps from core_clk to hclk, both at FF
+and after the 8 ps hold uncertainty. The hclk edge at its pin may therefore be
+at most 18 ps early or 23 ps late against the core_clk edge. Setup on these
+paths has at least +121.0 ps at SS. These slacks were measured for this note.
 
 ft_clk comes from the same PLL on the neighbour's branch, at any fixed phase
 to core_clk. No functional path joins it to the other two clocks, so only its
@@ -296,15 +294,15 @@ below were measured for this note, rise and fall taken together.
    * - ``core_clk``
      - ``BUFx16f_ASAP7_75t_SL``
      - 2.0 to 3.1
-     - 19.9 / 13.4 / 10.2
+     - 19.9 / 13.5 / 10.2
    * - ``hclk``
      - ``BUFx4_ASAP7_75t_SL``
      - 0.9 to 1.1
-     - 15.8 / 10.0 / 7.1
+     - 15.9 / 10.1 / 7.2
    * - ``ft_clk``
      - ``BUFx16f_ASAP7_75t_SL``
-     - 2.1 to 3.2
-     - 20.2 / 13.6 / 10.3
+     - 2.0 to 3.1
+     - 19.9 / 13.5 / 10.2
 
 In shift the switch drives all three pins from one 100 MHz test clock, which
 the shift constraints create as ``scan_clk`` on the three pins with no offset
@@ -457,21 +455,24 @@ heavier.
 
 ``link{p}_up`` is asynchronous and has no budget outside the block. Inside,
 the path from the pin to the first synchroniser stage is bounded at 250 ps in
-both modes. ``scan_en`` is held at 0 in func and at 1 in shift, so neither
-sign-off mode times it (see `Scan`_).
+both modes. ``scan_en`` has no budget in either mode. It is held at 0 in func
+and at 1 in shift, so sign-off does not time it, and `Scan`_ gives the timing
+of its tree. Only the shift Liberty models carry arcs on it (see `Hand-off
+views`_).
 
 Scan
 ----
 
 There are 16 chains, each inside one clock domain, so that no chain crosses
-trees of unequal insertion. All 11,611 flops are on a chain. The chains
+trees of unequal insertion. All 11,851 flops are on a chain. The chains
 start at ``scan_in[k]`` and end at ``scan_out[k]``, each through its own port
 buffer, and both ends of every chain are near the scan pins on the north
-edge. Lengths and domains were measured for this note by following each chain
-in the database. The polarity comes from ``scripts/scan_shift.py`` in ``make
-checks`` on ``release-1.0``, which traced each chain in the netlist and then
-shifted 862 cycles through every chain with no error. An inverting chain gives at
-``scan_out`` the complement of the bit shifted in.
+edge. Lengths, domains and polarity were measured for this note by following
+each chain in the database, and they agree with the flow's scan chain report
+and with ``scripts/scan_shift.py`` in ``make checks``, which traced each chain
+in the netlist and then shifted 881 cycles through every chain with no
+error. An inverting chain gives at ``scan_out`` the complement of the bit
+shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -481,16 +482,26 @@ shifted 862 cycles through every chain with no error. An inverting chain gives a
      - Flops each
      - Where
      - Inverting
-   * - 0 to 5, 7 to 11
+   * - 0 to 2, 4, 5, 7, 8, 11
      - core_clk
-     - 797
+     - 815
      - strips of the port slices, west to east
      - yes
-   * - 6, 12
+   * - 3, 6, 9
      - core_clk
-     - 798
+     - 816
      - strips of the port slices
      - no
+   * - 10
+     - core_clk
+     - 814
+     - a strip of port 3
+     - no
+   * - 12
+     - core_clk
+     - 817
+     - a strip of port 3
+     - yes
    * - 13
      - ft_clk
      - 520
@@ -503,23 +514,25 @@ shifted 862 cycles through every chain with no error. An inverting chain gives a
      - no
    * - 15
      - hclk
-     - 208
+     - 212
      - AHB slave
      - no
 
-A scan load therefore takes 798 test clock cycles, about 8 us at 100 MHz.
+A scan load therefore takes 817 test clock cycles, about 8.2 us at 100 MHz.
 
 ``scan_en`` feeds every scan flop and the test enable of every clock gate
 through a buffer tree. Sign-off holds it constant in each mode, so its
 changes are timed only by the flow, which treats it as a core_clk input
 arriving up to 300 ps after the edge at the registers' mean arrival. On this
-layout the tree takes at most 468, 371 and 318 ps from the pin to the last of
-its 11,662 enables at SS, TT and FF, and that budget is met with +57.5 ps to
-spare at SS. Its shortest path has +29.1 ps of hold slack at FF (measured for
-this note). The switch may therefore change ``scan_en`` in any cycle, as long as the
-change reaches the pin between 0 and 300 ps after the edge, counted as for the
-port budgets. With the 100 MHz test clock, a ``scan_en`` launched from a
-test-clock register in the switch meets this with a wide margin.
+layout the tree takes at most 483, 397 and 350 ps from the pin to the last of
+its 11,902 enables (11,851 scan flops and 51 clock gates) at SS, TT and FF,
+and that budget is met with +60.3 ps to spare at SS. Its shortest path has
++19.5 ps of hold slack at FF. These figures were measured for this note with
+the flow's constraints. The switch may therefore change ``scan_en`` in any
+cycle, as long as the change reaches the pin between 0 and 300 ps after the
+edge, counted as for the port budgets. With the 100 MHz test clock, a
+``scan_en`` launched from a test-clock register in the switch meets this with a
+wide margin.
 
 The capture cycle (``scan_en`` at 0 on the test clock) is not a sign-off
 mode of its own. Its paths are the functional ones, which are timed at 1 GHz
@@ -588,7 +601,9 @@ RTL.
        port budget is counted from the edge at the block's clock pin. The
        clock arrival inside the block at that corner is added to each input
        delay and taken from each output delay, so the SS and FF files
-       differ. Each file lists the arrivals it used in its header.
+       differ. Each file lists the arrivals it used in its header. The shift
+       files hold shift on with ``set_case_analysis 1`` on the SE pins of the
+       11,851 scan flops, not on ``scan_en``.
    * - Liberty
      - ``coniston_lfu_<mode>_<corner>_max.lib`` and ``_min.lib`` for
        ``func_ss``, ``func_ff``, ``shift_ss`` and ``shift_ff``
@@ -597,13 +612,23 @@ RTL.
        ``read_liberty -min``. The clock pins carry no driving cell, because
        the switch times its own clock drivers into the block's pins.
 
+OpenSTA passes no rising clock edge through a clock gate whose test enable is
+held at 1, so a shift SDC that held ``scan_en`` at 1 would leave the registers
+behind the 51 gates untimed. The case on the SE pins holds shift on and leaves
+every gate open. A reader that times the block flat, from the netlist and the
+SPEF, must therefore read the shift SDC as it stands and must not hold
+``scan_en`` at 1 into the block from its own constraints. With the pin free,
+the shift models get setup and hold arcs on ``scan_en`` from the gates' test
+enables. Flat timing has no budget on the pin, so these arcs keep the writer's
+nominal values.
+
 OpenSTA writes a block model from nominal delays, since its model writer
 ignores ``set_timing_derate``, and gives each output one clock-to-output table
-taken from the late path. Timed against the routed block of run ``route-2``, such models were
-optimistic by up to 42 ps in setup and 32 ps in hold at SS. We therefore start
-from the nominal model and move its arcs port by port until the model, timed
-in a wrapper with the same SDC, gives the same setup and hold slack, rise and
-fall, as flat timing of the routed block with its parasitics and the SDC's
+taken from the late path. On ``release-2.0`` such models of func at SS were
+off flat timing by up to 45.9 ps in setup slack and 82.0 ps in hold slack. We
+therefore start from the nominal model and move its arcs port by port until the
+model, timed in a wrapper with the same SDC, gives the same setup and hold
+slack, rise and fall, as flat timing of the routed block with its parasitics and the SDC's
 derates (0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the
 SRAM). Input setup and hold constraints move in both files. Output delays move
 later in the max file and earlier in the min file. Each move shifts a whole
@@ -621,8 +646,10 @@ instance (here ``u_lfu0``):
    set_timing_derate -cell_check -late 1.0 [get_cells u_lfu0]
 
 The switch's derates on its own cells and nets, up to the block's pins, still
-apply. ``make views-compare`` times each pair in this way against flat timing
-and fails if any port differs by more than 1 ps.
+apply. ``make views-compare`` times each pair in this way against flat timing.
+It fails if any port differs by more than 1 ps, if a port that flat timing
+times has no arc in the model, or if a clock gate passes no clock in flat
+timing.
 
 Hold buffers
 ------------
@@ -643,71 +670,59 @@ delay chain.
    * - Figure
      - Value
    * - Hold buffers
-     - 5,568 (5,366 ``HB4xp67`` delay cells and 202 ``BUFx2``)
+     - 5,599 (5,477 ``HB4xp67`` delay cells and 122 ``BUFx2``)
    * - Their area
-     - 562.38 um2
+     - 567.88 um2
    * - Standard-cell area
-     - 9,043.04 um2
+     - 9,265.52 um2
    * - Share, SS / TT / FF
-     - 6.22% / 6.22% / 6.22% (limit under 8%)
+     - 6.13% / 6.13% / 6.13% (limit under 8%)
 
 The share is the same at every corner because ASAP7 gives a cell the same
 area in every corner's Liberty. The split between delay cells and ``BUFx2``
 was counted for this note.
 
-Release 1.1: ECO 1
-------------------
+Changes from release 1.0
+------------------------
 
-Release 1.1 is release 1.0 with ECO 1, which adds bit 16 ``SCALE`` to each
-port's ``TIMEOUT`` register (*Coniston-LFU interface*, Port states and
-Register map). With ``SCALE`` at its reset value of 0 the block behaves as
-release 1.0. Software that needs a freeze to outlast a retrain through Detect
-writes ``SCALE`` 1 with a timeout in units of 4,096 cycles, up to 268 ms.
+Release 2.0 is a new layout. Its RTL is that of release 1.0 with the ``SCALE``
+bit of each port's ``TIMEOUT`` register and three changes of behaviour. The
+outline, the pins and their order, the floorplan and the power grid are those of
+release 1.0, so a copy fits where release 1.0 did, but every cell was placed and
+routed again. The switch must take every view of `Hand-off views`_ again, and
+every figure of this note is that of release 2.0.
 
-The change was made on the routed release 1.0 database, so the outline, the
-pins and their order, and the place of every release 1.0 cell are unchanged,
-which the sign-off check ``frozen`` confirms. ``ahb_hwdata[16]`` is now read;
-it was already a port. The switch takes every view of `Hand-off views`_
-again, since the netlist, parasitics and timing changed.
+What the switch sees:
 
-Scan
-~~~~
+* ``ahb_hwdata[16]`` is now read. It was already a port. It writes ``SCALE``,
+  which counts the timeout in units of 4,096 cycles instead of 64, up to
+  268 ms, for a freeze that must outlast a retrain through Detect
+  (*Coniston-LFU interface*, Port states and Register map). With ``SCALE`` at
+  its reset value of 0 the timeout is that of release 1.0.
+* In ABORT, a TLP whose start flit arrives while the registered link is up is
+  no longer aborted. The port hands over to REPLAY, which sends it, once the
+  walk of the older TLPs reaches it (*Coniston-LFU interface*, Port states).
+* A link drop during a REPLAY that got no TLP wholly accepted no longer
+  restarts the timeout count, so a link that comes back too briefly does not
+  put off the abort. The hand-over from ABORT to REPLAY starts a new count
+  (same section).
+* A UR completion carries the byte count and lower address of its request and
+  is a CplLk for a locked memory read, where release 1.0 gave byte count 4,
+  lower address 0 and Cpl to every request (*Coniston-LFU interface*,
+  Unsupported Request completions).
 
-Each port's 22 new flops join the core_clk chain that carries that port's
-``ticks`` counter, right after ``ticks[15]``, and the four ``SCALE`` flops
-join the hclk chain after ``cfg_timeout[0]``. The ``ticks`` counters of all
-four ports lie on chain 6, so that chain takes all 88 new core_clk flops.
-Each chain gains an even number of flops, so no polarity changes. The scan
-shift check of ``make eco1-checks`` traced the chains in the ECO databases of
-runs ``eco1`` and ``eco1b`` and shifted 950 cycles through all 16 with no
-error in each.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Release 1.0
-     - Release 1.1
-     - Inverting
-   * - 6 (core_clk)
-     - 798
-     - 886
-     - no
-   * - 15 (hclk)
-     - 208
-     - 212
-     - no
-
-Every other chain is unchanged. A scan load therefore takes 886 test clock
-cycles instead of 798, about 8.9 us at 100 MHz. Spreading the four ports'
-flops over four chains would have kept it at 820; the list was not changed
-for that.
+The scan chains were stitched again. They hold 11,851 flops instead of
+11,611, and the longest has 817 flops instead of 798 (see `Scan`_), so a scan
+load takes 19 test clock cycles more.
 
 Open items and what was not checked
 -----------------------------------
 
-* ``release-1.0`` gives SIGNOFF PASS, and every own check passes, the
-  clock-tree pin transitions included (worst 56.7 ps at SS against 60).
+* On ``release-2.0``, ``signoff run`` passes 28 checks and fails ``record``
+  alone, because ``runs/signoff.csv`` still holds the figures of release 1.0
+  (cell area 9,265.5 against 9,043.0 um2, 53,523 synthesised cells against
+  51,795, 532,189 against 519,516 um of wire). Every own check passes, the
+  clock-tree pin transitions included (worst 59.2 ps at SS against 60).
 * DRC ran on 87 of the die's 435 windows, which the sign-off command draws at
   random. LVS traced the layout's connectivity, since the kit has no device
   extraction.
@@ -717,13 +732,15 @@ Open items and what was not checked
   M7, not a mirrored copy. The block's parasitics assume nothing above M7, so
   coupling to the switch's M8 wires is not in its timing.
 * The hclk offset tolerance, the clock-pin transitions and loads, the
-  ``scan_en`` tree delay and slack, the pin positions and the chain lengths
-  were measured for this note on the routed database and are not part of any
-  check that ``make signoff`` runs.
-* The views of `Hand-off views`_ were written from ``release-1.0`` and read
+  ``scan_en`` tree delay and slack, the pin positions and the split of the
+  hold buffers were measured for this note on the routed database and are not
+  part of any check that ``make signoff`` runs.
+* The views of `Hand-off views`_ were written from ``release-2.0`` and read
   back: every one has the RTL's 2,572 ports, and each standalone SDC gives the
-  same port slacks as the project's own to within 0.005 ps. No view has been
-  used at a top level, and the GDS has not been compared with the LEF.
+  same port slacks as the project's own to within 0.005 ps. ``make
+  views-compare`` matched all four pairs to flat timing within 1 ps, with no
+  timed port lacking an arc and no clock gate stopped. No view has been used
+  at a top level, and the GDS has not been compared with the LEF.
 * The Liberty pairs are calibrated at the SDC's 10 fF output loads and with
   ideal input edges only. At other loads the tables keep the nominal late
   slope, the early table included, and the input constraints are scalars
@@ -731,6 +748,7 @@ Open items and what was not checked
   figures are the writer's nominal values. A port with arcs to more than one
   clock pin (``core_rst_n`` in func, every timed pin in shift) gets one offset
   per check and edge, fitted to its worst arc. The ``link{p}_up`` inputs,
-  bounded only by a path delay, are left nominal and are not compared.
-  In shift, scan_clk is one clock on all three pins, so the shift models give
-  each of the three clock pins the same arcs and insertion.
+  bounded only by a path delay, are left nominal and are not compared, and so
+  are the shift models' arcs on ``scan_en``. In shift, scan_clk is one clock
+  on all three pins, so the shift models give each of the three clock pins
+  the same arcs and insertion.
