@@ -468,10 +468,10 @@ trees of unequal insertion. All 11,851 flops are on a chain. The chains
 start at ``scan_in[k]`` and end at ``scan_out[k]``, each through its own port
 buffer, and both ends of every chain are near the scan pins on the north
 edge. Lengths, domains and polarity were measured for this note by following
-each chain in the database, and they agree with the flow's scan chain report
-and with ``scripts/scan_shift.py`` in ``make checks``, which traced each chain
-in the netlist and then shifted 881 cycles through every chain with no
-error. An inverting chain gives at ``scan_out`` the complement of the bit
+each chain in the database. The lengths agree with the flow's scan chain
+report, and lengths and polarity with ``scripts/scan_shift.py`` in ``make
+checks``, which traced each chain in the final database and then shifted 881
+cycles through every chain with no error. An inverting chain gives at ``scan_out`` the complement of the bit
 shifted in.
 
 .. list-table::
@@ -686,11 +686,11 @@ Changes from release 1.0
 ------------------------
 
 Release 2.0 is a new layout. Its RTL is that of release 1.0 with the ``SCALE``
-bit of each port's ``TIMEOUT`` register and three changes of behaviour. The
-outline, the pins and their order, the floorplan and the power grid are those of
-release 1.0, so a copy fits where release 1.0 did, but every cell was placed and
-routed again. The switch must take every view of `Hand-off views`_ again, and
-every figure of this note is that of release 2.0.
+bit of each port's ``TIMEOUT`` register, which release 1.1 added as an ECO on
+the release 1.0 layout, and three changes of behaviour. The outline, the pins
+and their order, the floorplan and the power grid are those of release 1.0, so
+a copy fits where release 1.0 did, but every cell was placed and routed again.
+The switch must take every view of `Hand-off views`_ again.
 
 What the switch sees:
 
