@@ -7,7 +7,7 @@ the clocks are ideal. WNS and TNS are for core_clk unless stated. A dash means
 the stage did not produce the figure. ``cts-cut60`` (clock wires cut at 60 um,
 core_clk skew 72 to 93 ps at SS, so the cut went to 90 um) and ``eco-routed``
 (the routed ECO that did not converge) are described in the ``route-2``
-record. ``runs/signoff.csv`` holds the main figures of run ``release-1.0``
+record. ``runs/signoff.csv`` holds the main figures of run ``release-2.0``
 (configuration ``coniston_lfu``) and of run ``eco1e`` (``coniston_lfu_eco1``),
 written by ``signoff run --record`` (``make signoff-run SIGNOFF_FLAGS=--record``
 for the first), which the ``record`` check compares later runs against.
@@ -256,3 +256,23 @@ for the first), which the ``record`` check compares later runs against.
      - -
      - router 4 (start database's); check 85, then 3; clock-rule pairs 1 (24 on ``eco1e``)
      - -
+   * - `release-2.0, first layout <release-2.0.rst>`_
+     - 9aef310, clean checkout, ``make flow-results``
+     - GDS, whole sign-off run, own checks
+     - 53,523
+     - +3.7 (extracted, SS, func)
+     - 0
+     - +4.2 (shift FF); structure, FF slew (12 pins at 324 ps against 320) and clock-pin slew (61.5 ps against 60) missed
+     - 0
+     - 0 (router and deck)
+     - 54.52%
+   * - `release-2.0 <release-2.0.rst>`_
+     - 2feb6a7, clean checkout, ``make signoff`` in one go
+     - GDS, ECO stage (two cells sized), whole sign-off run, own checks, views
+     - 53,523
+     - +5.6 (extracted, SS, func)
+     - 0
+     - +4.2 (shift FF); SIGNOFF PASS
+     - 0
+     - 0 (router and deck)
+     - 54.52%

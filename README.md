@@ -13,7 +13,7 @@ flat ASAP7 block at 1.0 GHz with eight fakeram_256x128 macros, three clocks
 
 ![Floorplan of the routed block: cells coloured by unit (ports 0 and 2 cyan, 1 and 3 magenta, pass-through columns green, AHB slave and completion arbiter blue, hold buffers red), each macro pair in its port colour, the first three clock-tree levels yellow](doc/img/floorplan.png)
 
-The routed block of run `release-2.0` (commit @@COMMIT@@), drawn by `make
+The routed block of run `release-2.0` (commit 2feb6a7), drawn by `make
 layout-image`: cells coloured by unit (ports 0 and 2 cyan, 1 and 3 magenta,
 pass-through columns green, AHB slave and completion arbiter blue, hold buffers
 red), each macro pair in its port's colour, the first three clock-tree levels
@@ -21,13 +21,15 @@ yellow.
 
 ## Status
 
-**Release 2.0: @@STATUS@@**, on run `release-2.0`: `make signoff` from a
-clean checkout of commit @@COMMIT@@, on 8 threads (run record `release-2.0`).
+**Release 2.0: SIGNOFF PASS, with every own check passing and every view
+written, read back and matched to flat timing**, on run `release-2.0`: `make
+signoff` from a clean checkout of commit 2feb6a7 in one go, on 8 threads, then
+`make views-compare` (run record `release-2.0`).
 Release 2.0 is a new layout of the whole design. Its RTL is release 1.0's with
 the `SCALE` bit of `TIMEOUT` that ECO 1 added, and three mends:
 
 - In ABORT, a TLP whose start flit enters the queue while the registered link
-  is up is no longer aborted. Once the TLPs ahead of it are dropped or
+  is up is not aborted. Once the TLPs ahead of it are dropped or
   answered, the port hands over to REPLAY and sends it, so traffic after a
   link-up cannot hold the port in ABORT.
 - The timeout count starts at a freeze from RUN, at the hand-over from ABORT,
@@ -69,7 +71,7 @@ Open:
   with the block placed in the switch (*Coniston-LFU integration*, Open items
   and what was not checked).
 
-Every figure below comes from run `release-2.0` (commit @@COMMIT@@: flow, ECO
+Every figure below comes from run `release-2.0` (commit 2feb6a7: flow, ECO
 stage, sign-off, own checks and views on 8 threads, then `make views-compare`;
 its record is in `runs/`).
 Figures at FF rest partly on the SRAM's typical view, the only one the
@@ -159,13 +161,14 @@ The test command is `bash .ci/run`, which runs `make ci`: `make bench`
 beside `make ci-flow` (synthesis, floorplan and global placement, then the
 constraints of each mode against the placed netlist, the macros, the supplies
 and the floorplan and scan targets), then `make early` (`signoff run --early`
-on the globally placed block). @@CI@@
+on the globally placed block). It took 373 s on a clean clone of eefcd82 with an empty HOME, beside the release run on 8 threads.
 
 `make signoff` builds everything from a clean checkout to GDS, applies the
 flow's ECO stage (`flow/eco_changes.txt`), runs the whole `signoff run` and the
 project's own checks (`scripts/README.rst`) side by side, then `make views`,
-and fails if any of them fails. In run `release-2.0` it took @@TIME@@ on 8
-threads. Its parts: `make flow-results` (the flow to GDS and the ECO stage,
+and fails if any of them fails. In run `release-2.0` it took 1 h 44 min on 8
+threads (63 min to GDS, 10 min of ECO stage, then the command and the own checks
+side by side, and 5 min of views), with 25.7 GB at its peak in detailed routing. Its parts: `make flow-results` (the flow to GDS and the ECO stage,
 copied to `build/coniston_lfu`), `make signoff-run` (the command alone), `make
 checks` (the own checks alone, `ONLY=` picks some) and `make views`.
 
