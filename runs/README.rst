@@ -266,6 +266,26 @@ for the first), which the ``record`` check compares later runs against.
      - 0
      - 0 (router and deck)
      - 54.52%
+   * - `release-2.0, ECO in LVT <release-2.0.rst>`_
+     - d7d2a4e, ECO stage on the first layout's checkout
+     - ECO stage (two cells sized to ``BUFx24`` in LVT), own slew check by hand
+     - 53,523
+     - -
+     - -
+     - -
+     - -
+     - ECO check 8 markers, then 0 after 8 line-end patches
+     - -
+   * - `release-2.0, first checkout <release-2.0.rst>`_
+     - 2feb6a7, the first layout's checkout, ECO stage of db3a60b
+     - whole sign-off run, own checks, views, views-compare
+     - 53,523
+     - +5.6 (extracted, SS, func)
+     - 0
+     - +4.2 (shift FF); 28 passed, record failed (figures not yet renewed)
+     - 0
+     - 0 (router and deck)
+     - 54.52%
    * - `release-2.0 <release-2.0.rst>`_
      - 2feb6a7, clean checkout, ``make signoff`` in one go
      - GDS, ECO stage (two cells sized), whole sign-off run, own checks, views

@@ -61,7 +61,8 @@ with its parasitics:
 
 Both were listed as ``size ... BUFx24_ASAP7_75t_L`` in ``flow/eco_changes.txt``
 (commit d7d2a4e). The ECO stage legalised the larger ``delaybuf_12_core_clk``
-3.6 um further from its leaves and rerouted the net, which left 61.6 ps; the
+3.6 um further from its leaves and rerouted the net, which left 61.6 ps (timed
+by hand on that database, run ``release-2.0, ECO in LVT``); the
 SLVT cell on that same placement and route gives 59.0 ps, and leaves those six
 leaf buffers 5 ps earlier, which took core_clk skew at SS from 76.6 to 72.9 ps.
 Commit 2feb6a7 lists it in SLVT. ``net9216`` came out at 221 ps at FF after its

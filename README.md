@@ -52,7 +52,8 @@ Open:
   routing (23 at 18 nm against 36, 8 of them between branches of the same
   gated clock) and 3 that the ECO stage's reroute of `net9216` and
   `delaynet_12_core_clk` made (18 nm against 36 on M3, 24 against 48 on M5),
-  since the stage holds the other nets' clock wires without their rule.
+  since the stage holds the other nets' clock wires without their rule
+  (pending row `clock_ndr_spacing`, the project's own miss).
 - `signoff run --release` has not been run: with the row above open it cannot
   pass.
 - Margins: setup at SS in func is +5.6 ps, on `core_rst_n` through the reset
