@@ -7,7 +7,8 @@
 // to ABORT instead, where we walk the queue from the head, drop posted TLPs and
 // completions and answer each non-posted TLP with one UR completion. TLPs that
 // start while the link is back up are not walked: once the walk reaches the
-// first of them, the port replays them from the queue.
+// first of them, the port replays them from the queue, or freezes again if the
+// link has dropped since.
 module lfu_port_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -103,7 +104,7 @@ module lfu_port_ctrl (
   assign timeout_event = frozen_mode & !resume & timeout_expired;
   assign replay_done   = replay_mode & reader_idle & !open_tlp & !ingress_pending;
   assign abort_done    = abort_mode & queue_empty & !ingress_pending & !walk_busy & !cpl_valid;
-  assign abort_handover = abort_mode & at_late & link_up_sync & synced & !walk_busy & !cpl_valid;
+  assign abort_handover = abort_mode & at_late & synced & !walk_busy & !cpl_valid;
   assign down_to_run   = down_mode & link_up_sync & synced & queue_empty;
   assign down_to_abort = down_mode & !down_to_run & (!queue_empty | ingress_pending);
 
@@ -242,14 +243,17 @@ module lfu_port_ctrl (
 
   assign timeout_reached = cfg_scale ? (long_ticks >= cfg_timeout) : (ticks >= cfg_timeout);
 
-  // TLPs from the first late one on stay queued for the replay
+  // TLPs from the first late one on stay queued for the replay. The mark holds
+  // over a new link drop, so the hand-over then enters REPLAY with the link down
+  // and the port freezes again instead of aborting TLPs whose outage never timed
+  // out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_valid <= 1'b0;
       late_ptr   <= '0;
-    end else if (!abort_mode || !link_up_sync) begin
+    end else if (!abort_mode) begin
       late_valid <= 1'b0;
-    end else if (start_taken && !late_valid) begin
+    end else if (start_taken && link_up_sync && !late_valid) begin
       late_valid <= 1'b1;
       late_ptr   <= tail_ptr;
     end
