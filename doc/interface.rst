@@ -403,14 +403,16 @@ Each port is in one of five states, readable in ``PORT_STATUS``.
        completion is dropped, and a non-posted TLP is answered with one
        Unsupported Request completion on ``xbar_cpl_*``. Arrivals are queued
        and treated the same way, except a *late* TLP, whose start flit enters
-       the queue while the registered link is up. Late TLPs are never
-       aborted. The port hands over once the registered link is up, the port
-       is synced, no UR completion is pending, and either the queue is empty
-       with no flit at ingress (to RUN) or the first late TLP is at the head
-       (to REPLAY, which sends the late TLPs). After a registered link drop
-       before the hand-over, every queued TLP is aborted, late ones included.
-       With the link down the port goes to DOWN when the queue is empty and no
-       TLP is half-arrived.
+       the queue while the registered link is up, and every TLP behind it.
+       These are never aborted in this ABORT. The port hands over once it is
+       synced, no UR completion is pending, and either the queue is empty with
+       no flit at ingress and the registered link up (to RUN) or the first
+       late TLP is at the head (to REPLAY, which sends the late TLPs). A
+       registered link drop before the hand-over does not change this: the
+       port still hands over to REPLAY, which freezes at once if
+       ``FREEZE_ENABLE[p]`` is 1, so the late TLPs are held for an outage of
+       their own. With the link down and no late TLP the port goes to DOWN
+       when the queue is empty and no TLP is half-arrived.
    * - DOWN
      - 4
      - The link is down or the port is unsynced, and the queue is empty. A TLP
@@ -788,7 +790,11 @@ Where requests meet
        one taken at ``e``, ``e + 1`` or ``e + 2``. Later arrivals never keep
        the port in ABORT.
    * - Link drop during ABORT after a link-up, before the hand-over
-     - Every queued TLP, late ones included, is aborted.
+     - The TLPs ahead of the first late TLP are aborted. At the hand-over the
+       port enters REPLAY and, with ``FREEZE_ENABLE[p]`` set, FROZEN on the
+       next edge with a new snapshot and the timeout count started at the
+       hand-over. The late TLPs reach the port in crossbar order once the link
+       returns, or are aborted after a whole timeout in FROZEN.
    * - Timeout expiry and registered link-up with a valid snapshot on the same
        edge
      - REPLAY.

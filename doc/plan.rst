@@ -144,8 +144,7 @@ states. The transitions are:
        no flit at ingress
      - RUN
    * - ABORT
-     - registered link up, synced, no UR completion pending, first late TLP at
-       the head
+     - synced, no UR completion pending, first late TLP at the head
      - REPLAY
    * - ABORT
      - queue empty and ingress at a TLP boundary, link down
@@ -293,9 +292,13 @@ marks its TLP as late, with every TLP behind it, and the walk stops there. Once
 the TLPs ahead of the mark are resolved, the port hands over to REPLAY, which
 sends the late TLPs from the queue, or to RUN if the queue is empty. The wait
 is therefore bounded by what was queued at the link-up, whatever the crossbar
-sends afterwards. A registered link drop before the hand-over clears the mark,
-and the walk goes on through every queued TLP. The unfinished TLP cut by the
-freeze is aborted like any other, so no credit is lost with it.
+sends afterwards. The mark is set only while the registered link is up and
+holds until the port leaves ABORT, so a drop before the hand-over leaves it in
+place. The hand-over does not wait on the link: a REPLAY entered with the link
+down freezes on the next edge by the REPLAY to FROZEN rule, with a new snapshot
+and the count started at the hand-over, and the late TLPs wait for the link or
+a timeout of their own. The unfinished TLP cut by the freeze is aborted like
+any other, so no credit is lost with it.
 
 Resets
 ------
