@@ -512,8 +512,8 @@ non-posted request's header and placed in one flit:
    * - Request
      - Byte count
      - Lower address
-   * - Memory read, MRd or MRdLk (Fmt ``3'b000`` or ``3'b001``, Type
-       ``5'b00000`` or ``5'b00001``)
+   * - Memory read, MRd or MRdLk (Type ``5'b00000`` or ``5'b00001``,
+       whatever the Fmt)
      - the bytes requested, from Length, First DW BE and Last DW BE,
        with 4,096 coded as 0
      - ``[6:2]`` from request address bits ``[6:2]`` (``DW2`` of a 3DW
@@ -650,7 +650,7 @@ ignored. Port ``p``'s block starts at ``0x100 + 0x80 * p``.
      - core
      - 0
      - ``[5:0]`` a 1 clears that counter; reads 0. A clear takes effect at
-       the third ``core_clk`` edge after the ``hclk`` edge that ends the
+       the second ``core_clk`` edge after the ``hclk`` edge that ends the
        write's data phase, so a read issued directly behind the write may
        return the count from before the clear.
    * - p + 0x10 to p + 0x24
