@@ -68,3 +68,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/ur_cpllk.patch"
 fails = "bench"
+
+# Planted faults that undo the hold of late TLPs over a new link drop in ABORT
+
+[[fault]]
+patch = "tests/faults/late_mark_cleared_on_drop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/handover_waits_on_link.patch"
+fails = "bench"
