@@ -92,6 +92,13 @@ module lfu_ref_model
   localparam int STALL_LIMIT = 40;
   localparam int UR_LIMIT    = 600;
 
+  // edges from the last TLP ahead of the first late one to the hand-over
+  localparam int HANDOVER_LIMIT = 40;
+
+  // a start flit taken this close to a registered drop may still have been
+  // on its way into the queue, and so may or may not be late
+  localparam int LATE_ENTRY_EDGES = 3;
+
   typedef struct packed {
     logic [127:0] data;
     logic         eop;
@@ -298,7 +305,12 @@ module lfu_ref_model
   int     replay_taken [PORTS];   // TLPs wholly accepted in this REPLAY: 0 none, 1 maybe, 2 sure
   int     resume_left  [PORTS];   // TLPs held at the last resume and still queued
   bit     replay_maybe [PORTS];   // link-up in the timeout window: REPLAY or ABORT
-  bit     handed_maybe [PORTS];   // drop near an unseen hand-over: FROZEN or ABORT
+  bit     handover_due [PORTS];   // late TLPs held over a drop: hand-over and freeze to come
+  longint handover_from[PORTS];   // first edge the hand-over may have happened, or -1
+  longint handover_by  [PORTS];   // edge by which it must have happened, or -1
+  longint drop_fall    [PORTS];   // pin fall that allowed for the freeze in COUNTER0
+  longint walk_frozen  [PORTS];   // FROZEN from here if a drop found the walk over, or -1
+  bit     walk_counted [PORTS];   // its timeout allowed for in COUNTER2
   bit     snap_either  [PORTS];   // snapshot and its valid bit may or may not be new
 
   // non-posted reservation export expected after the previous edge
@@ -419,26 +431,55 @@ module lfu_ref_model
       entries[p][i].abortable = 1;
   endfunction
 
+  // a late mark holds only in the ABORT that set it
+  function automatic void clear_late(int p);
+    handover_due[p] = 0;
+    foreach (entries[p][i])
+      entries[p][i].late = 0;
+  endfunction
+
   function automatic void end_abort(int p);
     abort_mode[p]   = 0;
     replay_maybe[p] = 0;
-    handed_maybe[p] = 0;
     abort_sure[p]   = 0;
     abort_hinted[p] = 0;
     foreach (entries[p][i])
       entries[p][i].abortable = 0;
+    clear_late(p);
+  endfunction
+
+  // An event that the pin fall at since allowed for in the upper count is
+  // now certain, having happened on an edge from earliest on. A clear that
+  // may have landed after it leaves it uncertain.
+  function automatic void count_sure(int p, int index, longint since, longint earliest);
+    if (last_clear[p][index] < since) begin
+      if (cyc >= clear_until[p][index])
+        count_lo[p][index]++;
+    end else if (clear_until[p][index] <= earliest)
+      count(p, index, 1);
+    else
+      count(p, index, 0);
   endfunction
 
   // Hand-over from ABORT to REPLAY, seen some edges after it happened. The
   // unit starts the timeout count from zero there and does not count the
-  // time in REPLAY, so the count is zero whatever the exact edge was.
-  function automatic void hand_over(int p);
-    state[p] = REPLAY;
+  // time in REPLAY, so the count is zero whatever the exact edge was. With
+  // the registered link down, REPLAY freezes on the next edge, or on edge 3
+  // of a freeze still under way.
+  function automatic void hand_over(int p, longint earliest = -1);
     end_abort(p);
+    state[p]        = REPLAY;
     spent_lo[p]     = 0;
     spent_hi[p]     = 0;
     replay_taken[p] = 0;
     resume_left[p]  = entries[p].size();
+    if (stage2[p] || !freeze_enable[p])
+      return;
+    state[p]        = FROZEN;
+    frozen_edge[p]  = freezing[p] && cyc <= freeze_edge1[p] + 4 ? freeze_edge1[p] + 2 : cyc + 1;
+    abort_hinted[p] = 0;
+    freeze_uncertain[p] = 0;
+    count_sure(p, 0, drop_fall[p], earliest < 0 ? frozen_edge[p] : earliest);
   endfunction
 
   // ------------------------------------------------------------------
@@ -478,7 +519,9 @@ module lfu_ref_model
     replay_taken[p] = 0;
     resume_left[p]  = 0;
     replay_maybe[p] = 0;
-    handed_maybe[p] = 0;
+    handover_due[p] = 0;
+    drop_fall[p]    = -1;
+    walk_frozen[p]  = -1;
     snap_either[p]  = 0;
     abort_mode[p]   = 1;
     abort_since[p]  = cyc;
@@ -620,9 +663,21 @@ module lfu_ref_model
     return index;
   endfunction
 
-  // The unit may have handed over to REPLAY without a sign at the pins yet
-  function automatic bit hand_over_open(int p);
-    return state[p] == ABORT && !replay_maybe[p] && synced[p] && late_head(p) >= 0;
+  // first sure late TLP, or -1
+  function automatic int late_index(int p);
+    foreach (entries[p][i])
+      if (entries[p][i].late == 2)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int queue_late(int p);
+    int most;
+    most = 0;
+    foreach (entries[p][i])
+      if (entries[p][i].late > most)
+        most = entries[p][i].late;
+    return most;
   endfunction
 
   function automatic void ingress_edge(int p);
@@ -654,8 +709,12 @@ module lfu_ref_model
       entry.cost_header = 1;
       entry.cost_data   = cost_data_of(xbar_data[p][31:0]);
       entry.late        = abort_mode[p] ? late_arrival(p) : 0;
+      // every TLP behind a late one is kept in this ABORT, link down or not
+      if (abort_mode[p] && queue_late(p) > entry.late)
+        entry.late = queue_late(p);
       entry.abortable   = abort_mode[p] && entry.late != 2;
-      entry.doomed      = abort_sure[p] && !stage2[p] && !stage1[p] && !link_pin[p];
+      entry.doomed      = abort_sure[p] && entry.late == 0 && !stage2[p] && !stage1[p] &&
+                          !link_pin[p];
       entry.header      = xbar_data[p];
       entry.replay      = 0;
       entry.arrived     = cyc;
@@ -1015,11 +1074,10 @@ module lfu_ref_model
   function automatic void link_edge(int p);
     bit was1;
     bit was2;
-    bit unseen;
+    int first;
     longint timeout_cycles;
     was1 = stage1[p];
     was2 = stage2[p];
-    unseen = hand_over_open(p);
     stage2[p] = stage1[p];
     stage1[p] = link_pin[p];
 
@@ -1042,7 +1100,7 @@ module lfu_ref_model
                             credit_fits(p, entries[p][0].tlp_class, entries[p][0].cost_header,
                                         entries[p][0].cost_data);
           resume_limit[p] = RESUME_LIMIT;
-          if (cyc <= freeze_edge1[p] + 3 ||
+          if (cyc <= freeze_edge1[p] + 3 || cyc <= frozen_edge[p] + 1 ||
               (entries[p].size() > 0 && cyc - entries[p][0].arrived < STAGING_EDGES))
             resume_limit[p] = RESUME_LATE;
           replay_start[p] = cyc + 1 > freeze_edge1[p] + 4 ? cyc + 1 : freeze_edge1[p] + 4;
@@ -1056,6 +1114,12 @@ module lfu_ref_model
         state[p] = RUN;
         run_since[p] = cyc;
         end_abort(p);
+      end
+      walk_frozen[p] = -1;
+      if (state[p] == ABORT && handover_due[p]) begin
+        // Whether the unit froze at the hand-over or has yet to hand over,
+        // it now sends the late TLPs from REPLAY.
+        handover_due[p] = 0;
       end
     end
 
@@ -1078,66 +1142,156 @@ module lfu_ref_model
       abort_sure[p]   = 0;
       freeze_uncertain[p] = 1;
       snap_either[p]  = 1;
+      drop_fall[p]    = cyc;
+      walk_frozen[p]  = cyc + 2;
+      walk_counted[p] = 0;
       count(p, 0, 0);
     end
 
-    // a drop before the hand-over clears the mark of the late TLPs
-    if (was2 && !stage2[p] && state[p] == ABORT)
-      foreach (entries[p][i]) begin
-        entries[p][i].late      = 0;
-        entries[p][i].abortable = 1;
-      end
+    // A start flit taken just before the registered drop may have entered
+    // the queue after it, so it and the TLPs behind it may not be late.
+    first = late_index(p);
+    if (was2 && !stage2[p] && state[p] == ABORT && first >= 0 &&
+        cyc - entries[p][first].arrived <= LATE_ENTRY_EDGES) begin
+      for (int i = first; i < entries[p].size(); i++)
+        if (entries[p][i].late == 2) begin
+          entries[p][i].late      = 1;
+          entries[p][i].abortable = 1;
+        end
+      first = -1;
+    end
 
     // Registered link down. Where the unit may have replayed since a link-up
     // in the timeout window, it is FROZEN again or still in ABORT, and the
-    // model follows the timeout as if FROZEN. Where it may have handed over
-    // to its late TLPs unseen, it is FROZEN with the count started at the
-    // hand-over, or aborts them all in ABORT.
+    // model follows the timeout as if FROZEN. In the ABORT case the late TLPs
+    // are handed over and frozen with the count started again.
     if (was2 && !stage2[p] && freezing[p] && cyc == freeze_edge1[p] + 1 &&
         (state[p] == RUN || state[p] == REPLAY ||
-         (state[p] == ABORT && (replay_maybe[p] || unseen)))) begin
+         (state[p] == ABORT && replay_maybe[p]))) begin
       if (state[p] == ABORT)
         count(p, 0, 0);
       else
         count(p, 0, 1);
-      if (state[p] == ABORT && unseen) begin
-        spent_lo[p]     = 0;
-        spent_hi[p]     = 0;
-        handed_maybe[p] = 1;
-      end else
-        keep_timeout(p);
+      keep_timeout(p);
+      if (state[p] == ABORT && first >= 0)
+        spent_lo[p] = 0;
       freeze_uncertain[p] = state[p] == ABORT;
+      if (state[p] == ABORT)
+        clear_late(p);
       state[p]       = FROZEN;
       frozen_edge[p] = cyc + 1;
       abort_hinted[p] = 0;
     end
 
+    // A drop before the hand-over keeps the late TLPs. The walk aborts the
+    // TLPs ahead of the first of them, then the port hands over and freezes
+    // (settle_edge), or it may have handed over already with nothing yet at
+    // egress. Either way FROZEN time counts from the hand-over.
+    if (was2 && !stage2[p] && state[p] == ABORT && !replay_maybe[p] && first >= 0 &&
+        freeze_enable[p]) begin
+      handover_due[p]  = 1;
+      walk_frozen[p]   = -1;
+      handover_from[p] = -1;
+      handover_by[p]   = -1;
+      abort_sure[p]    = 1;
+    end
+
+    // A drop in ABORT may have found the walk over and the port in RUN, and
+    // that freeze may then time out unseen.
+    timeout_cycles = (scale_reg[p] ? 4096 : 64) * longint'(timeout_reg[p]);
+    if (walk_frozen[p] >= 0 && timeout_reg[p] != 0) begin
+      if (!walk_counted[p] && cyc >= walk_frozen[p] + timeout_cycles - 2) begin
+        walk_counted[p] = 1;
+        count(p, 2, 0);
+      end
+      if (cyc >= walk_frozen[p] + timeout_cycles + TIMEOUT_SLACK)
+        walk_frozen[p] = -1;
+    end
+
     // timeout while frozen, in units of 64 or 4,096 cycles
     if (state[p] == FROZEN && timeout_reg[p] != 0) begin
-      timeout_cycles = (scale_reg[p] ? 4096 : 64) * longint'(timeout_reg[p]);
       if (spent_hi[p] + cyc - frozen_edge[p] >= timeout_cycles - 2 && !abort_hinted[p]) begin
         abort_hinted[p] = 1;
         mark_abortable(p);
         count(p, 2, 0);
       end
       if (spent_lo[p] + cyc - frozen_edge[p] >= timeout_cycles + TIMEOUT_SLACK &&
-          cyc >= timeout_write[p] + TIMEOUT_SLACK) begin
-        state[p]      = ABORT;
-        abort_sure[p] = 1;
-        replay_maybe[p] = 0;
-        foreach (entries[p][i])
-          entries[p][i].doomed = 1;
-        // an abort in ABORT before the hand-over counts no timeout
-        if (handed_maybe[p])
-          handed_maybe[p] = 0;
-        else if (cyc >= clear_until[p][2] && last_clear[p][2] < abort_since[p])
-          count_lo[p][2]++;
-        else if (last_clear[p][2] >= abort_since[p]) begin
-          count_hi[p][2]++;
-          count_post[p][2]++;
-        end
-      end
+          cyc >= timeout_write[p] + TIMEOUT_SLACK)
+        timed_out(p);
     end
+  endfunction
+
+  // The timeout has surely expired: the window has passed, or a UR shows
+  function automatic void timed_out(int p);
+    state[p]      = ABORT;
+    abort_sure[p] = 1;
+    replay_maybe[p] = 0;
+    foreach (entries[p][i])
+      entries[p][i].doomed = 1;
+    if (cyc >= clear_until[p][2] && last_clear[p][2] < abort_since[p])
+      count_lo[p][2]++;
+    else if (last_clear[p][2] >= abort_since[p]) begin
+      count_hi[p][2]++;
+      count_post[p][2]++;
+    end
+  endfunction
+
+  // Hand-over after a drop that kept late TLPs. It may come once every TLP
+  // ahead of the first late one is a TLP the walk drops or one that may
+  // itself be late, and must come within HANDOVER_LIMIT edges once only
+  // posted TLPs and completions are left ahead. The unit then enters FROZEN
+  // on the next edge, somewhere between the two. A request ahead that may
+  // be late leaves the edge open, and the model then allows the late TLPs
+  // to be aborted from a whole timeout after the earliest hand-over on.
+  function automatic void handover_edge(int p);
+    int     first;
+    int     kept;
+    bit     maybe;
+    bit     sure;
+    longint timeout_cycles;
+    first = late_index(p);
+    if (first < 0) begin
+      handover_due[p] = 0;
+      return;
+    end
+    maybe = 1;
+    sure  = 1;
+    for (int i = 0; i < first; i++) begin
+      if (!droppable(p, i) && entries[p][i].late == 0)
+        maybe = 0;
+      if (!droppable(p, i))
+        sure = 0;
+    end
+    if (maybe && handover_from[p] < 0)
+      handover_from[p] = cyc;
+    if (sure && handover_by[p] < 0)
+      handover_by[p] = cyc + HANDOVER_LIMIT;
+
+    timeout_cycles = (scale_reg[p] ? 4096 : 64) * longint'(timeout_reg[p]);
+    if (!sure && handover_from[p] >= 0 && timeout_reg[p] != 0 &&
+        cyc >= handover_from[p] + timeout_cycles - 2) begin
+      handover_due[p] = 0;
+      abort_sure[p]   = 0;
+      foreach (entries[p][i]) begin
+        entries[p][i].late      = 0;
+        entries[p][i].abortable = 1;
+      end
+      count(p, 2, 0);
+      return;
+    end
+    if (!sure || handover_by[p] < 0 || cyc < handover_by[p])
+      return;
+
+    // TLPs ahead that may have been late may still be held
+    kept = 0;
+    for (int i = 0; i < first; i++)
+      if (entries[p][i].late != 0)
+        kept++;
+    drop_prefix(p, first - kept);
+    hand_over(p, handover_from[p] + 1);
+    spent_hi[p] = frozen_edge[p] - handover_from[p];
+    for (int i = 0; i < kept; i++)
+      entries[p][i].abortable = 1;
   endfunction
 
   function automatic void settle_edge(int p);
@@ -1169,12 +1323,14 @@ module lfu_ref_model
       end_abort(p);
     end
 
-    // an abort walk ends with an empty queue
+    // An abort walk ends with an empty queue. After a drop that may have
+    // found the walk over, the port may be FROZEN instead until it times out.
     if (state[p] == ABORT && entries[p].size() == 0 && !ingress_open[p] &&
         cyc - last_resolve[p] > 8 && cyc - last_arrival[p] > 8) begin
-      if (!stage2[p])
-        state[p] = DOWN;
-      else if (cyc - link_rise[p] > 8 && cyc - reset_release[p] > 8) begin
+      if (!stage2[p]) begin
+        if (walk_frozen[p] < 0)
+          state[p] = DOWN;
+      end else if (cyc - link_rise[p] > 8 && cyc - reset_release[p] > 8) begin
         state[p] = RUN;
         run_since[p] = cyc;
         end_abort(p);
@@ -1213,6 +1369,8 @@ module lfu_ref_model
         if (cyc >= clear_until[p][3] && last_clear[p][3] < abort_since[p])
           count_lo[p][3]++;
       end
+    if (state[p] == ABORT && handover_due[p])
+      handover_edge(p);
 
     // an aborted non-posted TLP gets its UR while the crossbar takes completions
     if (abort_sure[p] && has_aborted_np(p) && cpl_ready && last_resolve[p] != cyc)
@@ -1224,9 +1382,11 @@ module lfu_ref_model
                      port_text(p), UR_LIMIT));
   endfunction
 
+  // a request that may have been late may also be kept, so only others count
   function automatic bit has_aborted_np(int p);
     foreach (entries[p][i])
-      if (entries[p][i].tlp_class == 2'd1 && entries[p][i].abortable)
+      if (entries[p][i].tlp_class == 2'd1 && entries[p][i].abortable &&
+          entries[p][i].late == 0)
         return 1;
     return 0;
   endfunction
@@ -1314,6 +1474,13 @@ module lfu_ref_model
     if (cpl_valid && reset_last[0])
       fail("xbar_cpl_valid high after a core reset edge");
 
+    // Only an abort walk presents a UR, so a port surely frozen and past the
+    // start of its timeout window that presents one is in ABORT, even while
+    // the crossbar refuses it.
+    if (cpl_valid && core_rst_n && !reset_last[0] && state[cpl_port] == FROZEN &&
+        abort_hinted[cpl_port] && !freeze_uncertain[cpl_port])
+      timed_out(int'(cpl_port));
+
     if (cpl_valid && cpl_ready && !reset_last[0]) begin
       int q;
       int match;
@@ -1333,7 +1500,7 @@ module lfu_ref_model
                        q, cyc - frozen_edge[q], spent_lo[q], spent_hi[q], timeout_reg[q],
                        scale_reg[q]));
       end else if (match < 0 && late_request(q) >= 0) begin
-        fail($sformatf("UR completion for port %0d answers late TLP %h, queued %0d cycles after the registered link-up with the link still up",
+        fail($sformatf("UR completion for port %0d answers late TLP %h, queued %0d cycles after the registered link-up, which this ABORT must not abort",
                        q, entries[q][late_request(q)].header[95:64],
                        entries[q][late_request(q)].arrived - link_rise[q]));
       end else if (match < 0) begin
@@ -1568,11 +1735,15 @@ module lfu_ref_model
 
   // A PORT_STATUS read of REPLAY while the model holds the port in ABORT
   // with the link up shows the hand-over to its late TLPs, and that the TLPs
-  // the walk drops ahead of them are gone.
+  // the walk drops ahead of them are gone. One of FROZEN after a drop that
+  // kept late TLPs shows that the hand-over has happened.
   function automatic void status_read(int id, logic [31:0] data);
     int p;
     int index;
     p = (id - 1) / 16;
+    if (int'(data[2:0]) == FROZEN && state[p] == ABORT && handover_due[p] &&
+        handover_from[p] >= 0)
+      handover_by[p] = cyc;
     if (int'(data[2:0]) != REPLAY || state[p] != ABORT || replay_maybe[p] || !stage2[p])
       return;
     index = sure_late_head(p);

@@ -1784,6 +1784,13 @@ module coniston_lfu_tb;
     late_stream(3, 13, 0);
     late_stream(3, 1, 5);
     late_refreeze(3, 4);
+
+    // the link drops again before the hand-over, after 318, 78 and 18
+    // cycles up, and once for longer than the timeout
+    late_redrop(3, 318, 40);
+    late_redrop(0, 78, 40);
+    late_redrop(1, 18, 40);
+    late_redrop(2, 318, 400);
   endtask
 
   // TLPs whose start flit the crossbar hands over after the registered
@@ -1920,6 +1927,188 @@ module coniston_lfu_tb;
     set_link(p, 1, 0.3);
     wait_state(p, 0, 400);
     read_port(p);
+    reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
+  endtask
+
+  // Two reads time out and the crossbar refuses the first UR, so the walk
+  // waits in ABORT. The link comes back and three late TLPs queue behind the
+  // reads, then the link drops again before the hand-over while the crossbar
+  // takes completions again. The reads are answered, and the late TLPs are
+  // kept: they reach the port in crossbar order once the link returns, or,
+  // after an outage longer than the timeout, are aborted no earlier than a
+  // whole TIMEOUT after the last UR ahead of them.
+  localparam int          REDROP_TIMEOUT = 64;
+  localparam int          REDROP_WAIT    = 400;
+  localparam logic [31:0] REDROP_STATUS  = 32'h0006_053B;
+  localparam logic [31:0] REDROP_FROZEN  = 32'h0004_0331;
+
+  int           redrop_port = -1;
+  logic [23:0]  redrop_tag;         // requester ID and tag of the late read
+  longint       redrop_allowed;     // cycles after the last UR ahead, -1 for never
+  int           redrop_taken;
+  longint       redrop_ahead_at;
+  longint       redrop_late_at;
+  logic [127:0] redrop_starts [$];
+  longint       redrop_start_at [$];
+
+  always @(negedge core_clk)
+    if (redrop_port >= 0 && core_rst_n) begin
+      if (xbar_cpl_valid && xbar_cpl_port == 2'(redrop_port) &&
+          xbar_cpl_data[95:72] == redrop_tag && redrop_late_at < 0) begin
+        redrop_late_at = longint'(core_cycle);
+        if (redrop_allowed < 0)
+          fail($sformatf("port %0d: UR completion for the late read %h after a drop before the hand-over, which must keep it",
+                         redrop_port, redrop_tag));
+        else if (redrop_ahead_at < 0 || redrop_late_at - redrop_ahead_at < redrop_allowed)
+          fail($sformatf("port %0d: UR completion for the late read %0d cycles after the last UR ahead of it, before a whole timeout of %0d cycles in FROZEN",
+                         redrop_port, redrop_late_at - redrop_ahead_at, redrop_allowed));
+      end
+      if (xbar_cpl_valid && xbar_cpl_ready && xbar_cpl_port == 2'(redrop_port)) begin
+        redrop_taken++;
+        if (redrop_taken == 2)
+          redrop_ahead_at = longint'(core_cycle) + 1;
+      end
+      if (egr_valid[redrop_port] && egr_ready[redrop_port] && egr_sop[redrop_port]) begin
+        redrop_starts.push_back(egr_data[redrop_port]);
+        redrop_start_at.push_back(longint'(core_cycle) + 1);
+      end
+    end
+
+  task automatic late_redrop(int p, int up, int outage);
+    tlp_t        late [3];
+    logic [31:0] counts_then [6];
+    logic [31:0] counts_now [6];
+    logic [31:0] value;
+    longint      rise;
+    longint      back;
+    bit          aborted;
+    int unsigned urs_before;
+    int unsigned taken;
+    aborted = outage > REDROP_TIMEOUT;
+
+    // plentiful credits, and a read and a write to load them
+    port_infinite[p] = 1;
+    reg_write(port_addr(p, TIMEOUT_REG), 1);
+    send(p, posted(p, 2));
+    send(p, read_request(p, 1));
+    wait_resolved(p);
+    wait_state(p, 0, 400);
+    for (int i = 0; i < 6; i++)
+      reg_read(port_addr(p, COUNTER_BASE + 4 * i), counts_then[i]);
+    urs_before = model_urs[p];
+    taken      = port_taken[p];
+
+    redrop_taken    = 0;
+    redrop_ahead_at = -1;
+    redrop_late_at  = -1;
+    redrop_allowed  = aborted ? REDROP_TIMEOUT : -1;
+    redrop_starts.delete();
+    redrop_start_at.delete();
+    redrop_port = p;
+
+    // first outage: two reads time out and the first UR is refused
+    cpl_ready_pct = 0;
+    set_link(p, 0, 0.3);
+    wait_state(p, 1, 40);
+    send(p, read_request(p, 1));
+    send(p, read_request(p, 1));
+    late[0] = posted(p, 4);
+    late[1] = read_request(p, 1);
+    late[2] = posted(p, 1);
+    redrop_tag = late[1].header[63:40];
+    for (int i = 0; i < REDROP_WAIT && !(xbar_cpl_valid && xbar_cpl_port == 2'(p)); i++)
+      @(negedge core_clk);
+    if (!(xbar_cpl_valid && xbar_cpl_port == 2'(p)))
+      fail($sformatf("port %0d: no UR presented for two reads held with TIMEOUT 1", p));
+
+    // link back in ABORT, late TLPs queued behind the reads
+    set_link(p, 1, 0.3);
+    rise = longint'(core_cycle);
+    cycles(10);
+    foreach (late[i])
+      send(p, late[i]);
+    if (up > 40) begin
+      while (longint'(core_cycle) < rise + up - 24)
+        @(posedge core_clk);
+      reg_read(port_addr(p, PORT_STATUS), value);
+      if (value != REDROP_STATUS)
+        fail($sformatf("port %0d: PORT_STATUS %h %0d cycles after the link came back in ABORT, expected %h (ABORT, link up, 5 TLPs and 6 flits held)",
+                       p, value, longint'(core_cycle) - rise, REDROP_STATUS));
+    end
+    while (longint'(core_cycle) < rise + up - 1)
+      @(posedge core_clk);
+    if (xbar_todo[p].size() > 0 || xbar_busy[p])
+      fail($sformatf("port %0d: late TLPs still at the crossbar %0d cycles after the link came back",
+                     p, up));
+
+    // Second drop before the hand-over, completions taken again. Once the
+    // reads are answered the port hands over and freezes with a snapshot of
+    // the three late TLPs, where the first outage's snapshot held none.
+    set_link(p, 0, 0.3);
+    cpl_ready_pct = 100;
+    wait_urs(p, urs_before + 2, REDROP_WAIT);
+    cycles(4);
+    reg_read(port_addr(p, PORT_STATUS), value);
+    if (value != REDROP_FROZEN)
+      fail($sformatf("port %0d: PORT_STATUS %h after the reads ahead of the late TLPs were answered, expected %h (FROZEN, new snapshot, 3 TLPs and 4 flits held)",
+                     p, value, REDROP_FROZEN));
+    reg_read(port_addr(p, SNAP_BASE + 'h1C), value);
+    if (value[31:26] != 3 || 9'(value[24:16] - value[8:0]) != 4)
+      fail($sformatf("port %0d: SNAP_QUEUE %h after the hand-over, expected 3 TLPs and 4 flits held",
+                     p, value));
+    while (longint'(core_cycle) < rise + up + outage)
+      @(posedge core_clk);
+    if (redrop_starts.size() > 0)
+      fail($sformatf("port %0d: TLP %h at egress during the second outage", p,
+                     redrop_starts[0][95:64]));
+    if (aborted) begin
+      if (redrop_late_at < 0)
+        fail($sformatf("port %0d: no UR completion for the late read %0d cycles into an outage with TIMEOUT 1",
+                       p, outage));
+      $display("port %0d: UR for the late read %0d cycles after the last UR ahead of it, timeout %0d cycles",
+               p, redrop_late_at - redrop_ahead_at, REDROP_TIMEOUT);
+    end
+
+    // link back: the late TLPs reach the port in crossbar order
+    set_link(p, 1, 0.3);
+    back = longint'(core_cycle);
+    if (aborted)
+      wait_state(p, 0, REDROP_WAIT);
+    else begin
+      for (int i = 0; i < REDROP_WAIT && port_taken[p] < taken + 3; i++)
+        @(posedge core_clk);
+      if (port_taken[p] < taken + 3)
+        fail($sformatf("port %0d: %0d of the 3 late TLPs reached the port within %0d cycles of the link's return",
+                       p, port_taken[p] - taken, REDROP_WAIT));
+      for (int i = 0; i < 3 && i < redrop_starts.size(); i++) begin
+        if (redrop_starts[i] != late[i].header)
+          fail($sformatf("port %0d: TLP %0d at egress after the link returned is %h, expected late TLP %h in crossbar order",
+                         p, i, redrop_starts[i][95:64], late[i].header[95:64]));
+        if (redrop_start_at[i] <= back)
+          fail($sformatf("port %0d: late TLP %h at egress on cycle %0d, before the link returned on %0d",
+                         p, late[i].header[95:64], redrop_start_at[i], back));
+      end
+    end
+    wait_resolved(p);
+    cycles(20);
+    redrop_port = -1;
+
+    // counters: two URs (three if the late read timed out), the late writes
+    // kept or dropped, the late TLPs counted from REPLAY
+    for (int i = 0; i < 6; i++)
+      reg_read(port_addr(p, COUNTER_BASE + 4 * i), counts_now[i]);
+    if (model_urs[p] != urs_before + (aborted ? 3 : 2) || counts_now[4] != counts_then[4] + (aborted ? 3 : 2))
+      fail($sformatf("port %0d: %0d UR completions and COUNTER4 %0d to %0d, expected %0d",
+                     p, model_urs[p] - urs_before, counts_then[4], counts_now[4], aborted ? 3 : 2));
+    if (counts_now[3] != counts_then[3] + (aborted ? 2 : 0))
+      fail($sformatf("port %0d: COUNTER3 went from %0d to %0d, expected %0d late posted writes dropped",
+                     p, counts_then[3], counts_now[3], aborted ? 2 : 0));
+    if (counts_now[2] != counts_then[2] + (aborted ? 2 : 1))
+      fail($sformatf("port %0d: COUNTER2 went from %0d to %0d, expected %0d timeouts",
+                     p, counts_then[2], counts_now[2], aborted ? 2 : 1));
+    if (!aborted && counts_now[1] != counts_then[1] + 3)
+      fail($sformatf("port %0d: COUNTER1 went from %0d to %0d, expected the 3 late TLPs from REPLAY",
+                     p, counts_then[1], counts_now[1]));
     reg_write(port_addr(p, TIMEOUT_REG), 32'h400);
   endtask
 
@@ -2540,7 +2729,7 @@ module coniston_lfu_tb;
           int outage;
           settle_port(q);
           cycles(random_range(STREAM_TEST, 20, 300));
-          case (random_range(STREAM_TEST, 0, 3))
+          case (random_range(STREAM_TEST, 0, 4))
             0: pulse_link(q, random_range(STREAM_TEST, 1, 3), real'(random_range(STREAM_TEST, 1, 99)) / 100.0);
             1: begin
               // keep clear of the timeout window, where either outcome is allowed
@@ -2549,6 +2738,17 @@ module coniston_lfu_tb;
                 outage = 64 * timeouts[q] + 110;
               set_link(q, 0, real'(random_range(STREAM_TEST, 1, 99)) / 100.0);
               cycles(outage);
+              set_link(q, 1, real'(random_range(STREAM_TEST, 1, 99)) / 100.0);
+            end
+            2: begin
+              // past the timeout, then a short link-up and a second drop that
+              // may come before the hand-over to the late TLPs
+              set_link(q, 0, real'(random_range(STREAM_TEST, 1, 99)) / 100.0);
+              cycles(64 * timeouts[q] + 110 + random_range(STREAM_TEST, 0, 100));
+              set_link(q, 1, real'(random_range(STREAM_TEST, 1, 99)) / 100.0);
+              cycles(random_range(STREAM_TEST, 4, 80));
+              set_link(q, 0, real'(random_range(STREAM_TEST, 1, 99)) / 100.0);
+              cycles(random_range(STREAM_TEST, 10, 600));
               set_link(q, 1, real'(random_range(STREAM_TEST, 1, 99)) / 100.0);
             end
             default: ;
