@@ -52,8 +52,9 @@ Each TLP that the unit accepts from the crossbar must end exactly once, in
 crossbar order: wholly accepted by the egress port, dropped by an abort
 (posted and completions), answered by one UR completion (non-posted), or lost
 to a core reset. A late TLP, whose start flit the crossbar hands over three
-edges or more after the pin rose with the link still up, is never aborted, and
-a UR for a late request is reported as such. Each egress flit is compared with
+edges or more after the pin rose with the link still up, is never aborted in
+that ABORT, and neither is any TLP behind it, even after the link drops again.
+A UR for such a request is reported as such. Each egress flit is compared with
 the flit the crossbar sent, with ``class`` and ``poison`` on every flit and
 ``last_dw`` on the end flit. A UR completion is compared field by field with
 *Unsupported Request completions* in the interface. Its Type, Byte Count and
@@ -98,15 +99,40 @@ which a TLP was wholly accepted, and a drop in a REPLAY that got no TLP
 through carries it on. The model sees the hand-over when the first late TLP's
 start flit reaches egress, taken or held, or when PORT_STATUS reads REPLAY.
 Time in REPLAY is not counted, so the count is zero whichever edge the unit
-handed over on. A drop while the hand-over may have happened unseen leaves
-the port FROZEN with a new count or aborting every TLP in ABORT, and the
-model allows both.
+handed over on. A UR presented by a port that is surely FROZEN and past the
+start of its timeout window shows the abort, and the model puts the port in
+ABORT at once, even while the crossbar refuses the completion.
+
+A registered drop in ABORT with a late TLP queued keeps the late TLPs. The walk
+aborts the TLPs ahead of the first of them, and the port then hands over to
+REPLAY and enters FROZEN on the next edge, or it has handed over already with
+nothing yet at egress. Neither shows at the pins, so the model works out a
+range. The earliest hand-over is the first edge where only TLPs that the walk
+drops, or that may themselves be late, are left ahead of the first late TLP.
+The latest is 40 edges after only posted TLPs and completions are left ahead,
+and there the model drops them and holds the port FROZEN. Its FROZEN time is
+counted from the earliest hand-over for the upper end and from the latest for
+the lower end, so the late TLPs may be aborted no sooner than a whole timeout
+after the earliest edge, and the port must be in ABORT within 70 cycles of
+a whole timeout after the latest. A PORT_STATUS read of FROZEN in between ends the range at
+the read. If the link returns first, the late TLPs must reach egress as they
+do with the link up, whether the port resumes from FROZEN or hands over.
+A request ahead that may itself be late leaves the latest edge open. The model
+then keeps the port in ABORT and allows the late TLPs to be aborted from a
+whole timeout after the earliest hand-over on.
+
+A drop in ABORT with no late TLP queued may find the walk already over and
+the port in RUN, with posted TLPs dropped that the model has not yet seen go.
+The model then keeps the port in ABORT, allows a freeze in COUNTER0 and, a
+timeout later, a timeout in COUNTER2, and does not move it to DOWN until such
+a timeout would have ended.
 
 Register reads that cross into ``core_clk`` are checked against the values the
 model held in the cycles around the transfer. Counters are kept as a range,
 because the interface leaves some events free (a COUNTER_CLEAR landing, a
 replay boundary, a drop that only a later TLP shows, a late TLP that may leave
-by bypass).
+by bypass, a freeze and timeout that a drop during an abort walk may cause
+unseen).
 
 Runs
 ----
@@ -198,8 +224,23 @@ Runs
        hand-over, and a second drop with the first late TLP waiting at egress.
        PORT_STATUS must read FROZEN 24 cycles before 256 cycles in FROZEN and
        not FROZEN 71 cycles after, and the first UR must come 256 to 366
-       cycles after the freeze. Last, the ``SCALE`` part (`The SCALE bit of
-       TIMEOUT`_).
+       cycles after the freeze. ``late_redrop`` runs with ``TIMEOUT`` 1 and
+       plentiful credits. Two one-flit reads time out in FROZEN and the
+       crossbar refuses the first UR, the link comes back, and 10 cycles
+       later a two-flit posted write, a one-flit read and a one-flit posted
+       write arrive late. The link is up for 318 cycles on port 3, 78 on port
+       0 and 18 on port 1, and on the first two a PORT_STATUS read issued 24
+       cycles before the link drops again must return 0x0006053B. The crossbar then
+       takes completions, the reads must be answered, and PORT_STATUS must
+       read 0x00040331 (FROZEN, new snapshot, 3 TLPs and 4 flits) with
+       SNAP_QUEUE holding the 3 late TLPs. The link returns 40 cycles after
+       the second drop, and the late TLPs must then reach egress in crossbar
+       order, with no UR for the late read, COUNTER3 unchanged and COUNTER1
+       up by 3. On port 2 (318 cycles up) the second outage lasts 400 cycles,
+       and the UR for the late read must come at least 64 cycles after the
+       crossbar took the last UR ahead of it, with both writes dropped and a
+       second timeout in COUNTER2. Last, the ``SCALE`` part (`The SCALE bit
+       of TIMEOUT`_).
    * - ``credits``
      - S3: non-posted credits exhausted while posted TLPs and completions flow,
        then a crossbar that breaks the reservation rule; the last posted header
@@ -230,7 +271,10 @@ Runs
    * - ``random``
      - Seeds 1 and 2: random classes, lengths, gaps, ready patterns, finite or
        infinite credits, reserved and ignored update kinds, pulses and outages
-       clear of the timeout window, register reads and counter clears.
+       clear of the timeout window, register reads and counter clears. Some
+       outages run past the timeout, and the link then comes back for 4 to 80
+       cycles and drops again for 10 to 600, so that the second drop often
+       finds late TLPs queued behind an abort walk.
 
 ``+max_errors=N`` lets a run go on past its first error, and ``+watchdog=N``
 sets its limit in cycles (200,000 by default).
@@ -243,7 +287,7 @@ Figures
 
    * - Figure
      - Measured as
-     - Result at 2d8fdfa
+     - Result at 7f3da53
    * - ``bypass_gbps``
      - Flits taken by all four ports in 2000 cycles of bypass, times 128 bits
      - 512
@@ -259,9 +303,10 @@ Figures
      - 6
 
 The figures and the results below come from ``signoff run
-signoff/coniston_lfu.toml --only lock,design,bench,coverage -j 8`` on commit
-2d8fdfa, the only run so far on the mended RTL. Its bench check passed 17 of
-17 items in 153 s.
+signoff/coniston_lfu.toml --only lock,design,bench,coverage -j 4`` on commit
+7f3da53, whose RTL holds the hand-over that no longer waits on the link. Its
+bench check passed 17 of 17 items in 401 s on a machine shared with a layout
+run, with no run over 0.26 s.
 
 .. list-table::
    :header-rows: 1
@@ -279,17 +324,17 @@ signoff/coniston_lfu.toml --only lock,design,bench,coverage -j 8`` on commit
      - 99.75% (403 of 404)
      - 90%
    * - Mutants caught, all modules
-     - *pending: mutant check on 2d8fdfa*
+     - *pending: mutant check on 7f3da53*
      - 26
    * - Mutants caught, control logic
-     - *pending: mutant check on 2d8fdfa*
+     - *pending: mutant check on 7f3da53*
      - 14
    * - ``make scale-long``
-     - *pending: run on 2d8fdfa*
+     - *pending: run on 7f3da53*
      - BENCH PASS
 
 The line and branch not reached are the case default of the port controller
-(``lfu_port_ctrl.sv`` lines 154 and 155). Four points in constant functions or
+(``lfu_port_ctrl.sv`` lines 155 and 156). Four points in constant functions or
 in code that constants switch off are not counted.
 
 The cases for late TLPs, the carried timeout count and the UR fields were also
@@ -338,6 +383,12 @@ Where the bench reads the specification
   allows for edges ``e`` to ``e + 2``. A late TLP leaves in REPLAY, or by
   bypass when the queue empties ahead of it and the port hands over to RUN on
   the edge that takes it.
+* The interface makes a TLP late when its start flit enters the queue with
+  the registered link up. One taken on the edge of a registered drop or on
+  the three edges before it may still be on its way into the queue, so the
+  model takes it, and the TLPs behind it, as late or not.
+* The late mark holds only in the ABORT that set it. Once the port has handed
+  over, a later timeout in FROZEN aborts the late TLPs like any other.
 * In RUN the stream waits for egress, so a port that holds ``egr{p}_ready``
   low may stop the crossbar for as long as it likes. ``xbar{p}_ready`` is
   judged for liveness only while egress moves.
@@ -740,6 +791,25 @@ Known weaknesses
 * The generator makes no request longer than one DW with a First or Last DW
   BE of 0000, whose byte count is undefined, so no UR of such a request is
   checked.
+* After a drop that keeps late TLPs, the 40 edges within which the port must
+  hand over once only posted TLPs and completions are left ahead are the
+  bench's own bound. ``late_redrop`` reads FROZEN within about 20 cycles
+  after the crossbar takes the last UR ahead, which takes the hand-over to
+  follow the release of the head within a few edges.
+* The FROZEN time after such a hand-over is known to the model only within
+  the range from the earliest to the latest hand-over, up to 41 cycles wide,
+  so the model alone would not catch a count started a few dozen cycles off.
+  ``late_redrop`` checks the first UR for a late read from below only.
+* With a request ahead of the first late TLP that may itself be late, the
+  model leaves the hand-over open. It then checks neither the FROZEN state
+  nor the latest abort of the late TLPs.
+* After a drop in ABORT with no late TLP queued, PORT_STATUS may read any
+  state until the link returns, and the freeze and timeout counts are ranges.
+  The second outages of the ``random`` runs are not kept clear of the
+  timeout window, since the hand-over edge does not show, so they lean on
+  these ranges.
+* No run drops the link before the hand-over with ``FREEZE_ENABLE[p]`` at 0,
+  where the late TLPs leave from REPLAY with the link down.
 
 The SCALE bit of TIMEOUT
 ------------------------
@@ -821,8 +891,9 @@ write would abort at least 1,500 cycles late. Port 2 holds ``TIMEOUT`` 0 with
 ``SCALE`` 1 (written again after the reset), must still be FROZEN at the end,
 and replays its TLPs on link-up.
 
-The part takes about 15,000 cycles. The whole ``abort`` run took 28,584 core
-cycles at 2d8fdfa, against 29,024 for ``freeze_edge``.
+The part takes about 15,000 cycles. The whole ``abort`` run took 32,020 core
+cycles at 7f3da53, the longest of the twelve runs, against 29,024 for
+``freeze_edge``.
 
 Outages past 4.19 ms
 ~~~~~~~~~~~~~~~~~~~~
@@ -917,7 +988,7 @@ each case catches the fault it is meant for. They are not kept as faults.
    * - 16-bit count of 64-cycle units that wraps
      - the 12 runs and ``scale`` pass, ``scale_long`` fails on port 1
 
-The results of the ``SCALE`` cases at 2d8fdfa are those of the twelve runs
+The results of the ``SCALE`` cases at 7f3da53 are those of the twelve runs
 and ``make scale-long`` under `Figures`_.
 
 Known weaknesses of the SCALE cases
@@ -931,7 +1002,7 @@ Known weaknesses of the SCALE cases
   assumes that no core-side read samples more than 3 cycles before its
   address phase, as the model does for every register read.
 * The ABORT entry cycle is not seen at the pins. In the ``abort`` run at
-  2d8fdfa the first UR came 8 cycles after ``U * TIMEOUT`` in every outage
+  7f3da53 the first UR came 8 cycles after ``U * TIMEOUT`` in every outage
   that ran to its timeout, but the interface does not bound the time from
   ABORT to the first UR, so the bench checks only that it is not early.
 * The timeouts with ``SCALE`` 1 in the twelve runs are 1 and 2 units. Larger
