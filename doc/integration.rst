@@ -8,13 +8,12 @@ M8 and M9 are free over the whole block for the switch's power grid. The
 crossbar is to the north, the four egress ports to the south, and the
 neighbouring cluster's bus crosses from west to east.
 
-Unless a figure says otherwise, it comes from run ``release-2.0``: ``make
-signoff`` of commit 2feb6a7, which is the flow, the ECO stage (two cells sized
-from ``flow/eco_changes.txt``), ``signoff run``, ``make checks`` and ``make
-views``, followed by ``make views-compare`` on the same database. Figures
-marked *measured for this note* were read from the release-2.0 routed database
-with OpenROAD and OpenSTA, using the parasitics that the flow extracted from it
-at the end of the ECO stage.
+Unless a figure says otherwise, it comes from run ``release-2.1``: the flow
+and the ECO stage of commit 144d9a7 (four buffers added and one cell sized from
+``flow/eco_changes.txt``), then ``signoff run`` and ``make checks`` on the final
+database. Figures marked *measured for this note* were read from the
+release-2.1 routed database with OpenROAD and OpenSTA, using the parasitics
+that the flow extracted from it at the end of the ECO stage.
 
 Outline and orientation
 -----------------------
@@ -199,11 +198,11 @@ with its figures and the analysis run again.
    * - Figure
      - Value
    * - Static IR drop, VDD
-     - 0.82% (5.70 mV of 0.70 V)
+     - 0.79% (5.54 mV of 0.70 V)
    * - Static IR drop, VSS
-     - 0.77% (5.36 mV)
+     - 0.86% (5.99 mV)
    * - Power in the analysis
-     - 75.6 mW, the bench's workload at TT in func
+     - 75.5 mW, the bench's workload at TT in func
    * - of which the eight SRAMs
      - 46.8 mW, including 3 mW added to each
    * - Leakage
@@ -235,27 +234,27 @@ late derates, and the latest arrival takes the late one (``make checks``,
      - Skew (ps)
    * - core_clk
      - SS / TT / FF
-     - 257.0 / 201.4 / 171.5
-     - 318.3 / 251.5 / 216.2
-     - 72.9 / 59.5 / 54.3
+     - 252.7 / 197.4 / 167.8
+     - 301.4 / 234.0 / 197.4
+     - 63.0 / 49.7 / 42.5
    * - hclk
      - SS / TT / FF
-     - 269.4 / 207.4 / 172.8
-     - 288.4 / 222.1 / 185.4
-     - 4.2 / 3.9 / 4.2
+     - 253.4 / 194.8 / 162.2
+     - 282.4 / 217.7 / 181.7
+     - 17.5 / 14.4 / 12.8
    * - ft_clk
      - SS / TT / FF
-     - 236.7 / 183.7 / 155.3
-     - 279.7 / 217.0 / 183.8
-     - 45.6 / 36.5 / 32.2
+     - 241.9 / 187.7 / 158.6
+     - 275.9 / 214.3 / 182.2
+     - 29.1 / 25.6 / 24.2
    * - scan_clk (shift)
      - SS / TT / FF
-     - 255.5 / 199.9 / 170.1
+     - 251.8 / 196.5 / 166.9
      -
      -
 
 The specification's limits are 80 ps of skew and 350 ps of insertion delay per
-domain. The figures come from ``make checks`` on ``release-2.0``. The
+domain. The figures come from ``make checks`` on ``release-2.1``. The
 scan_clk means are sign-off's own figures for the shift mode. Figures at FF
 rest on the SRAM's typical view where an SRAM clock pin is among the sinks,
 and are estimates there.
@@ -264,14 +263,15 @@ hclk is core_clk divided by 4 at the top, with each rising edge of hclk on a
 rising edge of core_clk. Paths between the two clocks are timed single cycle
 on the 1 ns edge pair, with no multicycle path, so the block assumes no offset
 between the two pins: both clocks are created without source latency. Inside,
-hclk's root carries a chain of nine ``BUFx4`` so that its mean arrival matches
-core_clk's, to within 12.4, 6.1 and 1.2 ps at SS, TT and FF (limit 30 ps).
+hclk's root carries a chain of eight ``BUFx4`` so that its mean arrival matches
+core_clk's. It is 0.7 ps later than core_clk's at SS, and 2.7 and 5.6 ps
+earlier at TT and FF (limit 30 ps either way).
 Whatever offset the switch leaves between the two pins comes out of the hold
 slack of the register paths between them, which on this layout is at least
-+18.8 ps from hclk to core_clk and +24.0 ps from core_clk to hclk, both at FF
++16.4 ps from hclk to core_clk and +37.9 ps from core_clk to hclk, both at FF
 and after the 8 ps hold uncertainty. The hclk edge at its pin may therefore be
-at most 18 ps early or 23 ps late against the core_clk edge. Setup on these
-paths has at least +121.0 ps at SS. These slacks were measured for this note.
+at most 16 ps early or 37 ps late against the core_clk edge. Setup on these
+paths has at least +90.0 ps at SS. These slacks were measured for this note.
 
 ft_clk comes from the same PLL on the neighbour's branch, at any fixed phase
 to core_clk. No functional path joins it to the other two clocks, so only its
@@ -294,15 +294,15 @@ below were measured for this note, rise and fall taken together.
    * - ``core_clk``
      - ``BUFx16f_ASAP7_75t_SL``
      - 2.0 to 3.1
-     - 19.9 / 13.5 / 10.2
+     - 19.8 / 13.4 / 10.2
    * - ``hclk``
      - ``BUFx4_ASAP7_75t_SL``
-     - 0.9 to 1.1
-     - 15.9 / 10.1 / 7.2
+     - 0.9 to 1.2
+     - 16.0 / 10.2 / 7.3
    * - ``ft_clk``
      - ``BUFx16f_ASAP7_75t_SL``
-     - 2.0 to 3.1
-     - 19.9 / 13.5 / 10.2
+     - 2.0 to 3.2
+     - 20.0 / 13.5 / 10.3
 
 In shift the switch drives all three pins from one 100 MHz test clock, which
 the shift constraints create as ``scan_clk`` on the three pins with no offset
@@ -482,25 +482,25 @@ shifted in.
      - Flops each
      - Where
      - Inverting
-   * - 0 to 2, 4, 5, 7, 8, 11
+   * - 0, 4, 5, 7, 10
      - core_clk
      - 815
      - strips of the port slices, west to east
      - yes
-   * - 3, 6, 9
+   * - 1, 3, 6
      - core_clk
      - 816
-     - strips of the port slices
+     - strips of ports 0 and 1
      - no
-   * - 10
+   * - 2, 8, 11
      - core_clk
      - 814
-     - a strip of port 3
+     - strips of ports 0, 2 and 3
      - no
-   * - 12
+   * - 9, 12
      - core_clk
      - 817
-     - a strip of port 3
+     - strips of ports 2 and 3
      - yes
    * - 13
      - ft_clk
@@ -524,10 +524,10 @@ A scan load therefore takes 817 test clock cycles, about 8.2 us at 100 MHz.
 through a buffer tree. Sign-off holds it constant in each mode, so its
 changes are timed only by the flow, which treats it as a core_clk input
 arriving up to 300 ps after the edge at the registers' mean arrival. On this
-layout the tree takes at most 483, 397 and 350 ps from the pin to the last of
+layout the tree takes at most 490, 393 and 340 ps from the pin to the last of
 its 11,902 enables (11,851 scan flops and 51 clock gates) at SS, TT and FF,
-and that budget is met with +60.3 ps to spare at SS. Its shortest path has
-+19.5 ps of hold slack at FF. These figures were measured for this note with
+and that budget is met with +58.7 ps to spare at SS. Its shortest path has
++23.0 ps of hold slack at FF. These figures were measured for this note with
 the flow's constraints. The switch may therefore change ``scan_en`` in any
 cycle, as long as the change reaches the pin between 0 and 300 ps after the
 edge, counted as for the port budgets. With the 100 MHz test clock, a
@@ -670,17 +670,43 @@ delay chain.
    * - Figure
      - Value
    * - Hold buffers
-     - 5,599 (5,477 ``HB4xp67`` delay cells and 122 ``BUFx2``)
+     - 5,560 (5,427 ``HB4xp67`` delay cells and 133 ``BUFx2``)
    * - Their area
-     - 567.88 um2
+     - 563.58 um2
    * - Standard-cell area
-     - 9,265.52 um2
+     - 9,285.91 um2
    * - Share, SS / TT / FF
-     - 6.13% / 6.13% / 6.13% (limit under 8%)
+     - 6.07% / 6.07% / 6.07% (limit under 8%)
 
 The share is the same at every corner because ASAP7 gives a cell the same
 area in every corner's Liberty. The split between delay cells and ``BUFx2``
 was counted for this note.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 is a new layout of the RTL of release 2.0 with one mend in the
+port controller. The flow was run again from synthesis, so every cell was
+placed and routed again, and the switch must take every view of `Hand-off
+views`_ again. The outline, the pins and their order, the floorplan and the
+power grid are those of release 2.0, so a copy fits where release 2.0 did. On
+the two routed databases the die and core, the eight macros, the layer and
+shape of all 2,572 signal pins and the 52 M7 supply pins are the same.
+
+What the switch sees:
+
+* A registered link drop during ABORT, after a link-up and before the
+  hand-over, no longer aborts the late TLPs. The TLPs ahead of the first late
+  TLP are aborted as before. The port then hands over to REPLAY, which freezes
+  at once if ``FREEZE_ENABLE[p]`` is 1, with a new snapshot and the timeout
+  count started at the hand-over. The late TLPs and every TLP queued behind
+  them reach the port in crossbar order once the link returns, or are aborted
+  after a whole timeout in FROZEN (*Coniston-LFU interface*, Port states and
+  Where requests meet).
+* The scan chains were stitched again. The longest still has 817 flops, but
+  chains 1, 2, 8 and 11 are no longer inverting, chains 9 and 10 now are, and
+  those six each gained or lost one flop (see `Scan`_). Scan patterns for
+  release 2.0 do not fit release 2.1.
 
 Changes from release 1.0
 ------------------------
@@ -699,9 +725,11 @@ What the switch sees:
   268 ms, for a freeze that must outlast a retrain through Detect
   (*Coniston-LFU interface*, Port states and Register map). With ``SCALE`` at
   its reset value of 0 the timeout is that of release 1.0.
-* In ABORT, a TLP whose start flit arrives while the registered link is up is
-  no longer aborted. The port hands over to REPLAY, which sends it, once the
-  walk of the older TLPs reaches it (*Coniston-LFU interface*, Port states).
+* In ABORT, a TLP whose start flit arrives while the registered link is up,
+  and every TLP behind it, is not aborted in that ABORT. Once the walk of the
+  older TLPs reaches the first of them, the port hands over to REPLAY, which
+  sends them or, if the link has dropped again, freezes first (*Coniston-LFU
+  interface*, Port states, and `Changes from release 2.0`_).
 * A link drop during a REPLAY that got no TLP wholly accepted no longer
   restarts the timeout count, so a link that comes back too briefly does not
   put off the abort. The hand-over from ABORT to REPLAY starts a new count
@@ -718,9 +746,11 @@ load takes 19 test clock cycles more.
 Open items and what was not checked
 -----------------------------------
 
-* On ``release-2.0``, ``signoff run`` gives SIGNOFF PASS with 28 checks
-  passed, ``record`` among them, and every own check passes, the clock-tree
-  pin transitions included (worst 59.2 ps at SS against 60).
+* On ``release-2.1``, ``signoff run`` of the logic, layout, deck and timing
+  checks alone gives SIGNOFF PARTIAL: all 21 of those checks pass, ``frozen``
+  and ``antenna`` do not apply, and the function checks and ``record`` were not
+  run. Every own check passes, the clock-tree pin transitions included (worst
+  55.4 ps at SS against 60).
 * DRC ran on 87 of the die's 435 windows, which the sign-off command draws at
   random. LVS traced the layout's connectivity, since the kit has no device
   extraction.
