@@ -204,8 +204,8 @@ it and got only the requirements, the interface specification and the change
      - Each port's 22 flops join the chain of its ``ticks`` counter, which is
        chain 6 for all four ports (798 to 886 flops), and the four ``SCALE``
        flops join the hclk chain (208 to 212), an even number on each, so the
-       load grows to 886 cycles (run record ``eco1e``). Release 2.0 stitches
-       every chain again (*Coniston-LFU integration*, Scan).
+       load grows to 886 cycles (run record ``eco1e``). Releases 2.0 and 2.1
+       stitch every chain again (*Coniston-LFU integration*, Scan).
      - own check ``scan_shift`` through all 16 chains
    * - E4
      - The command's mutants are drawn over all modules, so the few new

@@ -22,11 +22,11 @@ filled to 54% needs 38,060 um2, which is 275.9 by 138.0 um at 2:1.
 On the site grid (0.054 by 0.27 um) that becomes 5,100 sites by 510 rows, a core of
 275.4 by 137.7 um (37,922 um2, 54.2%). With ``INDEX_SLOTS`` later set to 16 the
 netlist has 51,803 cells (6,811 um2 of standard cells, 11,611 flops), and the placed
-block fills 51.3% of the core before the clock tree and hold repair. Release 2.0,
-with the timeout's ``SCALE`` bit and the abort and UR changes, has 53,523 cells and
-11,851 flops in the same core. The core sits 2.7 um in from the west and
-east edges and 1.35 um from the north and south edges, so the die is 280.8 by
-140.4 um, again 2:1. The margin keeps the pin stubs and their vias out of the
+block fills 51.3% of the core before the clock tree and hold repair. Release 2.1,
+with the timeout's ``SCALE`` bit, the abort and UR changes and the late TLPs held
+over a new link drop, has 53,436 cells and 11,851 flops in the same core. The core
+sits 2.7 um in from the west and east edges and 1.35 um from the north and south
+edges, so the die is 280.8 by 140.4 um, again 2:1. The margin keeps the pin stubs and their vias out of the
 rows. The outline is set again at RTL freeze from the final layout.
 
 The SRAM row
