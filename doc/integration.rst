@@ -10,8 +10,9 @@ neighbouring cluster's bus crosses from west to east.
 
 Unless a figure says otherwise, it comes from run ``release-2.1``: the flow
 and the ECO stage of commit 144d9a7 (four buffers added and one cell sized from
-``flow/eco_changes.txt``), then ``signoff run`` and ``make checks`` on the final
-database. Figures marked *measured for this note* were read from the
+``flow/eco_changes.txt``), then ``make signoff`` of commit 17f8e23 on that
+database (``signoff run``, ``make checks`` and ``make views``), followed by
+``make views-compare``. Figures marked *measured for this note* were read from the
 release-2.1 routed database with OpenROAD and OpenSTA, using the parasitics
 that the flow extracted from it at the end of the ECO stage.
 
@@ -624,8 +625,8 @@ nominal values.
 
 OpenSTA writes a block model from nominal delays, since its model writer
 ignores ``set_timing_derate``, and gives each output one clock-to-output table
-taken from the late path. On ``release-2.0`` such models of func at SS were
-off flat timing by up to 45.9 ps in setup slack and 82.0 ps in hold slack. We
+taken from the late path. On ``release-2.1`` such models of func at SS were
+off flat timing by up to 43.8 ps in setup slack and 81.7 ps in hold slack. We
 therefore start from the nominal model and move its arcs port by port until the
 model, timed in a wrapper with the same SDC, gives the same setup and hold
 slack, rise and fall, as flat timing of the routed block with its parasitics and the SDC's
@@ -746,11 +747,9 @@ load takes 19 test clock cycles more.
 Open items and what was not checked
 -----------------------------------
 
-* On ``release-2.1``, ``signoff run`` of the logic, layout, deck and timing
-  checks alone gives SIGNOFF PARTIAL: all 21 of those checks pass, ``frozen``
-  and ``antenna`` do not apply, and the function checks and ``record`` were not
-  run. Every own check passes, the clock-tree pin transitions included (worst
-  55.4 ps at SS against 60).
+* On ``release-2.1``, ``signoff run`` gives SIGNOFF PASS with 28 checks
+  passed, and every own check passes, the clock-tree pin transitions included
+  (worst 55.4 ps at SS against 60).
 * DRC ran on 87 of the die's 435 windows, which the sign-off command draws at
   random. LVS traced the layout's connectivity, since the kit has no device
   extraction.
@@ -763,7 +762,7 @@ Open items and what was not checked
   ``scan_en`` tree delay and slack, the pin positions and the split of the
   hold buffers were measured for this note on the routed database and are not
   part of any check that ``make signoff`` runs.
-* The views of `Hand-off views`_ were written from ``release-2.0`` and read
+* The views of `Hand-off views`_ were written from ``release-2.1`` and read
   back: every one has the RTL's 2,572 ports, and each standalone SDC gives the
   same port slacks as the project's own to within 0.005 ps. ``make
   views-compare`` matched all four pairs to flat timing within 1 ps, with no

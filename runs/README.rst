@@ -7,7 +7,7 @@ the clocks are ideal. WNS and TNS are for core_clk unless stated. A dash means
 the stage did not produce the figure. ``cts-cut60`` (clock wires cut at 60 um,
 core_clk skew 72 to 93 ps at SS, so the cut went to 90 um) and ``eco-routed``
 (the routed ECO that did not converge) are described in the ``route-2``
-record. ``runs/signoff.csv`` holds the main figures of run ``release-2.0``
+record. ``runs/signoff.csv`` holds the main figures of run ``release-2.1``
 (configuration ``coniston_lfu``) and of run ``eco1e`` (``coniston_lfu_eco1``),
 written by ``signoff run --record`` (``make signoff-run SIGNOFF_FLAGS=--record``
 for the first), which the ``record`` check compares later runs against.
@@ -296,3 +296,33 @@ for the first), which the ``record`` check compares later runs against.
      - 0
      - 0 (router and deck)
      - 54.52%
+   * - `release-2.1, first layout <release-2.1.rst>`_
+     - fddd574, clone, ``make flow-results`` with an empty change list
+     - GDS; logic, layout, deck and timing checks; own checks
+     - 53,436
+     - +14.5 (extracted, SS, func)
+     - 0
+     - +2.4 (func FF); FF slew (52 pins at up to 347 ps against 320) and clock-pin slew (73.9 ps against 60) missed
+     - 0
+     - 0 (router and deck)
+     - 54.57%
+   * - `release-2.1, first ECO round <release-2.1.rst>`_
+     - 419d887, ECO stage on the same clone
+     - ECO stage (three cells added, one sized, 70 pins moved); logic, layout, deck and timing checks; own checks
+     - 53,436
+     - +13.2 (extracted, SS, func)
+     - 0
+     - +2.8 (shift FF); SS slew missed on ``scan_out_buffer_1/A`` (325 ps)
+     - 0
+     - ECO check 0 markers; 0 (router and deck)
+     - 54.57%
+   * - `release-2.1 <release-2.1.rst>`_
+     - 17f8e23 on the same clone, ``make signoff`` (flow and ECO stages up to date)
+     - ECO stage (four cells added, one sized), whole sign-off run, own checks, views, views-compare
+     - 53,436
+     - +13.2 (extracted, SS, func)
+     - 0
+     - +2.8 (shift FF); SIGNOFF PASS
+     - 0
+     - 0 (router and deck)
+     - 54.57%

@@ -3,19 +3,19 @@ coniston_lfu,bench_bypass_gbps,512
 coniston_lfu,bench_freeze_cycles,4
 coniston_lfu,bench_replay_gbps,512
 coniston_lfu,bench_resume_cycles,6
-coniston_lfu,cell_area_um2,9265.52
+coniston_lfu,cell_area_um2,9285.91
 coniston_lfu,core_area_um2,37922.6
 coniston_lfu,die_area_um2,39424.3
 coniston_lfu,excepted_endpoints,16
 coniston_lfu,exceptions,6
-coniston_lfu,hold_slack_ns,0.00417
+coniston_lfu,hold_slack_ns,0.002806
 coniston_lfu,max_delays_ns,0.25
 coniston_lfu,period_ns,1
-coniston_lfu,power_mw,75.5738
-coniston_lfu,setup_slack_ns,0.005584
-coniston_lfu,synth_cells,53523
+coniston_lfu,power_mw,75.4928
+coniston_lfu,setup_slack_ns,0.013215
+coniston_lfu,synth_cells,53436
 coniston_lfu,timed_endpoints,52252
-coniston_lfu,wire_length_um,532189
+coniston_lfu,wire_length_um,530960
 coniston_lfu_eco1,bench_bypass_gbps,512
 coniston_lfu_eco1,bench_freeze_cycles,4
 coniston_lfu_eco1,bench_replay_gbps,512

@@ -13,31 +13,38 @@ flat ASAP7 block at 1.0 GHz with eight fakeram_256x128 macros, three clocks
 
 ![Floorplan of the routed block: cells coloured by unit (ports 0 and 2 cyan, 1 and 3 magenta, pass-through columns green, AHB slave and completion arbiter blue, hold buffers red), each macro pair in its port colour, the first three clock-tree levels yellow](doc/img/floorplan.png)
 
-The routed block of run `release-2.0` (commit 2feb6a7), drawn by `make
-layout-image`: cells coloured by unit (ports 0 and 2 cyan, 1 and 3 magenta,
-pass-through columns green, AHB slave and completion arbiter blue, hold buffers
-red), each macro pair in its port's colour, the first three clock-tree levels
-yellow.
+The routed block of run `release-2.1` (layout built at commit 144d9a7), drawn
+by `make layout-image`: cells coloured by unit (ports 0 and 2 cyan, 1 and 3
+magenta, pass-through columns green, AHB slave and completion arbiter blue,
+hold buffers red), each macro pair in its port's colour, the first three
+clock-tree levels yellow.
 
 ## Status
 
-**Release 2.0: SIGNOFF PASS, with every own check passing and every view
-written, read back and matched to flat timing**, on run `release-2.0`: `make
-signoff` from a clean checkout of commit 2feb6a7 in one go, on 8 threads, then
-`make views-compare` (run record `release-2.0`).
-Release 2.0 is a new layout of the whole design. Its RTL is release 1.0's with
-the `SCALE` bit of `TIMEOUT` that ECO 1 added, and three mends:
+**Release 2.1: SIGNOFF PASS, with every own check passing and every view
+written, read back and matched to flat timing**, on run `release-2.1`:
+`make signoff` on 8 threads on a checkout of commit 17f8e23, whose flow
+stages were built there from the RTL of commit fddd574 and the ECO change
+list of commit 144d9a7 and reused by their content hashes, then `make
+views-compare` (run record `release-2.1`). Commits after 17f8e23 change
+documents, the layout picture and the run records only.
 
-- In ABORT, a TLP whose start flit enters the queue while the registered link
-  is up is not aborted. Once the TLPs ahead of it are dropped or
-  answered, the port hands over to REPLAY and sends it, so traffic after a
-  link-up cannot hold the port in ABORT.
-- The timeout count starts at a freeze from RUN, at the hand-over from ABORT,
-  and at a freeze from a REPLAY that got a TLP wholly accepted. A link that
-  keeps coming back too briefly to send the head TLP does not restart it.
-- A UR completion carries the byte count and lower address of a memory read,
-  the operand size of an AtomicOp in its byte count, and CplLk for a locked
-  read (*Coniston-LFU interface*, Completions to the crossbar).
+Release 2.1 is a new layout of the whole design, with the floorplan, pins and
+power grid of release 2.0. Its RTL is release 2.0's with one mend: a TLP that
+the crossbar sends while the link is back up in ABORT, and every TLP behind
+it, keeps its mark over a new link drop before the hand-over. The port then
+aborts only the TLPs ahead of it, hands over to REPLAY and, with
+`FREEZE_ENABLE[p]` set, freezes at once with the timeout count started at
+the hand-over, so the late TLPs reach the port when the link returns or are
+aborted after a whole timeout of their own (*Coniston-LFU interface*, Port
+states). Release 2.0 had aborted them at once. The bench's `late_redrop` case
+fails on the RTL before the mend and passes after it.
+
+Release 2.0's RTL had brought three mends over release 1.0: late TLPs in
+ABORT are replayed rather than aborted, the timeout count restarts only at a
+freeze from RUN, at the hand-over from ABORT and at a freeze from a REPLAY
+that got a TLP through, and a UR completion carries the byte count, lower
+address and CplLk that its request asks for.
 
 The own checks and the view scripts time shift mode with the clock passing
 through the clock gates (`scripts/README.rst`).
@@ -46,35 +53,38 @@ Open:
 
 - The clock nets' non-default rule (twice the LEF spacing) is not judged by
   the command's routing check, which holds those nets to the LEF's spacing
-  (pending row `routing_ndr_spacing`, a tool limit, tried again on this run).
-  `make ndr-spacing` stands in and fails: it finds 28 places where another
-  wire stands nearer to a clock net than its rule, 25 on M2 in the flow's own
-  routing (23 at 18 nm against 36, 8 of them between branches of the same
-  gated clock) and 3 that the ECO stage's reroute of `net9216` and
-  `delaynet_12_core_clk` made (18 nm against 36 on M3, 24 against 48 on M5),
-  since the stage holds the other nets' clock wires without their rule
-  (pending row `clock_ndr_spacing`, the project's own miss).
-- `signoff run --release` has not been run: with the row above open it cannot
-  pass.
-- Margins: setup at SS in func is +5.6 ps, on `core_rst_n` through the reset
-  buffer tree into the new UR byte-count flops, and the worst clock-pin slew
-  is 59.2 ps against 60 after the ECO stage's resize of
-  `delaybuf_12_core_clk`.
+  and says so in its note on this run (pending row `routing_ndr_spacing`, a
+  tool limit). `make ndr-spacing` stands in and fails: it finds 36 places on
+  M2 where another wire stands nearer to a clock net than its rule, 34 in the
+  flow's own routing (32 at 18 nm against 36, 5 of them between branches of
+  the same gated clock) and 2 that the ECO stage's reroute of the resized
+  root of port 1's even write clock made, since the stage holds the other
+  nets' clock wires without their rule (pending row `clock_ndr_spacing`, the
+  project's own miss).
+- `signoff run --release` has not been run: with the rows above open it
+  cannot pass.
+- Margins: hold at FF is +2.8 ps in shift (`scan_in[0]` into the first flop
+  of chain 0) and +4.5 ps in func, setup at SS is +13.2 ps (`egr2_ready` to
+  the enable of a clock gate), and the hold slack from hclk to core_clk at
+  FF, +16.4 ps, leaves the switch at most 16 ps of early hclk edge
+  (*Coniston-LFU integration*, Clocks).
 - DRC ran on 87 of the die's 435 windows, as the command samples them.
-- Mutant 93 survives in the command's count; a proof that it changes no output
-  is in `make formal`, outside CI. The Murphi models do not cover the
-  hand-over from ABORT to REPLAY, which the bench checks (*Protocol models of
-  the port controller*, What the models leave out), and the bench's own
-  judgement calls on the new cases are listed in *Coniston-LFU verification*,
-  Known weaknesses.
+- Mutant 93 survives in the command's count; a proof that it changes no
+  output is in `make formal`, outside CI, which passed on this RTL. The
+  Murphi models do not cover the hand-over from ABORT to REPLAY, which the
+  bench checks (*Protocol models of the port controller*,
+  What the models leave out). The bench bounds the edge of a hand-over that
+  shows at no pin by its own choice of 40 edges, runs no drop before the
+  hand-over with `FREEZE_ENABLE` at 0, and runs the design's one
+  `INDEX_SLOTS` setting (16); these and the bench's other judgement calls
+  are listed in *Coniston-LFU verification*, Known weaknesses.
 - The Liberty pairs are calibrated at the SDC's output loads with ideal input
   edges, and no view has been used at a top level; no analysis has been made
   with the block placed in the switch (*Coniston-LFU integration*, Open items
   and what was not checked).
 
-Every figure below comes from run `release-2.0` (commit 2feb6a7: flow, ECO
-stage, sign-off, own checks and views on 8 threads, then `make views-compare`;
-its record is in `runs/`).
+Every figure below comes from run `release-2.1` (`make signoff` on 8 threads,
+then `make views-compare`; its record is in `runs/`).
 Figures at FF rest partly on the SRAM's typical view, the only one the
 platform has, so they are estimates where an SRAM path is involved.
 
@@ -84,26 +94,26 @@ platform has, so they are estimates where an SRAM path is involved.
 | Replay throughput with arrivals | 512 Gb/s | 512 Gb/s |
 | Freeze from the link pin | 5 cycles | 4 |
 | Resume from registered link-up | 7 cycles | 6 |
-| Bench runs, RTL and gate level | all pass | 12 of 12 with 10 planted faults caught; gate level 24 of 24 |
+| Bench runs, RTL and gate level | all pass | 12 of 12 with 12 planted faults caught; gate level 24 of 24 |
 | Line and branch coverage | 90% | 99.76% and 99.75% |
 | Mutants, all and control | 85% and 70% | 100% and 95% (one survivor, proved to change no output by `make formal`) |
-| Instances (synthesis) | about 52,000 | 53,523 (62,743 placed) |
-| Setup, extracted, func SS / TT / FF | 0 ps | +5.6 / +135.6 / +183.0 ps, TNS 0 |
-| Setup, extracted, shift SS / TT / FF | 0 ps | +125.2 / +163.5 / +183.0 ps, TNS 0 |
-| Hold, extracted, func SS / TT / FF | 0 ps | +18.9 / +11.1 / +6.3 ps, TNS 0 |
-| Hold, extracted, shift SS / TT / FF | 0 ps | +17.4 / +11.1 / +4.2 ps, TNS 0 |
-| Skew per domain, SS | 80 ps | core_clk 72.9, hclk 4.2, ft_clk 45.6 ps |
-| Insertion per domain, SS | 350 ps | core_clk 318.3, hclk 288.4, ft_clk 279.7 ps |
-| hclk to core_clk offset, SS / TT / FF | 30 ps | 12.4 / 6.1 / 1.2 ps |
-| Clock-tree pin slew, SS / TT / FF | 60 ps | 59.2 / 54.8 / 54.9 ps, no pin over |
-| Port registers from the mean arrival | 50 ps | 42.7 ps |
-| Hold buffers, SS / TT / FF | under 8% of cell area | 6.13% each (5,599 buffers) |
-| TT hold, func and shift (own check, clock gates open in shift) | no negative slack | +11.1 ps and +11.1 ps, 0 endpoints |
-| SLVT share | at most 35% | 8.45% |
-| Utilisation | 54% | 54.52% |
+| Instances (synthesis) | about 52,000 | 53,436 (62,809 placed) |
+| Setup, extracted, func SS / TT / FF | 0 ps | +13.2 / +138.5 / +171.2 ps, TNS 0 |
+| Setup, extracted, shift SS / TT / FF | 0 ps | +130.0 / +167.7 / +186.7 ps, TNS 0 |
+| Hold, extracted, func SS / TT / FF | 0 ps | +15.3 / +8.1 / +4.5 ps, TNS 0 |
+| Hold, extracted, shift SS / TT / FF | 0 ps | +15.3 / +8.1 / +2.8 ps, TNS 0 |
+| Skew per domain, SS | 80 ps | core_clk 63.0, hclk 17.5, ft_clk 29.1 ps |
+| Insertion per domain, SS | 350 ps | core_clk 301.4, hclk 282.4, ft_clk 275.9 ps |
+| hclk to core_clk offset, SS / TT / FF | 30 ps | +0.7 / -2.7 / -5.6 ps (hclk later) |
+| Clock-tree pin slew, SS / TT / FF | 60 ps | 55.4 / 50.6 / 50.6 ps, no pin over |
+| Port registers from the mean arrival | 50 ps | 34.7 ps |
+| Hold buffers, SS / TT / FF | under 8% of cell area | 6.07% each (5,560 buffers) |
+| TT hold, func and shift (own check, clock gates open in shift) | no negative slack | +8.1 ps and +8.1 ps, 0 endpoints |
+| SLVT share | at most 35% | 8.54% |
+| Utilisation | 54% | 54.57% |
 | Die area | at most 39,425 um2 | 39,424 um2 (280.8 by 140.4 um) |
-| Static IR drop, VDD / VSS | 3% | 0.82% / 0.77% |
-| Power, workload at TT | none | 75.6 mW (SRAMs 46.8 mW) |
+| Static IR drop, VDD / VSS | 3% | 0.79% / 0.86% |
+| Power, workload at TT | none | 75.5 mW (SRAMs 46.8 mW) |
 | Router and DRC deck violations | 0 | 0 and 0 (deck on 87 of 435 windows) |
 | LVS (traced, no device extraction in the kit) | clean | clean |
 | Scan shift, 16 chains | no bit wrong | 881 cycles, 0 errors |
@@ -123,6 +133,13 @@ eco1` applies the change list to the release 1.0 database and `make
 eco1-signoff-run` and `make eco1-checks` sign it off (runs `eco1` to `eco1f`
 in `runs/`). The ECO stage scripts `flow/eco*.tcl` remain part of the flow,
 where `make eco` applies `flow/eco_changes.txt` to the routed block.
+
+Release 2.0 (run `release-2.0`, SIGNOFF PASS, commit 2feb6a7) is superseded by
+release 2.1, a new layout. The ECO stage's change list of its layout names
+cells that the new one does not have, so it stays in the tree as
+`eco/release-2.0_changes.txt`, outside the build and CI. It runs at commit
+e547a0b, where it is `flow/eco_changes.txt` and `make signoff` rebuilds and
+signs off release 2.0.
 
 ## Hand-off views
 
@@ -167,9 +184,10 @@ on the globally placed block). It took 373 s on a clean clone of eefcd82 with an
 `make signoff` builds everything from a clean checkout to GDS, applies the
 flow's ECO stage (`flow/eco_changes.txt`), runs the whole `signoff run` and the
 project's own checks (`scripts/README.rst`) side by side, then `make views`,
-and fails if any of them fails. In run `release-2.0` it took 1 h 44 min on 8
-threads (63 min to GDS, 10 min of ECO stage, then the command and the own checks
-side by side, and 5 min of views), with 25.7 GB at its peak in detailed routing. Its parts: `make flow-results` (the flow to GDS and the ECO stage,
+and fails if any of them fails. In run `release-2.0`, from a clean checkout in
+one go, it took 1 h 44 min on 8 threads. In run `release-2.1` the flow took 54
+min to GDS, the ECO stage 16 min, and the command and the own checks side by
+side, then the views, 37 min, with 25.7 GB at its peak in detailed routing. Its parts: `make flow-results` (the flow to GDS and the ECO stage,
 copied to `build/coniston_lfu`), `make signoff-run` (the command alone), `make
 checks` (the own checks alone, `ONLY=` picks some) and `make views`.
 
