@@ -179,7 +179,8 @@ The test command is `bash .ci/run`, which runs `make ci`: `make bench`
 beside `make ci-flow` (synthesis, floorplan and global placement, then the
 constraints of each mode against the placed netlist, the macros, the supplies
 and the floorplan and scan targets), then `make early` (`signoff run --early`
-on the globally placed block). It took 373 s on a clean clone of eefcd82 with an empty HOME, beside the release run on 8 threads.
+on the globally placed block). It took 490 s on a clean clone of 8741e89 with
+an empty HOME.
 
 `make signoff` builds everything from a clean checkout to GDS, applies the
 flow's ECO stage (`flow/eco_changes.txt`), runs the whole `signoff run` and the
