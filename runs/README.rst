@@ -296,6 +296,16 @@ for the first), which the ``record`` check compares later runs against.
      - 0
      - 0 (router and deck)
      - 54.52%
+   * - `release-2.1, bench before the mend <release-2.1.rst>`_
+     - bench of 7f3da53 with the RTL of e547a0b
+     - bench only; the abort run failed on ``late_redrop`` (a UR for a late read)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `release-2.1, first layout <release-2.1.rst>`_
      - fddd574, clone, ``make flow-results`` with an empty change list
      - GDS; logic, layout, deck and timing checks; own checks

@@ -115,6 +115,23 @@ the run signed off the database of the second ECO round. ``signoff run`` and
 ``make views-compare`` and ``make ndr-spacing`` ran afterwards on the same
 checkout.
 
+The bench before the mend
+-------------------------
+
+The bench of 7f3da53 (``late_redrop`` in the abort run, and the model's new
+rule) was run with ``signoff run --only lock,design,bench`` on a copy of the
+tree with the RTL of e547a0b, from before the mend. The abort run failed at
+its first variant::
+
+   [13978.00 ns] TB ERROR: port 3: UR completion for the late read bddbfc after a drop before the hand-over, which must keep it
+
+The same bench passed 17 of 17 items on the mended RTL. Each of the two new
+planted faults, applied alone to 17f8e23, failed the abort run in a bench
+run of its own before the release run counted them. ``make formal`` passed on
+8f08410's RTL (each control failing as it must), and ``make scale-long`` gave
+BENCH PASS, 6 of 6 items in 238 s. ``.ci/run`` passed on clean clones of
+8741e89 (490 s) and 9f7f78c (486 s) with an empty HOME.
+
 Sign-off
 --------
 

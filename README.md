@@ -83,8 +83,8 @@ Open:
   with the block placed in the switch (*Coniston-LFU integration*, Open items
   and what was not checked).
 
-Every figure below comes from run `release-2.1` (`make signoff` on 8 threads,
-then `make views-compare`; its record is in `runs/`).
+Every figure below comes from run `release-2.1` (`make signoff` of commit
+17f8e23 on 8 threads, then `make views-compare`; its record is in `runs/`).
 Figures at FF rest partly on the SRAM's typical view, the only one the
 platform has, so they are estimates where an SRAM path is involved.
 
