@@ -69,6 +69,10 @@ fails = "bench"
 patch = "tests/faults/ur_cpllk.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/ur_atomic_reserved.patch"
+fails = "bench"
+
 # Planted faults that undo the hold of late TLPs over a new link drop in ABORT
 
 [[fault]]

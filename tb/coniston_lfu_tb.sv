@@ -2153,6 +2153,17 @@ module coniston_lfu_tb;
     requests.push_back(request(p, 3'b000, 5'b00101, 1, 4'b1110, 4'b0000, 5'h09));
     requests.push_back(request(p, 3'b010, 5'b00101, 1, 4'b0001, 4'b0000, 5'h08));
 
+    // every other Type sent as non-posted, Length above 1: 4 bytes at lower
+    // address 0, whether or not the Type lies next to a read or an AtomicOp
+    requests.push_back(request(p, 3'b010, 5'b01111, 2, 4'b1111, 4'b1111, 5'h06));
+    requests.push_back(request(p, 3'b011, 5'b01111, 8, 4'b0001, 4'b1000, 5'h05));
+    requests.push_back(request(p, 3'b000, 5'b01111, 3, 4'b1110, 4'b0111, 5'h04));
+    requests.push_back(request(p, 3'b010, 5'b01011, 4, 4'b1111, 4'b1111, 5'h03));
+    requests.push_back(request(p, 3'b011, 5'b01000, 2, 4'b1111, 4'b1111, 5'h02));
+    requests.push_back(request(p, 3'b001, 5'b00011, 6, 4'b1100, 4'b0011, 5'h1D));
+    requests.push_back(request(p, 3'b000, 5'b00111, 5, 4'b0110, 4'b0001, 5'h0C));
+    requests.push_back(request(p, 3'b011, 5'b11100, 2, 4'b1111, 4'b1111, 5'h10));
+
     reg_write(port_addr(p, TIMEOUT_REG), 1);
     wait_resolved(p);
     set_link(p, 0, 0.3);
