@@ -209,9 +209,12 @@ Runs
        Then on every port, non-posted TLPs of two and three flits whose data
        flits read as headers, aborted between other TLPs, every index slot
        filled before the timeout with a non-posted TLP at the head, and the
-       same TLPs replayed after a short outage. ``ur_fields``: 23 requests of
-       every non-posted type, with 3DW and 4DW headers, aborted on port 1 and
-       answered. ``late_stream`` on port 3: four posted TLPs time out and the
+       same TLPs replayed after a short outage. ``ur_fields``: 31 requests with
+       3DW and 4DW headers, aborted on port 1 and answered: MRd, MRdLk, the
+       three AtomicOps, I/O and configuration requests, and eight more of
+       Types 5'b01111, 5'b01011, 5'b01000, 5'b00011, 5'b00111 and 5'b11100
+       sent as non-posted with Lengths of 2 to 8, which the interface answers
+       as every other non-posted request. ``late_stream`` on port 3: four posted TLPs time out and the
        port goes to DOWN, posted writes from the crossbar move it to ABORT,
        and the link comes back 20 cycles later with a read request among the
        writes. It runs with one-flit writes in every cycle, four-flit writes,
@@ -287,7 +290,7 @@ Figures
 
    * - Figure
      - Measured as
-     - Result at 7f3da53
+     - Result at 95f82c4
    * - ``bypass_gbps``
      - Flits taken by all four ports in 2000 cycles of bypass, times 128 bits
      - 512
@@ -302,13 +305,12 @@ Figures
      - Worst resume under the 7-cycle limit's conditions
      - 6
 
-The figures and the results below come from ``signoff run
-signoff/coniston_lfu.toml --only lock,design,bench,coverage -j 4`` on commit
-7f3da53, whose RTL holds the hand-over that no longer waits on the link. Its
-bench check passed 17 of 17 items in 401 s on a machine shared with a layout
-run, with no run over 0.26 s. The mutant counts come from the whole sign-off
-run ``release-2.1`` at 17f8e23, whose bench and RTL are those of 7f3da53, and
-``make scale-long`` ran on 8f08410 with the same bench and RTL.
+The figures and the results below come from ``make bench`` (``signoff run
+signoff/coniston_lfu.toml --only lock,design,bench,coverage,mutants -j 6``)
+on the tree of commit 95f82c4, whose bench holds the 31 requests of
+``ur_fields``. Its bench check passed 17 of 17 items in 289 s, with no run over
+0.34 s, and the mutant check took 624 s. ``make scale-long`` ran on 8f08410,
+whose RTL and ``scale_long`` case are those of 95f82c4.
 
 .. list-table::
    :header-rows: 1
@@ -326,10 +328,10 @@ run ``release-2.1`` at 17f8e23, whose bench and RTL are those of 7f3da53, and
      - 99.75% (403 of 404)
      - 90%
    * - Mutants caught, all modules
-     - 30 of 30 (100%), run ``release-2.1``
+     - 30 of 30 (100%)
      - 26
    * - Mutants caught, control logic
-     - 19 of 20 (95%), survivor 93, run ``release-2.1``
+     - 19 of 20 (95%), survivor 93
      - 14
    * - ``make scale-long``
      - BENCH PASS, 6 of 6 items in 238 s
@@ -793,6 +795,12 @@ Known weaknesses
 * The generator makes no request longer than one DW with a First or Last DW
   BE of 0000, whose byte count is undefined, so no UR of such a request is
   checked.
+* Only ``ur_fields`` sends a non-posted request whose Type is none of MRd,
+  MRdLk, the three AtomicOps, I/O and configuration, and it sends six such
+  Types (5'b01111, 5'b01011, 5'b01000, 5'b00011, 5'b00111, 5'b11100) on port
+  1 only. The random stimulus draws non-posted TLPs from MRd, CfgWr, IOWr and
+  FetchAdd alone. A fault in the UR fields that shows only for the other Types
+  sent as non-posted is not looked for.
 * After a drop that keeps late TLPs, the 40 edges within which the port must
   hand over once only posted TLPs and completions are left ahead are the
   bench's own bound. ``late_redrop`` reads FROZEN within about 20 cycles
@@ -893,8 +901,8 @@ write would abort at least 1,500 cycles late. Port 2 holds ``TIMEOUT`` 0 with
 ``SCALE`` 1 (written again after the reset), must still be FROZEN at the end,
 and replays its TLPs on link-up.
 
-The part takes about 15,000 cycles. The whole ``abort`` run took 32,020 core
-cycles at 7f3da53, the longest of the twelve runs, against 29,024 for
+The part takes about 15,000 cycles. The whole ``abort`` run took 32,092 core
+cycles at 95f82c4, the longest of the twelve runs, against 29,024 for
 ``freeze_edge``.
 
 Outages past 4.19 ms
@@ -941,7 +949,8 @@ of the command's runs, whose limit is 40 s each. ``make scale-long`` runs it on
 Planted faults
 ~~~~~~~~~~~~~~
 
-The four faults in ``tests/faults/`` are patches of ``rtl/``. The sign-off
+The four faults of ``SCALE`` in ``tests/faults/`` are patches of ``rtl/``
+(`Other planted faults`_ lists the rest). The sign-off
 configuration lists each as a ``[[fault]]`` with ``fails = "bench"``, so the
 ``faults`` check of every ``signoff run`` of ``signoff/coniston_lfu.toml``
 applies it and requires the bench to fail. When the faults were written they
@@ -990,8 +999,8 @@ each case catches the fault it is meant for. They are not kept as faults.
    * - 16-bit count of 64-cycle units that wraps
      - the 12 runs and ``scale`` pass, ``scale_long`` fails on port 1
 
-The results of the ``SCALE`` cases at 7f3da53 are those of the twelve runs
-and ``make scale-long`` under `Figures`_.
+The results of the ``SCALE`` cases are those of the twelve runs at 95f82c4
+and of ``make scale-long`` under `Figures`_.
 
 Known weaknesses of the SCALE cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1004,9 +1013,70 @@ Known weaknesses of the SCALE cases
   assumes that no core-side read samples more than 3 cycles before its
   address phase, as the model does for every register read.
 * The ABORT entry cycle is not seen at the pins. In the ``abort`` run at
-  7f3da53 the first UR came 8 cycles after ``U * TIMEOUT`` in every outage
+  95f82c4 the first UR came 8 cycles after ``U * TIMEOUT`` in every outage
   that ran to its timeout, but the interface does not bound the time from
   ABORT to the first UR, so the bench checks only that it is not early.
 * The timeouts with ``SCALE`` 1 in the twelve runs are 1 and 2 units. Larger
   values are only in ``scale_long``.
 * The ``random`` runs keep ``SCALE`` at 0.
+
+Other planted faults
+--------------------
+
+Nine more faults in ``tests/faults/`` are patches of ``rtl/`` that undo a rule
+of the abort walk, the timeout count or the UR completion fields. Like those
+of ``SCALE`` (`Planted faults`_), each is a ``[[fault]]`` with ``fails =
+"bench"`` in ``signoff/coniston_lfu.toml``. The table gives the runs that
+failed, and the first error, in ``signoff run --only faults`` on the tree of
+commit 95f82c4 (13 of 13 faults caught, 1,213 s on 6 threads); the twelve
+runs passed on the same tree without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Patch
+     - Fault
+     - Runs that failed at 95f82c4, and the first error
+   * - ``late_walked.patch``
+     - The abort walk ignores the late mark, so TLPs taken after the link-up
+       are aborted
+     - ``abort``, ``random`` seeds 1 and 2, ``resets``: a counter read in
+       ``abort`` returns 0x020F3F28 where 0x38 is due
+   * - ``count_restarts.patch``
+     - Every freeze restarts the timeout count, a drop during REPLAY included
+     - ``link_pulse``: port 1 not aborted after 183 cycles in FROZEN over 4
+       outages, timeout 64 cycles
+   * - ``handover_keeps_count.patch``
+     - The hand-over from ABORT to REPLAY keeps the old timeout count
+     - ``abort`` and ``random`` seed 1: a UR for port 3 10 cycles into
+       FROZEN, before the timeout
+   * - ``late_mark_cleared_on_drop.patch``
+     - A registered link drop in ABORT clears the late mark, and the hand-over
+       waits on the link
+     - ``abort``: a UR for a late read after a drop before the hand-over
+   * - ``handover_waits_on_link.patch``
+     - The hand-over to REPLAY waits on the registered link, so late TLPs
+       held over a new drop stay in ABORT
+     - ``abort``: PORT_STATUS reads 0x00040333 (ABORT) where 0x00040331
+       (FROZEN) is due
+   * - ``ur_byte_count.patch``
+     - Every UR has Byte Count 4
+     - 8 of the 12 runs; in ``abort``, Byte Count 4 where 2,332 is due for a
+       read of Length 583
+   * - ``ur_lower_address.patch``
+     - Every UR has Lower Address 0
+     - 8 of the 12 runs; in ``abort``, Lower Address 0x00 where 0x50 is due
+   * - ``ur_cpllk.patch``
+     - A locked read is answered with Cpl
+     - ``abort`` (``ur_fields``): Type 5'b01010 where 5'b01011 is due for an
+       MRdLk
+   * - ``ur_atomic_reserved.patch``
+     - The AtomicOp decode compares ``request_type[1:1]`` with ``2'b11``, so
+       Type 5'b01111 counts as an AtomicOp and its UR has Byte Count
+       ``4 * Length``
+     - ``abort`` (``ur_fields``): Byte Count 8 where 4 is due for a request
+       of Fmt 3'b010, Type 5'b01111 and Length 2
+
+With a Length of 1 the decode fault above gives the right Byte Count, which
+is why ``ur_fields`` sends the other Types with Lengths of 2 to 8.

@@ -336,3 +336,13 @@ for the first), which the ``record`` check compares later runs against.
      - 0
      - 0 (router and deck)
      - 54.57%
+   * - `release-2.1, more non-posted Types <release-2.1.rst>`_
+     - 95f82c4, ``make bench`` and ``signoff run --only faults``
+     - bench, coverage, mutants and the 13 planted faults on the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

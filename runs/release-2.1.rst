@@ -132,6 +132,25 @@ run of its own before the release run counted them. ``make formal`` passed on
 BENCH PASS, 6 of 6 items in 238 s. ``.ci/run`` passed on clean clones of
 8741e89 (490 s) and 9f7f78c (486 s) with an empty HOME.
 
+More non-posted Types in the bench
+----------------------------------
+
+Commit 95f82c4 adds eight requests to the bench's ``ur_fields`` case, of Types
+5'b01111, 5'b01011, 5'b01000, 5'b00011, 5'b00111 and 5'b11100 sent as
+non-posted with Lengths of 2 to 8, and a thirteenth planted fault,
+``ur_atomic_reserved.patch``, which makes Type 5'b01111 count as an
+AtomicOp. It changes no RTL, constraint or flow file. On its tree ``make
+bench`` (``signoff run --only lock,design,bench,coverage,mutants -j 6``)
+passed: bench 17 of 17 items in 289 s, lines 99.76% (820 of 822), branches
+99.75% (403 of 404), mutants 30 of 30 and 19 of 20 (survivor 93). ``signoff
+run --only faults -j 6`` passed 13 of 13 in 1,213 s; the new fault failed the
+abort run at its first UR of such a request::
+
+   [6280.50 ns] TB ERROR: UR completion for port 1 is 00000000215b31004cee20080a582000, expected 00000000215b31004cee20040a582000 (Type 01010, Byte Count 8, Lower Address 0x00, expected 01010, 4, 0x00) for a request of Fmt 010 Type 01111 Length 2, First DW BE 1111, Last DW BE 1111, address bits [6:2] 06
+
+The sign-off figures below come from 17f8e23, whose bench has the 23 requests
+of ``ur_fields`` before this change.
+
 Sign-off
 --------
 

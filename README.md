@@ -27,7 +27,16 @@ written, read back and matched to flat timing**, on run `release-2.1`:
 stages were built there from the RTL of commit fddd574 and the ECO change
 list of commit 144d9a7 and reused by their content hashes, then `make
 views-compare` (run record `release-2.1`). Commits after 17f8e23 change
-documents, the layout picture and the run records only.
+documents, the layout picture and the run records, except commit 95f82c4,
+which changes the bench and the planted faults and no RTL, constraint or
+flow file: its `ur_fields` case sends eight more non-posted requests, of
+Types 5'b01111, 5'b01011, 5'b01000, 5'b00011, 5'b00111 and 5'b11100 with
+Lengths of 2 to 8, whose UR must carry Byte Count 4, and a thirteenth planted
+fault makes Type 5'b01111 count as an AtomicOp. On 95f82c4 `make bench`
+passed (17 of 17 bench items, coverage 99.76% and 99.75%, mutants 100% and
+95%) and `signoff run --only faults` caught 13 of 13 faults (run record
+`release-2.1`, More non-posted Types in the bench). The whole sign-off,
+whose gate-level runs use the bench, has not yet been run on 95f82c4.
 
 Release 2.1 is a new layout of the whole design, with the floorplan, pins and
 power grid of release 2.0. Its RTL is release 2.0's with one mend: a TLP that
@@ -75,8 +84,10 @@ Open:
   bench checks (*Protocol models of the port controller*,
   What the models leave out). The bench bounds the edge of a hand-over that
   shows at no pin by its own choice of 40 edges, runs no drop before the
-  hand-over with `FREEZE_ENABLE` at 0, and runs the design's one
-  `INDEX_SLOTS` setting (16); these and the bench's other judgement calls
+  hand-over with `FREEZE_ENABLE` at 0, runs the design's one
+  `INDEX_SLOTS` setting (16), and sends non-posted requests of Types other
+  than reads, AtomicOps, I/O and configuration only in `ur_fields` (six
+  such Types, on port 1); these and the bench's other judgement calls
   are listed in *Coniston-LFU verification*, Known weaknesses.
 - The Liberty pairs are calibrated at the SDC's output loads with ideal input
   edges, and no view has been used at a top level; no analysis has been made
@@ -94,7 +105,7 @@ platform has, so they are estimates where an SRAM path is involved.
 | Replay throughput with arrivals | 512 Gb/s | 512 Gb/s |
 | Freeze from the link pin | 5 cycles | 4 |
 | Resume from registered link-up | 7 cycles | 6 |
-| Bench runs, RTL and gate level | all pass | 12 of 12 with 12 planted faults caught; gate level 24 of 24 |
+| Bench runs, RTL and gate level | all pass | 12 of 12 with 12 planted faults caught; gate level 24 of 24 (RTL 12 of 12 with 13 caught at 95f82c4) |
 | Line and branch coverage | 90% | 99.76% and 99.75% |
 | Mutants, all and control | 85% and 70% | 100% and 95% (one survivor, proved to change no output by `make formal`) |
 | Instances (synthesis) | about 52,000 | 53,436 (62,809 placed) |
