@@ -12,7 +12,9 @@ Unless a figure says otherwise, it comes from run ``release-2.1``: the flow
 and the ECO stage of commit 144d9a7 (four buffers added and one cell sized from
 ``flow/eco_changes.txt``), then ``make signoff`` of commit 17f8e23 on that
 database (``signoff run``, ``make checks`` and ``make views``), followed by
-``make views-compare``. Figures marked *measured for this note* were read from the
+``make views-compare``. Run ``release-2.1 clean``, ``make signoff`` of a clean
+checkout of commit 95f82c4, rebuilt the same database and gave the same
+figures. Figures marked *measured for this note* were read from the
 release-2.1 routed database with OpenROAD and OpenSTA, using the parasitics
 that the flow extracted from it at the end of the ECO stage.
 

@@ -346,3 +346,13 @@ for the first), which the ``record`` check compares later runs against.
      - -
      - -
      - -
+   * - `release-2.1 clean <release-2.1.rst>`_ (section Clean-checkout run of 95f82c4)
+     - 95f82c4, clean checkout, ``make signoff`` in one go, then ``make views-compare``
+     - GDS, ECO stage, whole sign-off run, own checks, views, views-compare
+     - 53,436
+     - +13.2 (extracted, SS, func)
+     - 0
+     - +2.8 (shift FF); SIGNOFF PASS
+     - 0
+     - 0 (router and deck)
+     - 54.57%

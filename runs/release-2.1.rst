@@ -148,8 +148,9 @@ abort run at its first UR of such a request::
 
    [6280.50 ns] TB ERROR: UR completion for port 1 is 00000000215b31004cee20080a582000, expected 00000000215b31004cee20040a582000 (Type 01010, Byte Count 8, Lower Address 0x00, expected 01010, 4, 0x00) for a request of Fmt 010 Type 01111 Length 2, First DW BE 1111, Last DW BE 1111, address bits [6:2] 06
 
-The sign-off figures below come from 17f8e23, whose bench has the 23 requests
-of ``ur_fields`` before this change.
+The whole sign-off of 95f82c4 is in `Clean-checkout run of 95f82c4`_. The
+sign-off figures below come from 17f8e23, whose bench has the 23 requests of
+``ur_fields`` before this change, and that run gave the same.
 
 Sign-off
 --------
@@ -224,6 +225,38 @@ What did not run or is not judged
   ``routing_ndr_spacing``).
 * ``signoff run --release`` was not run, since that row is open.
 * The DRC deck ran on 87 of 435 windows, as the command samples them.
-* No clean-checkout run of the final commit in one go was made: the flow and
-  ECO stages were built on the clone at fddd574, 419d887 and 144d9a7, and
-  reused at 17f8e23 by their content hashes.
+* The run on 17f8e23 reused flow and ECO stages built on its clone at
+  fddd574, 419d887 and 144d9a7 by their content hashes. The run below
+  rebuilt them all from a clean checkout.
+
+Clean-checkout run of 95f82c4
+-----------------------------
+
+Run ``release-2.1 clean``: ``make signoff SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` on a clean clone of 95f82c4 with an empty build
+folder, then ``make views-compare``, on a machine with 15 cores and 47 GB and
+nothing else running but one ``.ci/run`` of about 9 minutes. It built
+synthesis, the flow to GDS and the ECO stage of ``flow/eco_changes.txt``, ran
+the command, the own checks and the views, and ended after 8,107 s (2 h 15
+min); ``make views-compare`` took 84 s more.
+
+* Synthesis gave 53,436 cells, and the detailed router took the same 7
+  passes as before (15,219, 1,340, 678, 7, 1, 1 and 0 violations), to a
+  wire length of 530,945 um.
+* ``signoff run``: SIGNOFF PASS coniston_lfu, 28 passed (not applicable:
+  lock, frozen, antenna, rebuilt, levels, record). Setup +13.2 ps and hold
+  +2.8 ps worst, 52,252 timed endpoints, power 75.493 mW; bench 17 of 17,
+  gatesim 24 of 24, faults 13 of 13, coverage and mutants as in `More
+  non-posted Types in the bench`_. ``--record`` wrote the 17 figures of
+  ``runs/signoff.csv`` and left the file unchanged.
+* The routing check's note reads, as before: nets with a non-default rule
+  were held to the LEF's spacing, not to that rule's. The pending row
+  ``routing_ndr_spacing`` stays.
+* ``make checks`` passed 8 of 8 with the figures of `Own checks and views`_
+  (core_clk skew 63.0 ps and insertion 301.4 ps at SS, hclk offset
+  +0.7 / -2.7 / -5.6 ps, hold buffers 6.07% at each corner, SLVT 8.54%,
+  utilisation 54.57%, 881 scan cycles without an error, 928 reset checks with no unknown).
+* ``make views`` and ``make views-compare`` passed; the four Liberty pairs
+  (func and shift at SS and FF) match flat timing.
+* ``make ndr-spacing`` on this database fails with the same 36 places
+  (pending row ``clock_ndr_spacing``).

@@ -22,21 +22,20 @@ clock-tree levels yellow.
 ## Status
 
 **Release 2.1: SIGNOFF PASS, with every own check passing and every view
-written, read back and matched to flat timing**, on run `release-2.1`:
-`make signoff` on 8 threads on a checkout of commit 17f8e23, whose flow
-stages were built there from the RTL of commit fddd574 and the ECO change
-list of commit 144d9a7 and reused by their content hashes, then `make
-views-compare` (run record `release-2.1`). Commits after 17f8e23 change
-documents, the layout picture and the run records, except commit 95f82c4,
-which changes the bench and the planted faults and no RTL, constraint or
-flow file: its `ur_fields` case sends eight more non-posted requests, of
-Types 5'b01111, 5'b01011, 5'b01000, 5'b00011, 5'b00111 and 5'b11100 with
-Lengths of 2 to 8, whose UR must carry Byte Count 4, and a thirteenth planted
-fault makes Type 5'b01111 count as an AtomicOp. On 95f82c4 `make bench`
-passed (17 of 17 bench items, coverage 99.76% and 99.75%, mutants 100% and
-95%) and `signoff run --only faults` caught 13 of 13 faults (run record
-`release-2.1`, More non-posted Types in the bench). The whole sign-off,
-whose gate-level runs use the bench, has not yet been run on 95f82c4.
+written, read back and matched to flat timing**, on run `release-2.1 clean`:
+`make signoff` on 8 threads on a clean checkout of commit 95f82c4, from the
+RTL to GDS, the ECO stage and the whole sign-off in one go, then `make
+views-compare` (run record `release-2.1`, Clean-checkout run of 95f82c4).
+Its figures are those of the earlier run `release-2.1` on commit 17f8e23,
+whose flow stages were built from the RTL of commit fddd574 and the ECO
+change list of commit 144d9a7: the detailed router's passes, the timing, the
+own checks and all 17 figures that the command records came out the same.
+Commit 95f82c4 changes the bench and the planted faults and no RTL,
+constraint or flow file: its `ur_fields` case sends eight more non-posted
+requests, of Types 5'b01111, 5'b01011, 5'b01000, 5'b00011, 5'b00111 and
+5'b11100 with Lengths of 2 to 8, whose UR must carry Byte Count 4, and a
+thirteenth planted fault makes Type 5'b01111 count as an AtomicOp. Commits
+after 95f82c4 change documents and run records only.
 
 Release 2.1 is a new layout of the whole design, with the floorplan, pins and
 power grid of release 2.0. Its RTL is release 2.0's with one mend: a TLP that
@@ -94,8 +93,10 @@ Open:
   with the block placed in the switch (*Coniston-LFU integration*, Open items
   and what was not checked).
 
-Every figure below comes from run `release-2.1` (`make signoff` of commit
-17f8e23 on 8 threads, then `make views-compare`; its record is in `runs/`).
+Every figure below comes from run `release-2.1 clean` (`make signoff` of a
+clean checkout of commit 95f82c4 on 8 threads, then `make views-compare`; its
+record is in `runs/`), and run `release-2.1` on commit 17f8e23 gave the same
+figures but for the planted faults (12 then).
 Figures at FF rest partly on the SRAM's typical view, the only one the
 platform has, so they are estimates where an SRAM path is involved.
 
@@ -105,7 +106,7 @@ platform has, so they are estimates where an SRAM path is involved.
 | Replay throughput with arrivals | 512 Gb/s | 512 Gb/s |
 | Freeze from the link pin | 5 cycles | 4 |
 | Resume from registered link-up | 7 cycles | 6 |
-| Bench runs, RTL and gate level | all pass | 12 of 12 with 12 planted faults caught; gate level 24 of 24 (RTL 12 of 12 with 13 caught at 95f82c4) |
+| Bench runs, RTL and gate level | all pass | 12 of 12 with 13 planted faults caught; gate level 24 of 24 |
 | Line and branch coverage | 90% | 99.76% and 99.75% |
 | Mutants, all and control | 85% and 70% | 100% and 95% (one survivor, proved to change no output by `make formal`) |
 | Instances (synthesis) | about 52,000 | 53,436 (62,809 placed) |
@@ -190,14 +191,15 @@ The test command is `bash .ci/run`, which runs `make ci`: `make bench`
 beside `make ci-flow` (synthesis, floorplan and global placement, then the
 constraints of each mode against the placed netlist, the macros, the supplies
 and the floorplan and scan targets), then `make early` (`signoff run --early`
-on the globally placed block). It took 490 s on a clean clone of 8741e89 with
+on the globally placed block). It took 523 s on a clean clone of cbcedee with
 an empty HOME.
 
 `make signoff` builds everything from a clean checkout to GDS, applies the
 flow's ECO stage (`flow/eco_changes.txt`), runs the whole `signoff run` and the
 project's own checks (`scripts/README.rst`) side by side, then `make views`,
-and fails if any of them fails. In run `release-2.0`, from a clean checkout in
-one go, it took 1 h 44 min on 8 threads. In run `release-2.1` the flow took 54
+and fails if any of them fails. In run `release-2.1 clean`, from a clean
+checkout of 95f82c4 in one go, it took 2 h 15 min on 8 threads (8,107 s),
+and `make views-compare` 84 s more. In run `release-2.1` the flow took 54
 min to GDS, the ECO stage 16 min, and the command and the own checks side by
 side, then the views, 37 min, with 25.7 GB at its peak in detailed routing. Its parts: `make flow-results` (the flow to GDS and the ECO stage,
 copied to `build/coniston_lfu`), `make signoff-run` (the command alone), `make
