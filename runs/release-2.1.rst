@@ -260,3 +260,5 @@ min); ``make views-compare`` took 84 s more.
   (func and shift at SS and FF) match flat timing.
 * ``make ndr-spacing`` on this database fails with the same 36 places
   (pending row ``clock_ndr_spacing``).
+* ``.ci/run`` passed on clean clones of cbcedee (523 s) and 8fdcedc (632 s)
+  with an empty HOME, the second beside no other run.

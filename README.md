@@ -61,7 +61,7 @@ Open:
 
 - The clock nets' non-default rule (twice the LEF spacing) is not judged by
   the command's routing check, which holds those nets to the LEF's spacing
-  and says so in its note on this run (pending row `routing_ndr_spacing`, a
+  and says so in its note on runs `release-2.1` and `release-2.1 clean` (pending row `routing_ndr_spacing`, a
   tool limit). `make ndr-spacing` stands in and fails: it finds 36 places on
   M2 where another wire stands nearer to a clock net than its rule, 34 in the
   flow's own routing (32 at 18 nm against 36, 5 of them between branches of
@@ -78,7 +78,7 @@ Open:
   (*Coniston-LFU integration*, Clocks).
 - DRC ran on 87 of the die's 435 windows, as the command samples them.
 - Mutant 93 survives in the command's count; a proof that it changes no
-  output is in `make formal`, outside CI, which passed on this RTL. The
+  output is in `make formal`, outside CI, which passed on the RTL of 8f08410, the same as 95f82c4's. The
   Murphi models do not cover the hand-over from ABORT to REPLAY, which the
   bench checks (*Protocol models of the port controller*,
   What the models leave out). The bench bounds the edge of a hand-over that
